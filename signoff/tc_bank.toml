@@ -1,0 +1,49 @@
+include = "signoff/tc_bank.limits.toml"
+design = "designs/tc_bank.json"
+patience = 2
+
+[files]
+synth = "build/flow/tc_bank/results/asap7/tc_bank/base/1_2_yosys.v"
+odb = "build/flow/tc_bank/results/asap7/tc_bank/base/6_final.odb"
+gds = "build/flow/tc_bank/results/asap7/tc_bank/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tc_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tc_bank.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis; functional mode holds scan_en and test_mode low"
+
+[[timing.port]]
+name = ["rst_n", "rd0_valid", "rd0_row", "rd1_valid", "rd1_row", "fill_valid", "fill_row", "fill_id", "fill_data", "rq0_pop", "rq1_pop"]
+input_ns = [0.0, 0.632]
+
+[[timing.port]]
+name = ["rd0_credit", "rd1_credit", "fill_done", "fill_done_id", "rq0_data", "rq1_data"]
+output_ns = [0.0, 0.732]
+
+# the queue head flags start the pop loop across the top, so the bank keeps only 130 ps for them
+[[timing.port]]
+name = ["rq0_valid", "rq1_valid"]
+output_ns = [0.0, 0.752]
+
+[[timing.port]]
+name = ["scan_in", "scan_en", "test_mode", "scan_out"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
