@@ -1,0 +1,134 @@
+===========================
+Mardan-TC integration notes
+===========================
+
+Mardan-TC is delivered as one hard block of 500 by 250 um, wide side north,
+that contains one tag partition and four bank partitions. It connects to the
+two texture units, to L2, to an AXI4-Lite master, to the clock controller and
+to the power grid. Its ports, registers and protocols are given in the
+interface specification, and its structure in the specification.
+
+
+Views
+=====
+
+Each level is handed over with the views below, built by the repository's
+Makefile from a clean checkout. Timing that rests on the memory macros is an
+estimate, because those macros have typical-corner models only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - View
+     - ``mardan_tc``
+     - ``tc_tag``
+     - ``tc_bank``
+   * - layout
+     - GDS
+     - GDS
+     - GDS
+   * - abstract
+     - LEF
+     - LEF
+     - LEF
+   * - timing model
+     - Liberty, slow and fast corners
+     - Liberty, slow and fast corners
+     - Liberty, slow and fast corners
+   * - netlist
+     - Verilog, with scan
+     - Verilog, with scan
+     - Verilog, with scan
+   * - parasitics
+     - SPEF
+     - SPEF
+     - SPEF
+   * - constraints
+     - SDC for ``func`` and ``shift``
+     - SDC for ``func`` and ``shift``
+     - SDC for ``func`` and ``shift``
+
+The late change of the tag partition is handed over as a separate database and
+set of views of ``tc_tag``. It keeps the partition's outline, pins and macros,
+so the top's floorplan, the bank partitions and their views stay as they are.
+
+
+Placement and routing
+=====================
+
+The block routes signals on M2 to M7 and carries its power grid on M8 and M9.
+The chip must not route over the block on any of these layers. Pins stand on
+the edges by interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Ports
+   * - west
+     - ``u0_req_*``, ``u0_tex_*``
+   * - east
+     - ``u1_req_*``, ``u1_tex_*``
+   * - north
+     - ``l2_*``, ``axi_*``, ``clk_div_phase``
+   * - south
+     - ``clk``, ``rst_n``, ``axi_rst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+
+A keep-out of 25 by 25 um at the south-east corner (x = 475 to 500 um, y = 0 to
+25 um from the block's origin) is reserved for the power team's thermal sensor
+and droop detector. The block places no cell and routes no signal there, and no
+pin stands on the edges it touches.
+
+
+Port budgets
+============
+
+Each port's budget in the interface specification (Top ports) is the time that
+the chip may use outside the block, from the clock edge to an input and from an
+output to the next clock edge, both measured at the mean clock arrival. The
+block was timed with each input driven by a ``BUFx2_ASAP7_75t_R`` and each
+output loaded with 10 fF. A port whose driver or load is weaker must be
+buffered next to the block.
+
+
+Clocks
+======
+
+``clk`` carries ``core_clk`` at 909 ps. The clock tree is inside the block, and
+its insertion delay is part of the timing model.
+
+``clk_div_phase`` must come from the chip's clock controller, high in the core
+cycle before each AXI4-Lite clock edge, so that the AXI4-Lite master and the
+block's gated ``axi_clk`` share one phase. It must alternate from power-up and
+keep alternating through both resets. The master's clock must be the same
+divided clock, with its edges on the core edges that end a cycle in which
+``clk_div_phase`` was high. The two clocks are synchronous, and the chip must
+not treat them as asynchronous.
+
+In scan shift, ``clk`` runs at 100 MHz with ``test_mode`` and ``scan_en`` high.
+The block has 24 scan chains, ``scan_in[n]`` to ``scan_out[n]``, to be joined
+to the chip's scan controller.
+
+
+Resets and the L2 link
+======================
+
+``rst_n`` and ``axi_rst_n`` may be driven asynchronously, and each must stay low
+for at least four cycles of its clock, with the clocks running. ``rst_n`` is
+also the reset of the L2 link, so the L2 side must take the same reset and, on
+it, drop all misses outstanding from the block, send no beat for any of them,
+and restore its four fill credits. The AXI4-Lite master must be reset with
+``axi_rst_n``.
+
+
+Power
+=====
+
+The supply nets are ``VDD`` and ``VSS``, carried by M8 and M9 straps over the
+whole block. The chip feeds each net at one point in each 50 um square on M9,
+which stands for one bump per square. The limit of 3% static drop per rail is
+met from these feed points to the cells, and is shared between the top level
+and the partitions as the specification derives it (Power).

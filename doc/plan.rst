@@ -1,0 +1,1215 @@
+=======================
+Mardan-TC specification
+=======================
+
+Mardan-TC is the texture cache shared by the two texture units of a dual-core
+GPU cluster. It holds 64 KB in 128-byte lines, eight ways by 64 sets, and runs
+at 1.1 GHz (909 ps) in ASAP7. Each unit sends one quad per cycle and takes back
+512 bits of texels, so the cache peaks at two quads per cycle. Misses go to L2
+on a 64-bit request port and lines come back on a 512-bit credited fill port,
+one 64-byte beat per cycle at most. At 1.1 GHz that beat rate is 70.4 GB/s,
+which is one cluster's share when 32 clusters divide 2.25 TB/s of HBM. Control
+registers and counters are reached over a 32-bit AXI4-Lite port at 550 MHz.
+
+The ports, the registers and the outcome of requests that meet on one address
+or resource are given in the interface specification.
+
+
+Levels and instances
+====================
+
+The design is a top level that holds two kinds of hardened partition. The tag
+partition is placed once and the bank partition four times. Cell counts are the
+planned figures, and the limit is the ceiling that sign-off enforces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 16 40 9 9
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+     - Planned cells
+     - Cell limit
+   * - top
+     - ``mardan_tc``
+     -
+     - edge logic of both units, request and return crossbars, miss and fill
+       paths, AXI4-Lite slave, registers and counters, AXI clock gate
+     - 12,000 own
+     - 24,000
+   * - tag partition
+     - ``tc_tag``
+     - ``u_tag``
+     - both tag pipelines, tag copies and tag-ahead FIFOs, line state,
+       miss-merge table
+     - 22,000
+     - 44,000
+   * - bank partition
+     - ``tc_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - read, fill and return queues, arbiter, four data macros
+     - 20,000
+     - 40,000
+
+The late change of the tag partition is built as the variant ``eco`` of
+``tc_tag`` and of ``mardan_tc`` and keeps the same limits.
+
+
+Address mapping
+===============
+
+A request names four 16-byte chunks by their 32-bit chunk addresses, so the
+cache spans 64 GB. The chunk address fields and the rule that picks a quad's two
+sectors are defined in the interface specification (Request format). Inside the
+cache a line is named by chunk address bits 31:3, its set by bits 8:3 and its
+tag by bits 31:9.
+
+A line consists of four 32-byte sectors. Sector k of a line is held in bank
+partition k, at row {set, way}, with the set in row bits 8:3 and the way in row
+bits 2:0. Row bit 8 selects one of the bank's two macro pairs and row bits 7:0
+address the word. Within pair p, macro 2p holds the lower half of the sector
+(bits 127:0) and macro 2p+1 the upper half.
+
+
+Tag partition
+=============
+
+Pipeline
+--------
+
+Each unit has a four-stage pipeline. The two pipelines share the line
+state and the miss-merge table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Work
+   * - T1
+     - Input register, fed by the top. It has a two-entry skid buffer so that
+       ``req*_ready`` is a flop output.
+   * - T2
+     - Read of the unit's tag copy at the quad's set and the eight-way compare
+       that names the matching way, in one cycle. The macro is clocked at the
+       start of T2 and its data is compared in the same cycle.
+   * - T3
+     - Resolution against the line state as it stands in this cycle, way
+       counter update, and a write into the tag-ahead FIFO, which is bypassed
+       when the FIFO is empty.
+   * - T4
+     - Head of the FIFO. The quad waits until its slot is valid, both of its
+       sector banks have read credits and fewer than ``MAX_OUTSTANDING`` of the
+       unit's quads are outstanding. It then loads the dispatch register.
+
+The tag read and the compare are fixed to one cycle, because the hit latency
+has no stage to spare (see Hit latency).
+
+Resolution in T3
+----------------
+
+T3 resolves a quad by the first rule that applies:
+
+#. Hit. The tag matches on a way that is valid in this cycle. An allocation
+   made by the other unit in the same cycle is taken into account, so a way
+   that the other unit evicts now is not a hit.
+#. Replay. The tag matches on a way that has lost its valid bit since the tag
+   read. The quad goes back to T2.
+#. Merge. The line is held by a live entry of the miss-merge table. The quad
+   takes that entry's slot and waits in T4 until the slot is valid.
+#. Allocate. The victim is the way with count zero when it is neither pending
+   nor referenced, and otherwise the lowest-count way that is neither.
+   Allocation clears the victim's valid bit, marks it pending, writes a table
+   entry (line, slot, fill id) and issues the miss. The tag copies are written
+   only when the fill completes.
+
+One allocation is made per cycle. Allocation priority alternates between the
+units every cycle, with unit 0 first after reset. T3 stalls when the quad loses
+priority, when no way is free, when no miss credit or table entry is left, or
+when the FIFO is full. A quad that stalls in T3 goes back to T2 when the stall
+ends and reads its tags again. Because of this replay, no T3 decision is ever
+based on a tag read more than one cycle old, which keeps the duplicate-fill
+window described below to one cycle.
+
+Line state and way counters
+---------------------------
+
+Valid bits, pending bits and way counters are kept in flip-flops for all 512
+ways (512 valid bits, 512 pending bits and 1,536 counter bits). Valid
+bits clear at reset. The tag copies are not initialised, since a way is never
+read without its valid bit.
+
+Replacement follows the optimized LRU of "Design of an Embedded Flash Controller
+Based on a Cache Mechanism", section 2.2. Each way has a three-bit count, and
+after reset way w of each set counts 7 - w. A way that is hit or allocated is
+set to 7, and the ways of the set whose counts were above the way's old count
+are decremented. The counts of a set therefore stay a permutation of 0 to 7, and a
+hit on the way that already counts 7 changes nothing. When both units update one
+set in one cycle, unit 0's update is applied first. An invalidate leaves the
+counts as they are.
+
+A tag word holds one set. Way w occupies bits 32w+31:32w, with the 23-bit tag in
+bits 32w+22:32w and the upper nine bits written zero.
+
+Miss-merge table
+----------------
+
+The table has ``TABLE_ENTRIES`` entries. Each holds a line, a slot and a live
+bit, and its index is the 6-bit fill id sent with the miss. A new allocation
+takes the lowest free entry. An entry is live from its allocation until its fill
+completes, and quads for its line that reach T3 in that time merge.
+
+Fill completion
+---------------
+
+The top reports an entry as complete (``done_valid``, ``done_id``) when all four
+of its sectors are written into the banks. The tag macros have no write mask, so
+the tag update is a read-modify-write that takes two cycles. Completion reports
+are held, one bit per entry, until they are served, and the tag serves one at a
+time. A held report keeps its entry live, so quads for the line still merge
+until the read-modify-write begins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Cycle
+     - Tag copies
+     - Line state
+   * - C
+     - The set is read from one copy, clocked at the start of C in place of
+       that unit's T2 read, so that unit's T2 stalls.
+     - The entry is freed at the end of C.
+   * - C+1
+     - The merged word (the old word with the way's tag) is written into both
+       copies, clocked at the start of C+1, so both T2 stages stall.
+     - The way's valid bit is set and its pending bit cleared at the end of
+       C+1.
+   * - C+2
+     - The next held completion may start its read.
+     -
+
+The copy read in C is that of the unit which allocated the entry. When several
+completions are held, the lowest fill id is served first.
+
+Referenced slots
+----------------
+
+A way is referenced from the cycle its quad resolves in T3 until both of that
+quad's sectors have left the banks. The partition keeps a flip-flop copy of the
+9-bit slot of each FIFO entry and of each dispatched quad whose sectors are
+still queued in a bank. The dispatched copies are released in order by the top's
+``event_pop0`` and ``event_pop1``. A referenced or pending way is not chosen
+as a victim. A fill therefore does not wait on a read, and a unit that holds its
+``u*_tex_ready`` low cannot stop the other unit's fills.
+
+Invalidate
+----------
+
+``ctl_invalidate`` clears all 512 valid bits in one cycle. The top sends it only
+while the partition reports ``ctl_idle``, that is with no quad in T1 to T4, both
+FIFOs empty, no dispatched quad outstanding, the table empty and no completion
+held.
+
+
+Bank partition
+==============
+
+Bank partition k holds sector k of all lines. Reads arrive from both units and
+fills from the top's fill path, and each kind has a queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Queue
+     - Depth
+     - Entry
+   * - read queue, one per unit
+     - ``READ_QUEUE_DEPTH``
+     - row (9 bits), counting the bank input register
+   * - fill queue
+     - ``FILL_QUEUE_DEPTH``
+     - row, fill id and 256 data bits
+   * - return queue, one per unit
+     - ``RETURN_QUEUE_DEPTH``
+     - one 256-bit sector
+
+Each cycle a round-robin arbiter chooses among unit 0's read, unit 1's read and
+the fill, after "Distributed Cache Design in Reconfigurable Array Processor",
+section 1.2. The pointer moves past the winner, so each requester is served at
+least once in three cycles when all three wait. A read is eligible only when its
+unit's return queue has room for it, counting the read already in the macros
+and not counting a pop made in the same cycle, because ``rq*_pop`` arrives late
+from the top. The macro address is captured at the end of the arbitration
+cycle and the read data enters the return queue at the end of the next cycle. A
+fill writes both macros of its pair.
+
+The head of each return queue drives ``rq*_valid`` and ``rq*_data`` from
+flip-flops. Because a referenced way cannot be a victim, a fill does not meet
+an older read of its row, and an assertion in the partition checks this.
+
+The four ``fakeram_256x128`` macros stand in a row as two back-to-back pairs.
+All pins of this macro lie on its left edge, so the left macro of each pair is
+mirrored (MY) and both macros of a pair face one pin channel of about 10 um.
+The row is about 87 by 84 um.
+
+
+Top
+===
+
+Edge logic
+----------
+
+Each unit has an edge block that registers the request in a two-entry skid
+buffer (so ``u*_req_ready`` is a flop output), decodes the line, sectors A and
+B, the per-pixel selects and the error rule in the next cycle, and passes them
+to the tag partition. The selects travel with the quad through the FIFO and come
+back with the dispatch. The edge block also counts the unit's accesses and
+error quads.
+
+Request and return crossbars
+----------------------------
+
+The request crossbar is a plain decode with no register in the top. It routes
+each dispatched quad's two sector reads to the ``rd*`` ports of banks A and B,
+returns each bank's ``rd*_credit`` to the tag, and pushes the quad
+({sector A, sector B, selects}) into the unit's in-order queue of
+``MAX_OUTSTANDING`` entries.
+
+For each unit, the return crossbar pops the head of the in-order queue when
+both of its sectors stand at the heads of their banks' return queues and the
+unit's two-entry output buffer held at most one quad at the start of the cycle.
+No pop depends on ``u*_tex_ready`` in the same cycle, yet the unit can still
+take a quad every cycle. The pop selects each pixel's chunk from sector A or B
+and the half, or zero, writes the output buffer and reports the pop to the tag
+one cycle later.
+
+Miss and fill paths
+-------------------
+
+A miss from the tag enters a miss queue of ``MISS_QUEUE_DEPTH`` entries, which
+drives the L2 miss port. As each miss enters the queue, its row is written into
+a table of 48 rows indexed by fill id. A miss credit returns to the tag when an
+entry leaves the queue.
+
+Fill beats land in a port register and then in a fill buffer of
+``FILL_BUFFER_DEPTH`` entries in the north strip, one for each L2 credit. Beat 0
+carries sectors 0 and 1 and beat 1 carries sectors 2 and 3. Each entry sends
+its lower sector to bank 2b and its upper sector to bank 2b+1 (b is the beat),
+each when that bank's fill credit allows, and frees when both have left. A
+freed entry returns one credit to L2. The top counts written sectors per fill id
+from the banks' ``fill_done`` and reports an entry complete at four, at most one
+report per cycle, holding the rest.
+
+Registers and counters
+----------------------
+
+The control and status registers, the six 48-bit counters and their high-word
+hold registers live in the core domain. Only the AXI4-Lite handshake runs on
+``axi_clk``. A request taken on ``axi_clk`` acts once in the core domain, in the
+core cycle in which ``clk_div_phase`` is high. Each counter is split into two
+24-bit halves with a registered carry, so no carry runs through 48 bits in one
+cycle. The invalidate sequencer stops both request ports, waits until the cache
+is idle, sends ``ctl_invalidate`` for one cycle and opens the ports again.
+
+
+Hit latency
+===========
+
+Latency counts from the cycle in which the request handshake completes at the
+port to the cycle in which the texels are valid at the port. The limit is 11
+cycles, and ten are planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Where the quad is
+   * - 0
+     - handshake at the port
+   * - 1
+     - edge register and decode
+   * - 2
+     - tag input register (T1)
+   * - 3
+     - tag read and compare (T2)
+   * - 4
+     - resolution and FIFO bypass (T3), dispatch decision (T4)
+   * - 5
+     - dispatch register
+   * - 6
+     - bank input register
+   * - 7
+     - arbitration, macro address captured
+   * - 8
+     - macro data into the return queue
+   * - 9
+     - return crossbar into the output buffer
+   * - 10
+     - ``u*_tex_valid`` high at the port
+
+The one cycle of margin cannot be spent on the return wires. Cycle 9 carries a
+sector from the bank's return queue to the unit's edge, which for the far banks
+is 400 to 450 um of wire (see Floorplan).
+
+
+Queue depths and credits
+========================
+
+Each queue that is fed across a partition boundary is guarded by credits, and
+each depth is set by the round trip of its credit. The constants are in the
+package ``tc_pkg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Constant
+     - Value
+     - Derivation
+   * - ``READ_QUEUE_DEPTH``
+     - 6
+     - A read credit is spent by the dispatch decision in cycle 4, the read is
+       granted in cycle 7, and the returned credit is registered in the tag and
+       usable from cycle 9. The loop is five cycles, so five credits keep one
+       read per cycle moving per unit and bank when each read is granted at
+       once. The sixth covers one cycle of arbitration delay.
+   * - ``FILL_QUEUE_DEPTH``
+     - 2
+     - A sector sent in cycle X is queued at the end of X, written at the
+       earliest in X+1, reported by ``fill_done`` in X+2 and usable again in
+       X+3. Two credits therefore give a bank two sectors every three cycles,
+       more than the one sector every two cycles that the fill port delivers
+       to each bank.
+   * - ``RETURN_QUEUE_DEPTH``
+     - 4 (3 to 6)
+     - The room check counts the read in the macros and the entry being popped
+       in the same cycle, so three entries sustain one read per cycle. The
+       fourth absorbs a pop delayed by one cycle because the quad's other bank
+       granted late. Deeper queues absorb more skew between a quad's two banks
+       and cost 512 flip-flops per step in each bank.
+   * - ``MAX_OUTSTANDING``
+     - 16
+     - A quad counts as outstanding from its dispatch decision in cycle 4 until
+       its pop, reported to the tag and registered there, frees it in cycle
+       11. Seven entries cover that loop at one quad per cycle, and the rest
+       carry the unit through about nine cycles of bank contention.
+   * - ``MISS_QUEUE_DEPTH``
+     - 4
+     - An allocation in cycle t sends ``miss_valid`` in t+1, the miss leaves the
+       queue in t+2 at the earliest, ``miss_credit`` follows in t+3 and is
+       usable in t+4. Four credits allow one miss per cycle.
+   * - ``FILL_BUFFER_DEPTH``
+     - 4
+     - A beat taken in cycle b reaches the buffer at the end of b+1, its sectors
+       leave in b+2 and the credit pulse is sent in b+3, so L2 can reuse it in
+       b+4. Four entries, one per L2 credit, allow one beat per cycle.
+   * - ``TABLE_ENTRIES``
+     - 48
+     - See below.
+   * - ``FIFO_DEPTH``
+     - 64
+     - Set by the ``fakeregfile_64x64`` macro. It holds resolved hits behind an
+       older miss of the same unit.
+
+Miss-merge table size
+---------------------
+
+An entry lives from its allocation through the miss queue, the L2 latency, both
+beats, the fill buffer, the bank writes, the completion report and the tag
+read of the read-modify-write. Apart from the L2 latency these steps take about
+ten cycles without contention. The fill port carries one line every two cycles
+(two beats), so the table sustains the full fill rate while an entry lives at
+most 2 x 48 = 96 cycles, which covers an L2 latency of up to about 85 cycles.
+Above that the table bounds the fill rate at 48 lines per entry lifetime.
+
+Fill credits under contention
+-----------------------------
+
+When both units read one bank continuously, the arbiter grants the fill one
+cycle in three. The bank then accepts a sector every three cycles instead of
+every two, its fill credits run out, the fill buffer backs up and L2 is held off
+by its credits. No beat is lost, and the fill rate recovers when the reads ease.
+
+
+Clocks, resets and test
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Clock
+     - Period
+     - Source
+   * - ``core_clk``
+     - 909 ps
+     - port ``clk`` on the south edge
+   * - ``axi_clk``
+     - 1,818 ps
+     - ``core_clk`` through the clock gate ``tc_clock_gate`` in the top,
+       enabled by ``clk_div_phase``
+   * - both in ``shift``
+     - 10 ns
+     - ``clk`` at 100 MHz, with ``test_mode`` holding the gate open
+
+The chip's clock controller drives ``clk_div_phase`` high in the core cycle
+before each AXI4-Lite edge, so ``axi_clk`` rises with every other core edge and
+shares the core clock tree. The slave and its master then share one phase, and
+no divider state exists that a reset could stop or shift. The two clocks are
+synchronous and are timed as such.
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each is
+asserted asynchronously, passes a two-flop synchroniser (``tc_sync``) in its
+domain and then acts synchronously, because the ASAP7 scan flops have no reset
+pin. The partitions receive the synchronised core reset on their ``rst_n`` port
+and register it once before use. ``rst_n`` is also the reset of the L2 link.
+What each reset does alone is specified in the interface specification
+(Resets).
+
+Full scan is inserted after synthesis. Each flop is replaced by its scan twin,
+and the chains are stitched by location, four in the top and four in each
+partition, 24 in all. The scan ports are declared in the RTL at all levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Chains
+     - Level
+   * - ``scan_in[3:0]``
+     - top
+   * - ``scan_in[7:4]``
+     - ``u_tag``
+   * - ``scan_in[11:8]``
+     - ``u_bank0``
+   * - ``scan_in[15:12]``
+     - ``u_bank1``
+   * - ``scan_in[19:16]``
+     - ``u_bank2``
+   * - ``scan_in[23:20]``
+     - ``u_bank3``
+
+Each ``scan_out`` bit ends the chain of the same index. In mode ``func``,
+``test_mode`` and ``scan_en`` are held low. In mode ``shift`` both are high.
+
+
+Memories
+========
+
+Each macro sits behind a wrapper, and so do the clock gate and the
+synchronisers. The kit ships no usable behavioural model of the tag and FIFO
+macros, so the project provides them. Only typical-corner timing views exist
+for these macros, so timing figures that rest on them are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 8 20 16 16
+
+   * - Use
+     - Macro
+     - Count
+     - Wrapper
+     - Size (um)
+     - Power for IR
+   * - bank data
+     - ``fakeram_256x128``
+     - 16
+     - ``tc_sram_256x128``
+     - 16.72 x 84.0
+     - 3.0 mW
+   * - tag copy, one per unit
+     - ``fakeram7_64x256``
+     - 2
+     - ``tc_sram_64x256``
+     - 33.25 x 46.8
+     - 2.5 mW
+   * - tag-ahead FIFO, one per unit
+     - ``fakeregfile_64x64``
+     - 2
+     - ``tc_rf_64x64``
+     - 8.36 x 28.0
+     - 1.5 mW
+
+The FIFO macro has separate read and write ports on one clock. A read and a
+write of one address in the same cycle return the old word.
+
+
+Floorplan
+=========
+
+The die is a 2:1 rectangle, 500 by 250 um, wide side north. The tag partition
+sits at the centre, at equal distance from both units. Banks 0 and 2 stand in a
+column west of it and banks 1 and 3 east of it, all in orientation R0, with
+banks 0 and 1 in the upper row. Each bank's unit 0 return queue faces west and
+its unit 1 return queue faces east.
+
+::
+
+   +----------------------------------------------------------------------+
+   |     north strip: L2 and AXI4-Lite ports, fill buffer, miss queue     |
+   |   +----------------------+  +----------+  +----------------------+   |
+   |u0 |        bank 0        |  |          |  |        bank 1        |u1 |
+   |   |                      |  |          |  |                      |   |
+   |   +----------------------+  |   tag    |  +----------------------+   |
+   |   +----------------------+  |          |  +----------------------+   |
+   |   |        bank 2        |  |          |  |        bank 3        |   |
+   |   |                      |  |          |  |                      |   |
+   |   +----------------------+  +----------+  +----------------------+   |
+   |                                                                 +----+
+   |   south margin: clock, reset and scan pins                      | KO |
+   +-----------------------------------------------------------------+----+
+
+The keep-out is marked KO.
+
+Die dimensions
+--------------
+
+Across the die the regions add up to 498 um, and the remaining 2 um widen the
+east strip, which also carries the keep-out. Up the die they add up to 249 um,
+and the remaining 1 um goes to the north strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Region
+     - Size (um)
+     - Reason
+   * - west and east strips
+     - 20 and 22
+     - edge registers, output buffers and in-order queues of each unit
+   * - bank columns
+     - 175 each
+     - bank outline
+   * - channels beside the tag
+     - 12 each
+     - the limit on channels between partitions
+   * - tag
+     - 84
+     - tag outline
+   * - south margin
+     - 27
+     - the 25 um keep-out plus 2 um below the lower bank row
+   * - bank rows
+     - 88 each
+     - bank outline
+   * - channel between the bank rows
+     - 12
+     - the channel limit
+   * - north strip
+     - 35
+     - fill buffer and port logic, and the return wires of the upper banks
+
+The tag partition, 154 um tall, is centred on the channel between the bank
+rows, which leaves corridors of 17 um above and below it. The keep-out covers
+x = 475 to 500 um and y = 0 to 25 um. It is a placement and routing blockage on
+all signal layers, and the lower bank row starts 2 um above it.
+
+Partition outlines
+------------------
+
+An outline is set by the area of cells and macros over the utilization target,
+54% for the bank partition and 52% for the tag partition. Both partitions are
+dominated by flip-flops, and after the scan swap each flop is an ``SDFHx1``
+cell of 1.35 by 0.27 um (0.3645 um2). The other cells are taken at 0.08 um2
+each. These are estimates and will be replaced by the measured area of the first
+synthesis. The die's size and 2:1 shape are fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Item
+     - Bank, depth 4
+     - Bank, depth 6
+     - Tag
+     - Source
+   * - flip-flops
+     - 2,750
+     - 3,780
+     - 6,400
+     - inventory below
+   * - flip-flop area (um2)
+     - 1,002
+     - 1,378
+     - 2,333
+     - 0.3645 um2 each
+   * - other cells (um2)
+     - 1,380
+     - 1,298
+     - 1,248
+     - planned cells less flops, 0.08 um2 each
+   * - macros (um2)
+     - 5,618
+     - 5,618
+     - 3,580
+     - table of memories
+   * - total (um2)
+     - 8,000
+     - 8,294
+     - 7,161
+     -
+   * - outline at target (um2)
+     - 14,815
+     - 15,359
+     - 13,771
+     - total over 0.54 or 0.52
+
+The bank's flip-flops are mostly its return queues (2 x depth x 256), its fill
+queue (2 x 271) and its read queues (2 x 6 x 10). The bank outline of 175 by
+88 um (15,400 um2) holds depth 6, the deepest accepted, so the depth can be
+chosen after the first synthesis without moving the floorplan. The macro row is
+centred and leaves about 44 by 88 um on each side for the queues of the unit on
+that side.
+
+The tag's flip-flops are the valid and pending bits (1,024), the way counters
+(1,536), the miss-merge table (48 x 40), the referenced slot copies (2 x 80 x
+9) and about 500 in the pipelines and FIFO control. The first tag outline of 84
+by 154 um (12,936 um2) is about 6% short of this estimate. An outline of 84 by
+164 um would still fit the middle of the die with 12 um corridors above and
+below the tag. Each tag copy and its FIFO stand on their unit's side, with
+their pins facing the middle of the partition (unit 0's macros mirrored).
+
+Return wires and track counts
+-----------------------------
+
+The partitions route up to M6, so above them the top has only M7, which is
+vertical. East-west top wires therefore run in top-owned area, which is the
+north strip, the channel between the bank rows, the corridors above and below
+the tag and the south margin. Long wires are kept to M4 and M6, and M2 is left to the
+top's cells. In the tracks of ASAP7, M2 has seven tracks per 270 nm row,
+one of which lies on the power rail, M4 has a pitch of 48 nm and M6 one of
+64 nm. Vertical capacity is ample, since M7 (64 nm pitch) crosses over all
+partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 10 10 13 13
+
+   * - Region
+     - Height (um)
+     - M2
+     - M4
+     - M6
+     - M4 and M6
+     - All three
+   * - channel between bank rows
+     - 12
+     - 264
+     - 250
+     - 187
+     - 437
+     - 701
+   * - corridor beside the tag
+     - 17
+     - 372
+     - 354
+     - 265
+     - 619
+     - 991
+   * - south margin
+     - 27
+     - 600
+     - 562
+     - 421
+     - 983
+     - 1,583
+   * - north strip
+     - 35
+     - 774
+     - 729
+     - 546
+     - 1,275
+     - 2,049
+
+The 1,024 return bits that cross the centre are four bundles of 256, the unit 0
+sectors of banks 1 and 3 and the unit 1 sectors of banks 0 and 2. Each bundle
+leaves its bank on the side that faces the tag and runs to the far edge. The
+unit 1 bundle of bank 2 cannot use the south margin all the way, because the
+keep-out closes its east end and leaves only 2 um under bank 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 20 28
+
+   * - Bundle
+     - Route
+     - Other wires
+     - Share of M4 and M6
+   * - bank 1 to unit 0
+     - north strip, west half
+     - AXI4-Lite, miss and control wires, about 200
+     - 456 of 1,275 (36%)
+   * - bank 0 to unit 1
+     - north strip, east half
+     - as above
+     - 456 of 1,275 (36%)
+   * - bank 3 to unit 0
+     - under the tag, then south margin, west half
+     - none
+     - 256 of 983 (26%)
+   * - bank 2 to unit 1
+     - under the tag, up over bank 3 on M7, then the channel between the bank
+       rows, east half
+     - unit 1 request and dispatch wires, about 90
+     - 346 of 437 (79%)
+
+The request wires of a unit (about 47 into the tag, 17 back to the in-order
+queue and 22 of bank reads and credits) share the channel between the bank rows
+on that unit's side. Where bundles cross the centre, the 44 um below the tag
+carry 512 wires on 1,603 tracks of M4 and M6 and the 52 um above the tag carry
+about 700 on 1,895. Fill data runs north to south, with beat data bits 255:0
+over the west banks and bits 511:256 over the east banks, and reaches the lower
+banks on M7 over the upper ones.
+
+The fullest region is the east half of the channel between the bank rows, at
+79% of its M4 and M6 tracks or 49% with M2 counted. It is the first place to
+check when global routing reports overflow. Each of the four bundles runs 400
+to 450 um from its bank to the far edge, and together they set the cycle 9
+path.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Level
+     - Pin sides
+   * - top
+     - unit 0 west, unit 1 east, L2 and AXI4-Lite north, clock, resets and
+       scan south (outside the keep-out)
+   * - tag partition
+     - ``req0_``, ``disp0_`` and ``event_pop0`` west, ``req1_``, ``disp1_`` and
+       ``event_pop1`` east, ``miss_``, ``done_`` and ``ctl_`` north, clock,
+       reset and scan south
+   * - bank partition
+     - ``rd0_`` and ``rq0_`` west, ``rd1_`` and ``rq1_`` east, ``fill_`` north,
+       clock, reset and scan south
+
+
+Power
+=====
+
+The partitions carry M1 and M2 rails and M5 and M6 straps, with straps over the
+macros, and their power pins are on M6. The top carries M8 and M9 straps and
+joins the partitions from above. The feed points stand for the chip's bumps,
+with one VDD and one VSS point in each 50 um square on M9, which gives 50 of
+each over the 500 by 250 um die.
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add. A partition may drop 1% (7 mV at the typical 0.7 V) between
+its M6 pins and its cells, and the top may drop 2% (14 mV) between the feed
+points and the partition pins. The macros alone draw 56 mW (48 mW in the banks
+and 8 mW in the tag), which is 80 mA at 0.7 V, or 1.6 mA per feed point. The
+logic's share comes from the power of the sustained workload run.
+
+
+Partition port budgets
+======================
+
+A path that crosses a level boundary is closed in pieces. The launching level
+times its side against an output delay, the top times its wiring and logic, and
+the capturing level times its side against an input delay. Each level reads its
+delays against the mean clock arrival at its own registers, so a budget is the
+time spent outside the level.
+
+Every level closes against the period less the setup uncertainty, 909 - 27 =
+882 ps. The budget of a partition port is 882 ps less the partition's own
+allocation for that port. The top's share of a path is 882 ps less the
+allocations of both ends and less a reserve of 40 ps for flat timing. A top
+register at one end takes no allocation, since its clock-to-output or setup time
+falls inside the top's share. The reserve is seen by neither level alone. It
+covers up to 20 ps of difference between a partition's mean clock arrival and
+the top's, once the top tree is balanced to the partition's insertion delay,
+and the 5% early and late derates on about 200 ps of clock tree that the two
+ends do not share (2 x 5% x 200 ps).
+
+Planning delays
+---------------
+
+The delays below were taken at SS (0.63 V, 100 C) from the ASAP7 RVT libraries
+in OpenSTA. The wire figures come from a repeated chain with the platform's
+resistance and capacitance for each layer. The 5% data derate is included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Delay
+   * - flop clock to output, ``DFFHQNx1``, light load
+     - 75 ps
+   * - flop clock to output into 17 fF (100 um of M5)
+     - 180 ps
+   * - buffer (``BUFx4``)
+     - 41 ps
+   * - one gate level
+     - 25 ps
+   * - M5 with ``BUFx12f`` to ``BUFx6f`` repeaters every 100 to 150 um
+     - 60 to 70 ps per 100 um
+   * - M7 with the same repeaters
+     - 46 to 58 ps per 100 um
+   * - flop setup, ``ICGx1`` enable setup
+     - 10 to 48 ps, 62 ps
+
+Top wires are planned at 75 ps per 100 um. A flop output that leaves a
+partition through one pin buffer is allocated 150 ps (80 ps clock to output,
+45 ps for the buffer and 20 um to the pin). A register input is allocated
+250 ps, which covers the pin wire, an enable tree of four levels, the mux and
+the setup time. Ports that feed counters or wide enables are allocated more, as
+the tables show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Route along top-owned area
+     - Length
+   * - unit edge register to the near edge of the tag partition
+     - 200 um
+   * - tag dispatch pins to the read pins of the farthest bank
+     - 300 um
+   * - bank return queue to the opposite unit edge
+     - 400 um
+   * - return pop logic to a bank's queue pins and back
+     - 400 um
+   * - north strip to the fill pins of the lower bank row
+     - 130 um
+   * - bank credit pins to the tag partition
+     - 150 um
+   * - core reset synchroniser to the farthest partition
+     - 300 um
+
+Budgets
+-------
+
+All budgets are in ps. The cycle is that of the hit latency table, where the
+path has one. Every minimum delay is 0 ps. The top's need is its planned wire
+and logic delay, which must fit in its share.
+
+.. list-table:: Tag partition
+   :header-rows: 1
+   :widths: 30 7 27 9 9 9 9
+
+   * - Ports
+     - Cycle
+     - From, to
+     - Tag side
+     - Top need
+     - Top share
+     - Budget
+   * - ``req*_valid``, ``req*_line``, ``req*_sector_a``, ``req*_sector_b``,
+       ``req*_select`` (in)
+     - 1
+     - edge register and decode, T1 register
+     - 250
+     - 480
+     - 592
+     - 632
+   * - ``rst_n`` (in)
+     -
+     - reset synchroniser, reset register
+     - 250
+     - 440
+     - 592
+     - 632
+   * - ``disp*_credit`` (in)
+     -
+     - bank credit flop, credit counter
+     - 300
+     - 115
+     - 392
+     - 582
+   * - ``miss_credit``, ``done_valid``, ``done_id`` (in)
+     -
+     - north strip register, counter or held bit
+     - 300
+     - 155
+     - 542
+     - 582
+   * - ``event_pop*`` (in)
+     -
+     - pop register, slot release pointer
+     - 300
+     - 230
+     - 542
+     - 582
+   * - ``ctl_invalidate`` (in)
+     -
+     - invalidate register, 512 valid bits
+     - 400
+     - 230
+     - 442
+     - 482
+   * - ``req*_ready`` (out)
+     - 1
+     - ready flop, edge skid buffer
+     - 150
+     - 445
+     - 692
+     - 732
+   * - ``disp*_valid``, ``disp*_row``, ``disp*_sector_a``,
+       ``disp*_sector_b``, ``disp*_select`` (out)
+     - 5
+     - dispatch register, request decode, bank input register
+     - 150
+     - 275
+     - 442
+     - 732
+   * - ``miss_valid``, ``miss_line``, ``miss_id``, ``miss_way`` (out)
+     -
+     - miss flop, miss queue and fill id table
+     - 150
+     - 280
+     - 692
+     - 732
+   * - ``ctl_idle``, ``ctl_miss*`` (out)
+     -
+     - control flops, invalidate sequencer and counters
+     - 150
+     - 200
+     - 692
+     - 732
+
+.. list-table:: Bank partition
+   :header-rows: 1
+   :widths: 30 7 27 9 9 9 9
+
+   * - Ports
+     - Cycle
+     - From, to
+     - Bank side
+     - Top need
+     - Top share
+     - Budget
+   * - ``rd*_valid``, ``rd*_row`` (in)
+     - 5
+     - tag dispatch register, bank input register
+     - 250
+     - 275
+     - 442
+     - 632
+   * - ``fill_valid``, ``fill_row``, ``fill_id``, ``fill_data`` (in)
+     -
+     - fill buffer and entry select, fill queue
+     - 250
+     - 420
+     - 592
+     - 632
+   * - ``rq*_pop`` (in)
+     - 9
+     - queue head flag, pop logic, queue head
+     - 250
+     - 400
+     - 462
+     - 632
+   * - ``rst_n`` (in)
+     -
+     - reset synchroniser, reset register
+     - 250
+     - 440
+     - 592
+     - 632
+   * - ``rq*_valid`` (out)
+     - 9
+     - queue head flag, pop logic, queue head
+     - 130
+     - 400
+     - 462
+     - 752
+   * - ``rq*_data`` (out)
+     - 9
+     - queue head, return crossbar, output buffer
+     - 150
+     - 445
+     - 692
+     - 732
+   * - ``rd*_credit`` (out)
+     -
+     - credit flop, tag credit counter
+     - 150
+     - 115
+     - 392
+     - 732
+   * - ``fill_done``, ``fill_done_id`` (out)
+     -
+     - completion flop, sector count per fill id
+     - 150
+     - 305
+     - 692
+     - 732
+
+The pop loop is the tightest path. A bank's ``rq*_valid`` flop launches, the
+top checks that both banks of the head quad are ready and that the output buffer
+has room, and the pop returns to both banks in the same cycle. It crosses about
+400 um (300 ps) and four gate levels (100 ps) against a share of 462 ps. The
+pop logic of each unit must therefore stand between the bank columns, with
+one-hot bank selects taken from flops of the in-order queue head. The bank keeps
+its side short by preparing both outcomes of a pop, so that the pop only
+selects, and by driving ``rq*_valid`` from a flop beside its pin.
+
+The return data is the longest wire but not the tightest path. It leaves the
+bank from flops and meets only a three-level mux before the output buffer, so it
+keeps about 250 ps of slack in this plan.
+
+Other ports
+-----------
+
+The scan ports are budgeted as shares of the period, so that one rule serves
+the shift and functional clocks. The top's scan ports take 30% (3 ns in shift).
+A partition's ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode`` take
+60%, which leaves the top 30% less the reserve between its port and the
+partition pin (233 ps at 909 ps, for up to 250 um) and the partition 337 ps. In
+shift, the functional ports keep their budgets in ps, because the paths outside
+do not change with the period.
+
+``clk_div_phase`` must reach the enable of the phase gate before the gate's own
+clock pin, which leads the registers' mean arrival by the gate and its subtree,
+about 200 ps. With 80 ps from the north edge to the gate and the 62 ps enable
+setup, the outside can take at most 909 - 27 - 200 - 80 - 62 = 540 ps. The
+budget of 450 ps leaves 90 ps of that, and 432 ps to the core registers that qualify
+AXI4-Lite requests with it.
+
+``rst_n`` and ``axi_rst_n`` are asynchronous at the top and reach only their
+synchronisers. Their wires are bounded by a maximum delay of one core period,
+without a hold check.
+
+Each partition input is timed as driven by a ``BUFx2_ASAP7_75t_R`` and each
+output as loaded with 10 fF, which is about 60 um of top wire before the first
+repeater. The partitions' timing views are written without the driving cell,
+because the top adds its own.
+
+
+Model checking
+==============
+
+The miss-merge and fill protocol is checked in Rumur before its RTL is written,
+with two models at the smallest size at which requests collide. Their results
+are not yet recorded here.
+
+The message model covers both units, a two-entry miss-merge table, L2 with the
+fill buffer's credits and the link reset, the two fill beats, the completion
+report and the texel return. A message that a state does not expect is an
+error. It checks that no referenced slot is overwritten, that a quad returns the
+data of the line it asked for, that each unit's texels return in order, and that
+the protocol cannot deadlock.
+
+The pipeline model follows T2, T3, the line state and the table cycle by cycle
+for one set, two ways, two units and two table entries, with only the stalls and
+bypasses stated in this document. It includes the read-modify-write of fill
+completion and completions held for back-to-back entries. It checks that each
+dispatched quad reads the line it resolved for, that no referenced or pending
+way becomes a victim, and that the pipeline cannot deadlock. A constant adds the
+late change, and the model is run with and without it. Without it the model
+must show the duplicate fill, and with it the duplicate must not occur.
+
+``make model`` runs both models outside CI.
+
+
+Duplicate fill and the late change
+==================================
+
+Take a fill completion whose read is in cycle C. A quad of the unit that did
+not allocate the line, with its T2 in C, reads the old tags. If it does not
+stall, its T3 in C+1 finds the table entry already freed and the way not yet
+valid, so it allocates again. The line is then fetched twice and held in two
+ways. The data stays right, because both copies come from L2, and a later hit
+on both ways takes the lower way. Since a stalled quad reads its tags again,
+this window is exactly one cycle wide. It is the frozen design's known escape,
+and the testbench reports it as ``duplicate_fills``.
+
+The late change removes it inside the tag partition, next to its macros. T3
+compares each new miss against the line whose completion was read in the
+previous cycle, and a match stalls the quad instead of allocating, so it reads
+its tags again and hits. The change keeps the partition's outline, pins and
+macros, and leaves the bank partitions and the top untouched.
+
+
+Verification
+============
+
+The specification and a Python reference model come first, then the RTL. The
+self-checking top-level testbench is written from the specification by another
+engineer, and the sustained workload run also gives the activity for power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - Content
+     - Figure and limit
+   * - ``test=workload``
+     - sustained traffic on both units at 95 to 99% hits
+     - ``quads_per_cycle`` at least 1.2, ``u0_hit_pct`` and ``u1_hit_pct``
+       between 95 and 99, ``duplicate_fills``
+   * - ``test=conflict``
+     - both units on the same banks
+     - ``min_unit_share_pct`` at least 45
+   * - ``test=latency``
+     - single quads on an idle cache
+     - ``hit_latency_cycles`` within the limit of Hit latency
+   * - ``test=core_reset``, ``test=axi_reset``
+     - each reset alone in mid-traffic, with an access in the first cycle
+       after it ends
+     -
+   * - ``test=invalidate``, ``test=errors``
+     - invalidate with misses outstanding, error quads, AXI4-Lite errors
+     -
+   * - ``test=full``, ``test=ways``
+     - all queues and tables full, all ways pending or referenced, evictions
+       between T2 and T3
+     - ``fill_beats_per_cycle``, ``u1_quads_per_cycle_u0_stalled``
+   * - ``test=dupfill``
+     - the duplicate-fill window and back-to-back completions
+     - ``directed_duplicate_fills``
+   * - ``test=replacement``
+     - a serialized access stream checked against the reference model
+     -
+   * - ``test=random``
+     - random traffic, ready stalls and L2 latency
+     -
+
+
+Measured cell counts
+====================
+
+Cell counts at the first synthesis of each level, with scan, are entered here.
+No level has been synthesized yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Planned
+     - Measured
+     - Flip-flops
+     - Area (um2)
+   * - ``tc_bank``, depth 4
+     - 20,000
+     - not run
+     - not run
+     - not run
+   * - ``tc_bank``, depth 6
+     - 20,000
+     - not run
+     - not run
+     - not run
+   * - ``tc_tag``
+     - 22,000
+     - not run
+     - not run
+     - not run
+   * - ``mardan_tc`` own cells
+     - 12,000
+     - not run
+     - not run
+     - not run
