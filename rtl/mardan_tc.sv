@@ -128,10 +128,9 @@ module mardan_tc (
   logic        ctl_idle;
 
   logic [3:0]        fill_valid;
-  logic [8:0]        fill_row;
-  logic [5:0]        fill_id;
-  logic [255:0]      fill_low;
-  logic [255:0]      fill_high;
+  logic [3:0][8:0]   fill_row;
+  logic [3:0][5:0]   fill_id;
+  logic [3:0][255:0] fill_data;
   logic [3:0]        fill_done;
   logic [3:0][5:0]   fill_done_id;
 
@@ -206,9 +205,9 @@ module mardan_tc (
     .rd1_row      (disp1_row),
     .rd1_credit   (rd1_credit[0]),
     .fill_valid   (fill_valid[0]),
-    .fill_row     (fill_row),
-    .fill_id      (fill_id),
-    .fill_data    (fill_low),
+    .fill_row     (fill_row[0]),
+    .fill_id      (fill_id[0]),
+    .fill_data    (fill_data[0]),
     .fill_done    (fill_done[0]),
     .fill_done_id (fill_done_id[0]),
     .rq0_valid    (rq0_valid[0]),
@@ -233,9 +232,9 @@ module mardan_tc (
     .rd1_row      (disp1_row),
     .rd1_credit   (rd1_credit[1]),
     .fill_valid   (fill_valid[1]),
-    .fill_row     (fill_row),
-    .fill_id      (fill_id),
-    .fill_data    (fill_high),
+    .fill_row     (fill_row[1]),
+    .fill_id      (fill_id[1]),
+    .fill_data    (fill_data[1]),
     .fill_done    (fill_done[1]),
     .fill_done_id (fill_done_id[1]),
     .rq0_valid    (rq0_valid[1]),
@@ -260,9 +259,9 @@ module mardan_tc (
     .rd1_row      (disp1_row),
     .rd1_credit   (rd1_credit[2]),
     .fill_valid   (fill_valid[2]),
-    .fill_row     (fill_row),
-    .fill_id      (fill_id),
-    .fill_data    (fill_low),
+    .fill_row     (fill_row[2]),
+    .fill_id      (fill_id[2]),
+    .fill_data    (fill_data[2]),
     .fill_done    (fill_done[2]),
     .fill_done_id (fill_done_id[2]),
     .rq0_valid    (rq0_valid[2]),
@@ -287,9 +286,9 @@ module mardan_tc (
     .rd1_row      (disp1_row),
     .rd1_credit   (rd1_credit[3]),
     .fill_valid   (fill_valid[3]),
-    .fill_row     (fill_row),
-    .fill_id      (fill_id),
-    .fill_data    (fill_high),
+    .fill_row     (fill_row[3]),
+    .fill_id      (fill_id[3]),
+    .fill_data    (fill_data[3]),
     .fill_done    (fill_done[3]),
     .fill_done_id (fill_done_id[3]),
     .rq0_valid    (rq0_valid[3]),
@@ -338,6 +337,7 @@ module mardan_tc (
     .disp_sector_a (disp0_sector_a),
     .disp_sector_b (disp0_sector_b),
     .disp_select   (disp0_select),
+    .rd_credit     (rd0_credit),
     .rq_valid      (rq0_valid),
     .rq_data       (rq0_data),
     .rq_pop        (rq0_pop),
@@ -385,6 +385,7 @@ module mardan_tc (
     .disp_sector_a (disp1_sector_a),
     .disp_sector_b (disp1_sector_b),
     .disp_select   (disp1_select),
+    .rd_credit     (rd1_credit),
     .rq_valid      (rq1_valid),
     .rq_data       (rq1_data),
     .rq_pop        (rq1_pop),
@@ -425,8 +426,7 @@ module mardan_tc (
     .fill_valid     (fill_valid),
     .fill_row       (fill_row),
     .fill_id        (fill_id),
-    .fill_low       (fill_low),
-    .fill_high      (fill_high),
+    .fill_data      (fill_data),
     .fill_done      (fill_done),
     .fill_done_id   (fill_done_id),
     .done_valid     (done_valid),

@@ -16,10 +16,9 @@ module tc_fill_path
   output logic              l2_fill_credit,
 
   output logic [3:0]        fill_valid,
-  output logic [8:0]        fill_row,
-  output logic [5:0]        fill_id,
-  output logic [255:0]      fill_low,
-  output logic [255:0]      fill_high,
+  output logic [3:0][8:0]   fill_row,
+  output logic [3:0][5:0]   fill_id,
+  output logic [3:0][255:0] fill_data,
   input  logic [3:0]        fill_done,
   input  logic [3:0][5:0]   fill_done_id,
 
@@ -44,13 +43,10 @@ module tc_fill_path
 
   // fill buffer, one entry per L2 credit, written straight from the port
   logic [ENTRIES-1:0]              entry_busy;
-  logic [ENTRIES-1:0]              entry_ready;
   logic [2*ENTRIES-1:0]            entry_sent;
   logic [ENTRIES-1:0][ENTRIES-1:0] older;
   logic [ENTRIES-1:0]              free_entry;
   logic [ENTRIES-1:0]              allocate;
-  logic [ENTRIES-1:0]              arrived;
-  logic [5:0]                      arrived_id;
   logic [6*ENTRIES-1:0]            entry_id;
   logic [ENTRIES-1:0]              entry_beat;
   logic [9*ENTRIES-1:0]            entry_row;
@@ -86,32 +82,25 @@ module tc_fill_path
 
     logic [5:0]   id;
     logic         beat;
+    logic [8:0]   row;
     logic [511:0] data;
 
     always_ff @(posedge entry_clk[i]) begin
       id <= l2_fill_id;
       beat <= l2_fill_beat;
+      row <= row_table[l2_fill_id];
       data <= l2_fill_data;
     end
 
     assign entry_id[6*i +: 6] = id;
     assign entry_beat[i] = beat;
+    assign entry_row[9*i +: 9] = row;
     assign entry_data[512*i +: 512] = data;
   end
 
-  // row lookup in the cycle after arrival
-  always_ff @(posedge clk) begin
-    arrived_id <= l2_fill_id;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (arrived[i]) begin
-        entry_row[9*i +: 9] <= row_table[arrived_id];
-      end
-    end
-  end
-
-  // the oldest entry with a sector whose bank holds a fill credit sends,
-  // both of its sectors in one cycle when both banks have room
-  logic [3:0][CREDIT_BITS-1:0] bank_credit;
+  // the oldest entry with a sector whose bank register has room sends,
+  // both of its sectors in one cycle when both registers have room
+  logic [3:0]                  hold_valid;
   logic [3:0]                  bank_open;
   logic [2*ENTRIES-1:0]        sendable;
   logic [ENTRIES-1:0]          eligible;
@@ -121,11 +110,11 @@ module tc_fill_path
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      bank_open[k] = bank_credit[k] != '0;
+      bank_open[k] = !hold_valid[k] | fill_valid[k];
     end
     for (int i = 0; i < ENTRIES; i++) begin
       for (int h = 0; h < 2; h++) begin
-        sendable[2*i+h] = entry_ready[i] & !entry_sent[2*i+h] & (entry_beat[i] ? bank_open[2+h] : bank_open[h]);
+        sendable[2*i+h] = entry_busy[i] & !entry_sent[2*i+h] & (entry_beat[i] ? bank_open[2+h] : bank_open[h]);
       end
       eligible[i] = |sendable[2*i +: 2];
     end
@@ -134,39 +123,92 @@ module tc_fill_path
     end
   end
 
+  logic [3:0]   send_valid;
+  logic [8:0]   send_row;
+  logic [5:0]   send_id;
+  logic [511:0] send_data;
+
   always_comb begin
-    fill_valid = '0;
-    fill_row = '0;
-    fill_id = '0;
-    fill_low = '0;
-    fill_high = '0;
+    send_valid = '0;
+    send_row = '0;
+    send_id = '0;
+    send_data = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      fill_valid = fill_valid | ({4{winner[i]}} & (entry_beat[i] ? {sendable[2*i +: 2], 2'b00} : {2'b00, sendable[2*i +: 2]}));
-      fill_row = fill_row | ({9{winner[i]}} & entry_row[9*i +: 9]);
-      fill_id = fill_id | ({6{winner[i]}} & entry_id[6*i +: 6]);
-      fill_low = fill_low | ({256{winner[i]}} & entry_data[512*i +: 256]);
-      fill_high = fill_high | ({256{winner[i]}} & entry_data[512*i+256 +: 256]);
+      send_valid = send_valid | ({4{winner[i]}} & (entry_beat[i] ? {sendable[2*i +: 2], 2'b00} : {2'b00, sendable[2*i +: 2]}));
+      send_row = send_row | ({9{winner[i]}} & entry_row[9*i +: 9]);
+      send_id = send_id | ({6{winner[i]}} & entry_id[6*i +: 6]);
+      send_data = send_data | ({512{winner[i]}} & entry_data[512*i +: 512]);
     end
     for (int i = 0; i < ENTRIES; i++) begin
       sent_next[2*i +: 2] = entry_sent[2*i +: 2] | ({2{winner[i]}} & sendable[2*i +: 2]);
-      freed[i] = entry_ready[i] & (&sent_next[2*i +: 2]);
+      freed[i] = entry_busy[i] & (&sent_next[2*i +: 2]);
     end
+  end
+
+  // output register of each bank
+  // Every fill input of a bank comes from a flop here, so the entry choice and the wire to the
+  // bank are timed in separate cycles. A held sector is offered only while the bank holds a fill
+  // credit, and fill_done joins the credit for the next cycle, so a credit comes back three
+  // cycles after it was spent, as without the register.
+  logic [3:0][CREDIT_BITS-1:0] bank_credit;
+  logic [3:0][CREDIT_BITS-1:0] credit_next;
+  logic [3:0]                  hold_next;
+  logic [3:0]                  bank_clk;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      credit_next[k] = bank_credit[k] + CREDIT_BITS'(fill_done[k]) - CREDIT_BITS'(fill_valid[k]);
+      hold_next[k] = send_valid[k] | (hold_valid[k] & !fill_valid[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (!rst_n) begin
+        bank_credit[k] <= CREDIT_BITS'(FILL_QUEUE_DEPTH);
+        hold_valid[k] <= 1'b0;
+        fill_valid[k] <= 1'b0;
+      end else begin
+        bank_credit[k] <= credit_next[k];
+        hold_valid[k] <= hold_next[k];
+        fill_valid[k] <= hold_next[k] & (credit_next[k] != '0);
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_bank
+    tc_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (send_valid[k]),
+      .test_enable (test_mode),
+      .gated_clk   (bank_clk[k])
+    );
+
+    logic [8:0]   row;
+    logic [5:0]   id;
+    logic [255:0] data;
+
+    always_ff @(posedge bank_clk[k]) begin
+      row <= send_row;
+      id <= send_id;
+      data <= send_data[256*(k%2) +: 256];
+    end
+
+    assign fill_row[k] = row;
+    assign fill_id[k] = id;
+    assign fill_data[k] = data;
   end
 
   // older[i][j] is set when entry j arrived before entry i
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_busy <= '0;
-      entry_ready <= '0;
       entry_sent <= '0;
-      arrived <= '0;
     end else begin
       entry_busy <= (entry_busy & ~freed) | allocate;
-      entry_ready <= (entry_ready & ~freed) | arrived;
       for (int i = 0; i < ENTRIES; i++) begin
         entry_sent[2*i +: 2] <= freed[i] ? 2'b00 : sent_next[2*i +: 2];
       end
-      arrived <= allocate;
     end
   end
 
@@ -176,17 +218,6 @@ module tc_fill_path
         older[i] <= entry_busy;
       end else begin
         older[i] <= older[i] & ~allocate;
-      end
-    end
-  end
-
-  // fill credits of each bank
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (!rst_n) begin
-        bank_credit[k] <= CREDIT_BITS'(FILL_QUEUE_DEPTH);
-      end else begin
-        bank_credit[k] <= bank_credit[k] + CREDIT_BITS'(fill_done[k]) - CREDIT_BITS'(fill_valid[k]);
       end
     end
   end
@@ -276,6 +307,15 @@ module tc_fill_path
     end
   end
 
-  assign empty = !(|entry_busy) & !(|written) & !(|held) & !done_valid & !(|sector_count);
+  logic banks_drained;
+
+  always_comb begin
+    banks_drained = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      banks_drained = banks_drained & !hold_valid[k] & (bank_credit[k] == CREDIT_BITS'(FILL_QUEUE_DEPTH));
+    end
+  end
+
+  assign empty = !(|entry_busy) & banks_drained & !(|written) & !(|held) & !done_valid & !(|sector_count);
 
 endmodule

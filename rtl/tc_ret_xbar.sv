@@ -10,6 +10,7 @@ module tc_ret_xbar
   input  logic [1:0]       disp_sector_b,
   input  logic [11:0]      disp_select,
 
+  input  logic [3:0]       rd_credit,
   input  logic [3:0]       rq_valid,
   input  logic [3:0][255:0] rq_data,
   output logic [3:0]       rq_pop,
@@ -92,11 +93,40 @@ module tc_ret_xbar
     end
   end
 
+  // sectors held for this unit in each bank's return queue
+  // A bank pulses rd_credit in the cycle whose closing edge puts the sector in its return queue,
+  // so a non-zero count means that the bank's head is valid. The pop then starts from flops
+  // beside this edge, not from rq_valid across the die.
+  localparam int HELD_BITS = $clog2(RETURN_QUEUE_DEPTH + 1);
+
+  logic [3:0][HELD_BITS-1:0] held;
+  logic [3:0]                present;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= '0;
+      present <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        held[k] <= held[k] + HELD_BITS'(rd_credit[k]) - HELD_BITS'(rq_pop[k]);
+        present[k] <= rd_credit[k] | (held[k] > HELD_BITS'(1)) | (present[k] & !rq_pop[k]);
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        assert (!rq_pop[k] || rq_valid[k]);
+      end
+    end
+  end
+
   // pop both sectors once they head their return queues and the buffer has room
   logic first_valid;
   logic second_valid;
 
-  assign pop = head_valid & !second_valid & (&(rq_valid | ~head_mask));
+  assign pop = head_valid & !second_valid & (&(present | ~head_mask));
   assign rq_pop = {4{pop}} & head_mask;
 
   // the second entry joins the chunk select as a ninth input, and the

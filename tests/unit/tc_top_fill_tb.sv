@@ -20,10 +20,9 @@ module tc_top_fill_tb;
   logic [511:0]      l2_fill_data = '0;
   logic              l2_fill_credit;
   logic [3:0]        fill_valid;
-  logic [8:0]        fill_row;
-  logic [5:0]        fill_id;
-  logic [255:0]      fill_low;
-  logic [255:0]      fill_high;
+  logic [35:0]       fill_row;
+  logic [23:0]       fill_id;
+  logic [1023:0]     fill_data;
   logic [3:0]        fill_done = '0;
   logic [23:0]       fill_done_id = '0;
   logic              done_valid;
@@ -45,8 +44,7 @@ module tc_top_fill_tb;
     .fill_valid     (fill_valid),
     .fill_row       (fill_row),
     .fill_id        (fill_id),
-    .fill_low       (fill_low),
-    .fill_high      (fill_high),
+    .fill_data      (fill_data),
     .fill_done      (fill_done),
     .fill_done_id   (fill_done_id),
     .done_valid     (done_valid),
@@ -80,6 +78,7 @@ module tc_top_fill_tb;
   logic [8:0] row [IDS];
   bit beat_sent [IDS][2];
   int written [IDS];
+  int missed_cycle [IDS];
   int l2_credits;
   int beats = 0;
   int dones = 0;
@@ -142,21 +141,6 @@ module tc_top_fill_tb;
         end
       end
 
-      // banks take sectors under their credits
-      for (int k = 0; k < 4; k++) begin
-        if (fill_valid[k]) begin
-          checks++;
-          if (bank_count[k] >= BANK_DEPTH) begin
-            fail($sformatf("bank %0d fill queue overflow", k));
-          end else begin
-            bank_queue_id[k][bank_count[k]] = fill_id;
-            bank_queue_row[k][bank_count[k]] = fill_row;
-            bank_queue_data[k][bank_count[k]] = k % 2 ? fill_high : fill_low;
-            bank_count[k]++;
-          end
-        end
-      end
-
       // banks write sectors and report them
       fill_done <= '0;
       for (int k = 0; k < 4; k++) begin
@@ -184,6 +168,22 @@ module tc_top_fill_tb;
         end
       end
 
+      // banks take sectors under their credits, a sector pushed at this edge
+      // is written at the next edge at the earliest, as in the bank
+      for (int k = 0; k < 4; k++) begin
+        if (fill_valid[k]) begin
+          checks++;
+          if (bank_count[k] >= BANK_DEPTH) begin
+            fail($sformatf("bank %0d fill queue overflow", k));
+          end else begin
+            bank_queue_id[k][bank_count[k]] = fill_id[6*k +: 6];
+            bank_queue_row[k][bank_count[k]] = fill_row[9*k +: 9];
+            bank_queue_data[k][bank_count[k]] = fill_data[256*k +: 256];
+            bank_count[k]++;
+          end
+        end
+      end
+
       // completions reach the tag once, after all four sectors
       if (done_valid) begin
         checks++;
@@ -205,6 +205,7 @@ module tc_top_fill_tb;
           beat_sent[id][0] = 1'b0;
           beat_sent[id][1] = 1'b0;
           row[id] = 9'($urandom);
+          missed_cycle[id] = cycles;
           miss_valid <= 1'b1;
           miss_id <= 6'(id);
           miss_row <= row[id];
@@ -219,7 +220,7 @@ module tc_top_fill_tb;
         answered = 1'b0;
         for (int n = 0; n < IDS; n++) begin
           id = (start + n) % IDS;
-          if (!answered && state[id] == 1 && !(miss_valid && miss_id == id)) begin
+          if (!answered && state[id] == 1 && missed_cycle[id] < cycles) begin
             answered = 1'b1;
             beat = beat_sent[id][0] ? 1 : beat_sent[id][1] ? 0 : $urandom % 2;
             beat_sent[id][beat] = 1'b1;

@@ -13,6 +13,7 @@ module tc_top_return_tb;
   logic [1:0]        disp_sector_a = '0;
   logic [1:0]        disp_sector_b = '0;
   logic [11:0]       disp_select = '0;
+  logic [3:0]        rd_credit = '0;
   logic [3:0]        rq_valid;
   logic [1023:0]     rq_data;
   logic [3:0]        rq_pop;
@@ -30,6 +31,7 @@ module tc_top_return_tb;
     .disp_sector_a (disp_sector_a),
     .disp_sector_b (disp_sector_b),
     .disp_select   (disp_select),
+    .rd_credit     (rd_credit),
     .rq_valid      (rq_valid),
     .rq_data       (rq_data),
     .rq_pop        (rq_pop),
@@ -50,12 +52,17 @@ module tc_top_return_tb;
     end
   endtask
 
-  // bank return queues, each sector arriving a few cycles after dispatch
+  // banks grant each read a few cycles after dispatch, pulse its credit, and
+  // put its sector in the return queue at the end of the credit cycle
   localparam int SLOTS = 64;
+  localparam int RETURN_DEPTH = tc_pkg::RETURN_QUEUE_DEPTH;
   logic [255:0] bank_sector [4][SLOTS];
   int           bank_due [4][SLOTS];
   int           bank_read [4];
   int           bank_write [4];
+  logic [255:0] granted [4];
+  logic [255:0] stored [4][RETURN_DEPTH+1];
+  int           stored_count [4];
   logic [3:0]   head_valid = '0;
   logic [255:0] head_data [4];
   logic [511:0] expected [$];
@@ -70,6 +77,10 @@ module tc_top_return_tb;
   int ready_rate = 100;
   int delay_max = 0;
   bit running = 1'b0;
+  bit single = 1'b0;
+  int dispatch_cycle = 0;
+  int latency_min = 1000;
+  int latency_max = 0;
   logic [511:0] held_data;
   bit held = 1'b0;
 
@@ -115,6 +126,7 @@ module tc_top_return_tb;
     for (int k = 0; k < 4; k++) begin
       bank_read[k] = 0;
       bank_write[k] = 0;
+      stored_count[k] = 0;
     end
   end
 
@@ -122,6 +134,7 @@ module tc_top_return_tb;
     if (!rst_n) begin
       disp_valid <= 1'b0;
       head_valid <= '0;
+      rd_credit <= '0;
     end else begin
       cycles++;
 
@@ -142,16 +155,30 @@ module tc_top_return_tb;
         events++;
       end
 
-      // bank queues: pop, then refill the head register from sectors that are due
+      // bank queues: pop, push the sector granted a cycle ago, then grant the next read
       for (int k = 0; k < 4; k++) begin
-        if (rq_pop[k] || !head_valid[k]) begin
-          if (bank_read[k] != bank_write[k] && bank_due[k][bank_read[k] % SLOTS] <= cycles) begin
-            head_valid[k] <= 1'b1;
-            head_data[k] <= bank_sector[k][bank_read[k] % SLOTS];
-            bank_read[k]++;
-          end else begin
-            head_valid[k] <= 1'b0;
+        if (rq_pop[k] && stored_count[k] != 0) begin
+          for (int q = 0; q < RETURN_DEPTH; q++) begin
+            stored[k][q] = stored[k][q + 1];
           end
+          stored_count[k]--;
+        end
+        if (rd_credit[k]) begin
+          checks++;
+          if (stored_count[k] >= RETURN_DEPTH) begin
+            fail($sformatf("bank %0d return queue overflow", k));
+          end else begin
+            stored[k][stored_count[k]] = granted[k];
+            stored_count[k]++;
+          end
+        end
+        head_valid[k] <= stored_count[k] != 0;
+        head_data[k] <= stored_count[k] != 0 ? stored[k][0] : 'x;
+        rd_credit[k] <= 1'b0;
+        if (bank_read[k] != bank_write[k] && bank_due[k][bank_read[k] % SLOTS] <= cycles && stored_count[k] < RETURN_DEPTH) begin
+          rd_credit[k] <= 1'b1;
+          granted[k] = bank_sector[k][bank_read[k] % SLOTS];
+          bank_read[k]++;
         end
       end
 
@@ -163,6 +190,10 @@ module tc_top_return_tb;
         end
         held = !tex_ready;
         held_data = tex_data;
+        if (single && !held) begin
+          latency_min = cycles - dispatch_cycle < latency_min ? cycles - dispatch_cycle : latency_min;
+          latency_max = cycles - dispatch_cycle > latency_max ? cycles - dispatch_cycle : latency_max;
+        end
         if (tex_ready) begin
           if (expected.size() == 0) begin
             fail("texels with none expected");
@@ -178,7 +209,8 @@ module tc_top_return_tb;
 
       // dispatch under the outstanding limit
       disp_valid <= 1'b0;
-      if (running && outstanding + (disp_valid ? 1 : 0) < LIMIT && ($urandom % 100) < dispatch_rate) begin
+      if (running && outstanding + (disp_valid ? 1 : 0) < LIMIT && ($urandom % 100) < dispatch_rate
+          && !(single && (disp_valid || outstanding != 0 || expected.size() != 0))) begin
         a = 2'($urandom);
         b = 2'($urandom);
         if (b == a) begin
@@ -201,6 +233,7 @@ module tc_top_return_tb;
       end
       if (disp_valid) begin
         outstanding++;
+        dispatch_cycle = cycles;
       end
     end
   end
@@ -214,8 +247,20 @@ module tc_top_return_tb;
     rst_n <= 1'b1;
     @(posedge clk);
 
-    // back to back with the port always ready
+    // single quads on an idle path, dispatch register to texels at the port
+    // in exactly five cycles, as cycles 5 to 10 of a hit
     running = 1'b1;
+    single = 1'b1;
+    repeat (400) @(posedge clk);
+    single = 1'b0;
+    repeat (20) @(posedge clk);
+    $display("dispatch to texels, idle: %0d to %0d cycles", latency_min, latency_max);
+    checks++;
+    if (latency_min != 5 || latency_max != 5) begin
+      fail("return path latency is not five cycles");
+    end
+
+    // back to back with the port always ready
     start_returned = returned;
     start_cycles = cycles;
     repeat (2000) @(posedge clk);
