@@ -96,7 +96,12 @@ set_input_delay {*}$outside -min 0 [get_ports clk_div_phase]
 
 # scan, and the test controls that only the flow leaves free
 set scan_budget [expr {0.3 * $clk_period}]
-set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
+
+# in the flow's own mode the test controls are timed at the functional period, where they never
+# switch, so they get no budget there and their trees stay short without holding up repair
+set control_budget [expr {$timing_mode eq "flow" ? 0 : $scan_budget}]
+set_input_delay {*}$outside -max $control_budget [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en test_mode}]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,97 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+BUILD := $(CURDIR)/build
+FLOW_VARIANT ?= base
+PARTITIONS := tc_bank tc_tag
+LEVELS := $(PARTITIONS) mardan_tc
+
+export TMPDIR ?= /tmp
+
+# the platform overwrites DONT_USE_CELLS, so the list goes on the command line.
+# DFFHQx4 has no scan twin and is barred, which leaves synthesis the DFFHQN flops.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+# synthesis maps to LVT and RVT only, and SLVT comes from timing repair alone
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(if $(2),$(2),$(DONT_USE))'
+results = $(BUILD)/flow/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)
+plan = $(BUILD)/flow/$(1)/floorplan/$(FLOW_VARIANT)
+views = $(BUILD)/views/$(1)
+
+.PHONY: all synth floorplan place views images ci ci-place check-floorplan model
+all: place
+
+synth: $(addprefix synth-,$(LEVELS))
+floorplan: $(addprefix floorplan-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+views: $(addprefix views-,$(PARTITIONS))
+check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
+images: $(addprefix image-,$(LEVELS))
+
+# one level through placement
+define level
+.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) check-floorplan-$(1) image-$(1) clean-$(1)
+
+synth-$(1): $(2)
+	$$(call orfs,$(1),$$(SYNTH_DONT_USE)) synth
+
+$(call plan,$(1))/floorplan.mk: $(call results,$(1))/1_synth.odb flow/floorplan/$(1).py flow/floorplan/plan.py
+	openroad -python -exit flow/floorplan/$(1).py --odb $$< --out $$(@D)
+
+floorplan-$(1): synth-$(1)
+	$$(MAKE) --no-print-directory $(call plan,$(1))/floorplan.mk
+	$$(call orfs,$(1)) floorplan
+
+global-place-$(1): floorplan-$(1)
+	$$(call orfs,$(1)) 3_3_place_gp
+
+place-$(1): floorplan-$(1)
+	$$(call orfs,$(1)) place
+
+check-floorplan-$(1):
+	openroad -python -exit flow/check_floorplan.py --level $(1) \
+		--odb $(call results,$(1))/3_place.odb --config flow/$(1)/config.mk
+
+image-$(1):
+	mkdir -p $(BUILD)/flow/images doc/img
+	IMAGE_ODB=$(call results,$(1))/3_place.odb IMAGE_FILE=$(BUILD)/flow/images/$(1)_place.png \
+		QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(TMPDIR)/runtime-$(USER) \
+		openroad -no_init -gui -exit flow/save_image.tcl
+	convert $(BUILD)/flow/images/$(1)_place.png -resize 480x480 -colors 64 doc/img/$(1).png
+
+clean-$(1):
+	rm -rf $(BUILD)/flow/$(1)
+endef
+
+$(foreach partition,$(PARTITIONS),$(eval $(call level,$(partition),)))
+$(eval $(call level,mardan_tc,views))
+
+# partition views for the top, one corner a session. Views of the placed
+# partitions serve until they are routed, and figures that rest on them are estimates.
+VIEW_SOURCE ?= 3_place
+CORNER_NAMES := slow typical fast
+
+define partition_views
+.PHONY: views-$(1)
+views-$(1): place-$(1)
+	mkdir -p $(call views,$(1))
+	$$(foreach corner,$$(CORNER_NAMES),$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
+		RUN_LOG_NAME_STEM=views_$$(corner) CORNERS=$$(corner) VIEW_SOURCE=$$(VIEW_SOURCE) \
+		VIEW_DIR=$(call views,$(1)) &&) true
+endef
+
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
+
+# the tag partition through global placement
+ci-place:
+	bash flow/ci_place.sh
+
+ci: ci-place
+
+model:
+	bash model/run_models.sh
+
+# tests and sign-off

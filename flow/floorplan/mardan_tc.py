@@ -1,0 +1,92 @@
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from plan import Design, ROW_HEIGHT, SITE_WIDTH, Script, arguments, snap, snap_down  # noqa: E402
+
+NORTH_STRIP = 34.0
+SIDE_STRIP = 20.0
+SOUTH_MARGIN = 27.0
+CHANNEL = 11.8
+KEEP_OUT = 25.0
+EDGE = 1.08
+SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+
+options = arguments("top floorplan")
+design = Design(options.odb)
+script = Script(options.out)
+
+# hardened partitions, bank k by the number in its instance name
+banks = {}
+for inst in design.macros("tc_bank"):
+    number = re.search(r"(\d+)$", inst.getName())
+    banks[int(number.group(1))] = inst
+tags = design.macros("tc_tag")
+if sorted(banks) != [0, 1, 2, 3] or len(tags) != 1:
+    raise SystemExit("expected u_bank0 to u_bank3 and one tc_tag in mardan_tc")
+tag = tags[0]
+bank_width, bank_height = design.size(banks[0])
+tag_width, tag_height = design.size(tag)
+
+# die from the partitions, the strips and the channels, then widened or raised to 2:1
+span = 2 * bank_height + CHANNEL
+width = 2 * SIDE_STRIP + 2 * bank_width + 2 * CHANNEL + tag_width
+height = SOUTH_MARGIN + max(span, tag_height) + NORTH_STRIP
+die_height = snap(max(height, width / 2), ROW_HEIGHT)
+die_width = snap(2 * die_height, SITE_WIDTH)
+side_strip = (die_width - (2 * bank_width + 2 * CHANNEL + tag_width)) / 2
+south = SOUTH_MARGIN + (die_height - height) / 2
+script.outline((0, 0, die_width, die_height), (EDGE, EDGE, die_width - EDGE, die_height - EDGE))
+
+# banks in two columns beside the tag, all in R0
+west_x = snap(side_strip, SITE_WIDTH)
+tag_x = snap_down(west_x + bank_width + CHANNEL, SITE_WIDTH)
+east_x = snap_down(tag_x + tag_width + CHANNEL, SITE_WIDTH)
+south_y = snap(south + max(0.0, (tag_height - span) / 2), ROW_HEIGHT)
+north_y = snap_down(south_y + bank_height + CHANNEL, ROW_HEIGHT)
+tag_y = snap(south_y + (span - tag_height) / 2, ROW_HEIGHT)
+script.macro_comment("banks 0 and 2 on unit 0's side, 1 and 3 on unit 1's side")
+for number, inst in sorted(banks.items()):
+    x = west_x if number % 2 == 0 else east_x
+    y = north_y if number < 2 else south_y
+    script.place_macro(inst.getName(), x, y, "R0")
+script.macro_comment("tag partition in the middle, as far from one unit as from the other")
+script.place_macro(tag.getName(), tag_x, tag_y, "R0")
+
+# keep-out for the power team's sensor
+keep_out = (die_width - KEEP_OUT, 0.0, die_width, KEEP_OUT)
+script.macro_comment("south-east keep-out, clear of cells and signal routing")
+script.macro_line("set keep_out {%.3f %.3f %.3f %.3f}" % keep_out)
+script.macro_line("set keep_out_layers {%s}" % " ".join(SIGNAL_LAYERS))
+script.macro_line("source $::env(PROJECT_FLOW)/keep_out.tcl")
+
+# ports by interface and side
+low = EDGE
+high = die_height - EDGE
+unit0 = design.ports(r"^u0_")
+unit1 = design.ports(r"^u1_")
+test = design.ports(r"^clk$", r"^rst_n$", r"^axi_rst_n$", r"^test_mode$", r"^scan_")
+north = [name for name in design.ports(r"^l2_", r"^axi_", r"^clk_div_phase$") if name not in test]
+script.pins("left", low, high, unit0, "unit 0 requests and texels")
+script.pins("right", KEEP_OUT + EDGE, high, unit1, "unit 1 requests and texels, above the keep-out")
+script.pins("top", EDGE, die_width - EDGE, north, "L2 miss and fill ports, AXI4-Lite and its phase")
+script.pins("bottom", EDGE, keep_out[0] - EDGE, test, "clock, resets and scan, west of the keep-out")
+leftover = design.unassigned_ports(unit0 + unit1 + north + test)
+if leftover:
+    raise SystemExit("ports without a side: " + " ".join(leftover))
+
+cell_area, cells, flops = design.cell_area()
+script.write([
+    ("top cells", cells),
+    ("top flops", flops),
+    ("top cell area um2 (scan)", "%.1f" % cell_area),
+    ("die um", "%.3f x %.3f" % (die_width, die_height)),
+    ("bank um", "%.3f x %.3f" % (bank_width, bank_height)),
+    ("tag um", "%.3f x %.3f" % (tag_width, tag_height)),
+    ("west and east strips um", "%.3f" % side_strip),
+    ("south margin um", "%.3f" % south_y),
+    ("north strip um", "%.3f" % (die_height - north_y - bank_height)),
+    ("corridors above and below tag um", "%.3f %.3f" % (north_y + bank_height - tag_y - tag_height, tag_y - south_y)),
+])

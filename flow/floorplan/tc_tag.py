@@ -1,0 +1,80 @@
+import math
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from plan import Design, ROW_HEIGHT, SITE_WIDTH, Script, arguments, snap, snap_down  # noqa: E402
+
+UTILIZATION = 0.52
+ASPECT = 154.0 / 84.0
+MACRO_GAP = 2.16
+PIN_GAP = 2.16
+EDGE = 1.08
+MIDDLE_MIN = 12.0
+
+options = arguments("tag partition floorplan")
+design = Design(options.odb)
+script = Script(options.out)
+
+# each unit's tag copy and tag-ahead fifo, unit 0 first by name
+copies = design.macros("fakeram7_64x256")
+fifos = design.macros("fakeregfile_64x64")
+if len(copies) != 2 or len(fifos) != 2:
+    raise SystemExit("expected two fakeram7_64x256 and two fakeregfile_64x64 in tc_tag")
+copy_width, copy_height = design.size(copies[0])
+fifo_width, fifo_height = design.size(fifos[0])
+
+# outline from the scan netlist and the utilization target, upright at 84 by 154
+cell_area, cells, flops = design.cell_area()
+macro_area = design.macro_area()
+core_area = (cell_area + macro_area) / UTILIZATION
+core_width = snap(max(math.sqrt(core_area / ASPECT), 2 * copy_width + MIDDLE_MIN), SITE_WIDTH)
+core_height = snap(core_area / core_width, ROW_HEIGHT)
+die_width = snap(core_width + 2 * EDGE, SITE_WIDTH)
+die_height = snap(core_height + 2 * EDGE, ROW_HEIGHT)
+core_x = snap((die_width - core_width) / 2, SITE_WIDTH)
+core_y = snap((die_height - core_height) / 2, ROW_HEIGHT)
+core_top = core_y + core_height
+core_right = core_x + core_width
+script.outline((0, 0, die_width, die_height), (core_x, core_y, core_right, core_top))
+
+# a column on each unit's edge, tag copy above its fifo, pins turned to the middle
+column_height = copy_height + MACRO_GAP + fifo_height
+fifo_y = snap_down(core_y + (core_height - column_height) / 2, ROW_HEIGHT)
+copy_y = snap(fifo_y + fifo_height + MACRO_GAP, ROW_HEIGHT)
+column_top = copy_y + copy_height
+script.macro_comment("unit 0 on the west edge, mirrored so that its pins face the middle")
+script.place_macro(copies[0].getName(), core_x, copy_y, "MY")
+script.place_macro(fifos[0].getName(), core_x, fifo_y, "MY")
+script.macro_comment("unit 1 on the east edge")
+script.place_macro(copies[1].getName(), core_right - copy_width, copy_y, "R0")
+script.place_macro(fifos[1].getName(), core_right - fifo_width, fifo_y, "R0")
+
+# requests enter above the column and dispatches leave below it
+upper = (column_top + PIN_GAP, core_top)
+lower = (core_y, fifo_y - PIN_GAP)
+requests = [design.ports(r"^req%d_" % unit) for unit in range(2)]
+dispatches = [design.ports(r"^disp%d_" % unit, r"^event_pop%d$" % unit) for unit in range(2)]
+script.pins("left", upper[0], upper[1], requests[0], "unit 0 requests")
+script.pins("left", lower[0], lower[1], dispatches[0], "unit 0 dispatches, read credits and returns")
+script.pins("right", upper[0], upper[1], requests[1], "unit 1 requests")
+script.pins("right", lower[0], lower[1], dispatches[1], "unit 1 dispatches, read credits and returns")
+north = design.ports(r"^miss_", r"^done_", r"^ctl_")
+test = design.ports(r"^clk$", r"^rst_n$", r"^test_mode$", r"^scan_")
+script.pins("top", core_x, core_right, north, "misses, fill completions and control")
+script.pins("bottom", core_x, core_right, test, "clock, reset and scan")
+assigned = sum(requests, []) + sum(dispatches, []) + north + test
+leftover = design.unassigned_ports(assigned)
+if leftover:
+    raise SystemExit("ports without a side: " + " ".join(leftover))
+
+script.write([
+    ("cells", cells),
+    ("flops", flops),
+    ("cell area um2 (scan)", "%.1f" % cell_area),
+    ("macro area um2", "%.1f" % macro_area),
+    ("die um", "%.3f x %.3f" % (die_width, die_height)),
+    ("core um", "%.3f x %.3f" % (core_width, core_height)),
+    ("utilization at floorplan", "%.3f" % ((cell_area + macro_area) / (core_width * core_height))),
+])

@@ -1,0 +1,26 @@
+export DESIGN_NAME = mardan_tc
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# the partitions' own sources stay out, since the top sees them as hardened blocks
+SHARED_FILES := %/tc_pkg.sv %/tc_clock_gate.sv
+PARTITION_FILES := $(filter-out $(SHARED_FILES),$(call design_files,designs/tc_bank.json) $(call design_files,designs/tc_tag.json))
+export VERILOG_FILES = $(filter-out $(PARTITION_FILES),$(call design_files,design.json))
+
+# partitions as hardened blocks, by the views of their own runs
+VIEWS := $(PROJECT_ROOT)/build/views
+export ADDITIONAL_LEFS = $(VIEWS)/tc_bank/tc_bank.lef $(VIEWS)/tc_tag/tc_tag.lef
+export ADDITIONAL_LIBS = $(VIEWS)/tc_bank/tc_bank_slow.lib $(VIEWS)/tc_tag/tc_tag_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(VIEWS)/tc_bank/tc_bank_slow.lib $(VIEWS)/tc_tag/tc_tag_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(VIEWS)/tc_bank/tc_bank_fast.lib $(VIEWS)/tc_tag/tc_tag_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(VIEWS)/tc_bank/tc_bank_typical.lib $(VIEWS)/tc_tag/tc_tag_typical.lib
+
+# power grid and layers of the top
+export PDN_TCL = $(PROJECT_FLOW)/pdn_top.tcl
+export MAX_ROUTING_LAYER = M7
+
+export PLACE_DENSITY = 0.45
+
+# timing-driven placement stopped in its buffering of port nets (RSZ-2008, wire
+# step options empty), so the top relies on the repair after placement
+export GPL_TIMING_DRIVEN = 0

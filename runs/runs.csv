@@ -1,0 +1,9 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
+001,tc_bank,detailed placement,-2.32,-10.78,-9.79,,,8095.9,20233,001-bank-first-placement.rst
+002,tc_tag,synthesis,,,,,,11589.4,72201,002-tag-first-synthesis.rst
+003,tc_bank,detailed placement,-23.72,-11204.6,-10.59,,,8182.1,20809,003-bank-port-budgets.rst
+004,tc_tag,detailed placement,-12.12,-1905.2,-7.24,,,10249.9,52438,004-tag-placement.rst
+005,tc_bank,floorplan check on a perturbed copy,,,,,,,,005-floorplan-check-on-a-bad-copy.rst
+006,mardan_tc,detailed placement,-415.21,-1008570,0.87,,,86051.8,43282,006-top-first-placement.rst
+007,tc_tag,global placement (ci variant),,,,,,10266.0,53131,007-ci-tag-global-placement.rst
+008,mardan_tc,detailed placement,-407.63,-1108710,0.86,,,88442.4,43391,008-top-second-placement.rst
