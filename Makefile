@@ -89,9 +89,47 @@ $(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
 ci-place:
 	bash flow/ci_place.sh
 
-ci: ci-place
-
 model:
 	bash model/run_models.sh
 
 # tests and sign-off
+SIGNOFF_LEVELS := tc_bank tc_tag mardan_tc
+CI_OUT := $(BUILD)/ci
+CI_TAG_PLACED := $(call results,tc_tag)/../ci/3_3_place_gp.odb
+
+.PHONY: bench $(addprefix bench-,$(SIGNOFF_LEVELS)) early $(addprefix early-,$(SIGNOFF_LEVELS)) \
+	unit model-test check-floorplan-bad ci
+
+# lock, design, bench and mutants of one level
+bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(CI_OUT)/bench-$*
+
+bench: $(addprefix bench-,$(SIGNOFF_LEVELS))
+
+# constraints before routing: the tag on its CI placement, the others on a quick netlist
+early-tc_tag:
+	signoff run signoff/tc_tag.toml --early $(CI_TAG_PLACED) --out $(CI_OUT)/early-tc_tag
+
+early-tc_bank early-mardan_tc: early-%:
+	bash flow/early_netlist.sh $* $(CI_OUT)/netlist-$*.v
+	signoff run signoff/$*.toml --early $(CI_OUT)/netlist-$*.v --out $(CI_OUT)/early-$*
+
+early: $(addprefix early-,$(SIGNOFF_LEVELS))
+
+# unit benches of the partitions and the top, and the reference model's own tests
+unit:
+	bash tests/unit/run_bank.sh
+	bash tests/unit/run_tag.sh
+	bash tests/unit/run_top.sh
+
+model-test:
+	python3 model/test_tc_model.py
+
+# the floorplan check must fail on a copy with a turned macro and a moved pin
+check-floorplan-bad:
+	openroad -python -exit tests/cases/perturb_floorplan.py $(CI_TAG_PLACED) $(CI_OUT)/perturbed.odb
+	! openroad -python -exit flow/check_floorplan.py --level tc_tag --odb $(CI_OUT)/perturbed.odb \
+		--config flow/tc_tag/config.mk
+
+ci:
+	bash .ci/checks.sh

@@ -63,3 +63,8 @@ model = ["models/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
+
+# the bench runs the whole top, so the bank partition's memory needs its model here too
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
