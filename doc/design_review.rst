@@ -5,9 +5,9 @@ Mardan-TC design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets. Each finding
 below was shown with a failing case, and the plan was corrected for each one
-before the RTL was written. The last two rows are architecture changes made
-afterwards, while the partitions' interfaces were fixed, and are recorded in the
-same form. Bench runs are named by their ``test`` argument.
+before the RTL was written. Rows 14 onward are changes made afterwards, while
+the interfaces were fixed and the levels placed, and are recorded in the same
+form. Bench runs are named by their ``test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +154,48 @@ same form. Bench runs are named by their ``test`` argument.
        and are served one every two cycles. A held report keeps its entry live
        until its read-modify-write starts.
      - pipeline model (back-to-back completions), ``test=dupfill``
+   * - 16
+     - The return pop loop crosses the die twice in one cycle. Bank 3's
+       ``rq0_valid`` reaches unit 0's return crossbar at the west edge, and
+       the pop must return to the bank in the same cycle. The first top
+       placement missed it by 415 ps.
+     - serious
+     - The return crossbar pops from its own counts of the sectors each bank
+       has granted to the unit (from ``rd*_credit``) less those popped, held
+       in flip-flops beside the unit's edge, so the pop crosses the die once.
+       ``rq*_valid`` is read only by an assertion, and the hit latency stays
+       ten cycles.
+     - next top placement (run 006 shows the failure), ``test=latency``,
+       ``test=workload``
+   * - 17
+     - The bank's fill inputs had no register in the top. The choice of fill
+       buffer entry and the wire to a bank in the south row fell in one cycle
+       and missed by 383 ps at the first top placement.
+     - serious
+     - Each bank's ``fill_*`` inputs come from a top register per bank,
+       counted in the fill credits, and the fill id's row is looked up as the
+       beat arrives.
+     - next top placement (run 006 shows the failure), ``test=full``
+       (``fill_beats_per_cycle``)
+   * - 18
+     - Allocation priority toggled every cycle. A quad that loses priority
+       replays two cycles later and meets the same parity, so a unit whose
+       quads keep conflicting could be starved. Found by reading the RTL.
+     - serious
+     - Priority passes to the other unit only when both units allocate in
+       the same cycle, with unit 0 first after reset.
+     - ``test=conflict`` (``min_unit_share_pct``), tag partition unit bench
+   * - 19
+     - The width of the duplicate window depends on when the entry is freed.
+       Freed at the completion's tag read, a quad of either unit that read its
+       tags one cycle earlier also allocates again, so the window is two
+       cycles and the late change's one-cycle compare leaves one of them.
+       Found by the pipeline model.
+     - serious
+     - The entry is freed on the tag write, which keeps the window to one
+       cycle.
+     - ``make model`` (the late change holds, and the variant freed at the
+       read still shows the duplicate), ``test=dupfill``
+
+Rows 14 to 19 were added after the plan's review and have not had an
+independent review.

@@ -2,11 +2,13 @@
 Mardan-TC integration notes
 ===========================
 
-Mardan-TC is delivered as one hard block of 500 by 250 um, wide side north,
-that contains one tag partition and four bank partitions. It connects to the
-two texture units, to L2, to an AXI4-Lite master, to the clock controller and
-to the power grid. Its ports, registers and protocols are given in the
-interface specification, and its structure in the specification.
+Mardan-TC is delivered as one hard block of about 500 by 250 um, wide side
+north, that contains one tag partition and four bank partitions. The latest
+placement made it 510.8 by 255.4 um, because the tag partition is larger than
+planned, and the size will be fixed with the 2:1 outline at RTL freeze. It
+connects to the two texture units, to L2, to an AXI4-Lite master, to the clock
+controller and to the power grid. Its ports, registers and protocols are given
+in the interface specification, and its structure in the specification.
 
 
 Views
@@ -77,10 +79,10 @@ the edges by interface.
      - ``clk``, ``rst_n``, ``axi_rst_n``, ``test_mode``, ``scan_en``,
        ``scan_in``, ``scan_out``
 
-A keep-out of 25 by 25 um at the south-east corner (x = 475 to 500 um, y = 0 to
-25 um from the block's origin) is reserved for the power team's thermal sensor
-and droop detector. The block places no cell and routes no signal there, and no
-pin stands on the edges it touches.
+A keep-out of 25 by 25 um at the south-east corner (the last 25 um in x and the
+first 25 um in y from the block's origin) is reserved for the power team's
+thermal sensor and droop detector. The block places no cell and routes no
+signal there, and no pin stands on the edges it touches.
 
 
 Port budgets
@@ -116,12 +118,15 @@ to the chip's scan controller.
 Resets and the L2 link
 ======================
 
-``rst_n`` and ``axi_rst_n`` may be driven asynchronously, and each must stay low
-for at least four cycles of its clock, with the clocks running. ``rst_n`` is
-also the reset of the L2 link, so the L2 side must take the same reset and, on
-it, drop all misses outstanding from the block, send no beat for any of them,
-and restore its four fill credits. The AXI4-Lite master must be reset with
-``axi_rst_n``.
+``rst_n`` and ``axi_rst_n`` may be driven asynchronously, and each must stay
+low for at least four cycles of its clock, with the clocks running. The block
+keeps running for up to three core cycles after ``rst_n`` falls (four inside
+the partitions), and a transfer at its ports in that window is lost with the
+reset. The texture units must therefore be reset with the core and drop what
+they have in flight. ``rst_n`` is also the reset of the L2 link, so the L2 side
+must take the same reset and, on it, drop all misses outstanding from the
+block, send no beat for any of them, and restore its four fill credits. The
+AXI4-Lite master must be reset with ``axi_rst_n``.
 
 
 Power

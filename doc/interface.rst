@@ -234,7 +234,7 @@ equal pixel 0's. Only pixels in the line name sectors.
 
 - Sector A is pixel 0's sector.
 - Sector B is the lowest sector other than A that a pixel names. When no pixel
-  names another sector, B is A xor 1.
+  names another sector, B is A xor 1. B therefore always differs from A.
 
 Both sectors are read for each quad. A pixel returns its chunk when it is in
 the line and its sector is A or B, and returns zero otherwise. A quad is an
@@ -362,8 +362,8 @@ cycle. A fill id is released only after both of its beats have arrived, so L2
 does not hold two misses with one id at a time.
 
 ``rst_n`` is also the reset of the L2 link. When it is asserted, L2 drops all
-outstanding misses and sends no beat for any of them, and after the reset it holds
-four credits again. The cache sends no miss and no credit while its core
+outstanding misses and sends no beat for any of them, and after the reset it
+holds four credits again. The cache sends no miss and no credit while its core
 domain is in reset.
 
 
@@ -429,7 +429,8 @@ ignored.
      - Writing 1 clears all six counters. Reads 0.
    * - ``STATUS.IDLE``
      - 1 after reset
-     - 1 when no quad, miss or fill is in flight.
+     - 1 when no quad, miss or fill is in flight. It follows the cache's state
+       two core cycles late.
    * - ``STATUS.INVALIDATE_BUSY``
      - 0
      - 1 while an invalidate is in progress.
@@ -492,9 +493,21 @@ Resets
 
 Both resets are asserted low and may be asserted asynchronously. Each must be
 held for at least four cycles of its clock, with the clocks running, because
-it passes a two-flop synchroniser and is then applied synchronously. A reset
-ends some cycles after its input rises. The ports show the end by raising their
-ready signals, and a master must wait for ready rather than count cycles.
+it passes a two-flop synchroniser and is then applied synchronously.
+
+A reset therefore takes effect some cycles after its input falls. After
+``rst_n`` falls, the top keeps running for up to three core cycles and the
+partitions for up to four. A transfer that takes place at a port in that
+window is lost with the reset, because the units and L2 reset with the core
+and drop what they have in flight. From the fourth core edge after ``rst_n``
+falls, no request is accepted and no texel, miss or credit is sent, and from
+the fifth the AXI4-Lite AW, W and AR channels accept nothing. From the fourth
+``axi_clk`` edge after ``axi_rst_n`` falls, the AXI4-Lite port shows no ready
+and no response.
+
+A reset also ends some cycles after its input rises. The ports show the end by
+raising their ready signals, and a master must wait for ready rather than count
+cycles.
 
 .. list-table::
    :header-rows: 1
@@ -553,9 +566,10 @@ the requests. Fills may complete in any order.
 Requests that meet
 ==================
 
-The cache makes one allocation per cycle. The priority to allocate alternates
-between the units every cycle, and a quad that cannot allocate reads its tags
-again and resolves anew. The ports see the results below.
+The cache makes one allocation per cycle. When both units want to allocate in
+one cycle, the unit that lost the previous such conflict wins (unit 0 first
+after reset), and a quad that cannot allocate reads its tags again and resolves
+anew. The ports see the results below.
 
 .. list-table::
    :header-rows: 1
@@ -572,12 +586,13 @@ again and resolves anew. The ports see the results below.
      - Two misses are sent, in either order, into two different ways.
    * - Both units hit one set in one cycle.
      - Both hit. Unit 0's way-counter update is applied first (example below).
-   * - One unit allocates the way that the other unit's quad would hit in the
-       same cycle, or a quad's way is evicted between its tag read and its
-       resolution.
-     - The allocation stands. The other quad reads its tags again, misses, and
-       then merges or allocates. It returns the texels of the line it asked
-       for.
+   * - One unit allocates in a set while the other unit's quad hits a way of
+       that set in the same cycle.
+     - The hit stands, because the way it hits counts as referenced from that
+       cycle, and the allocation takes another way.
+   * - A quad's way is evicted between its tag read and its resolution.
+     - The eviction stands. The quad reads its tags again, misses, and then
+       merges or allocates. It returns the texels of the line it asked for.
    * - All ways of a set are pending or in use by queued quads.
      - The missing quad waits and no miss is sent until a way is free.
    * - The miss-merge table is full.
@@ -589,9 +604,12 @@ again and resolves anew. The ports see the results below.
        another way and with another fill id. The data stays right, because
        both copies come from L2, and a later hit on both ways takes the lower
        way. The window is exactly one cycle wide. A quad one cycle earlier
-       merges, and a quad one cycle later reads its tags again and hits. The cycle depends on the fill's
-       progress through the cache, so a testbench finds it by sweeping the
-       launch cycle. After the late change no second miss occurs.
+       merges, and a quad one cycle later hits. When the line's two beats
+       arrive in consecutive cycles and the banks are free, the window is the
+       quad accepted exactly 8 cycles after the last beat. Otherwise the cycle
+       moves with the fill's progress through the cache, so a testbench finds
+       it by sweeping the launch cycle. After
+       the late change no second miss occurs.
    * - Fills of two lines complete in consecutive cycles.
      - Both complete, one every two cycles, and the quads waiting on both
        lines return. No completion is lost.

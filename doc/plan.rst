@@ -89,66 +89,95 @@ state and the miss-merge table.
    * - Stage
      - Work
    * - T1
-     - Input register, fed by the top. It has a two-entry skid buffer so that
-       ``req*_ready`` is a flop output.
+     - A ring of four entries, fed by the top. ``req*_ready`` is a flop output
+       and stays high while an entry is free. An entry is kept until its quad
+       resolves in T3, so a quad that fails in T3 and the quad behind it are
+       read again from the ring.
    * - T2
      - Read of the unit's tag copy at the quad's set and the eight-way compare
        that names the matching way, in one cycle. The macro is clocked at the
-       start of T2 and its data is compared in the same cycle.
+       start of T2 and its data is compared in the same cycle. T2 also
+       prepares T3's inputs: the pending ways of the set (from the live table
+       entries), the way counts, the referenced ways (compared against every
+       slot copy) and the compare against the miss-merge table.
    * - T3
-     - Resolution against the line state as it stands in this cycle, way
-       counter update, and a write into the tag-ahead FIFO, which is bypassed
-       when the FIFO is empty.
+     - Resolution against the line state as it stands in this cycle, and a
+       write into the tag-ahead FIFO, which is bypassed when the FIFO is
+       empty. The resolution is applied to the valid bits and way counters
+       one cycle later, and T3 bypasses the quads resolved in the previous
+       cycle so that it never sees stale state.
    * - T4
      - Head of the FIFO. The quad waits until its slot is valid, both of its
        sector banks have read credits and fewer than ``MAX_OUTSTANDING`` of the
        unit's quads are outstanding. It then loads the dispatch register.
 
 The tag read and the compare are fixed to one cycle, because the hit latency
-has no stage to spare (see Hit latency).
+has no stage to spare (see Hit latency). The FIFO counts as full when it holds
+64 resolved quads, the head register included.
+
+The partition's register banks are clock-gated, with 351 ``ICGx1`` gates in
+the synthesized netlist, and ``test_mode`` holds every gate open. Every input
+from the top except the unit requests (``disp*_credit``, ``event_pop*``,
+``miss_credit``, ``done_*`` and ``ctl_invalidate``) is registered once before
+use.
 
 Resolution in T3
 ----------------
 
 T3 resolves a quad by the first rule that applies:
 
-#. Hit. The tag matches on a way that is valid in this cycle. An allocation
-   made by the other unit in the same cycle is taken into account, so a way
-   that the other unit evicts now is not a hit.
-#. Replay. The tag matches on a way that has lost its valid bit since the tag
-   read. The quad goes back to T2.
-#. Merge. The line is held by a live entry of the miss-merge table. The quad
-   takes that entry's slot and waits in T4 until the slot is valid.
+#. Hit. The tag matched in T2 on a way that was valid there, and the way is
+   still valid in this cycle. An allocation made by either unit in the
+   previous cycle is taken into account, so a way that was evicted in the
+   meantime is not a hit.
+#. Replay. The tag matched on a way that was valid at the tag read and is not
+   valid now. The quad goes back to T1 and reads its tags again. A tag that
+   matches on a way that was already invalid at the tag read names nothing,
+   because no fill would ever make that way valid again and the quad would
+   replay for ever.
+#. Merge. The line is held by a live entry of the miss-merge table, or was
+   allocated by either unit in the previous cycle. The quad takes that entry's
+   slot and waits in T4 until the slot is valid.
 #. Allocate. The victim is the way with count zero when it is neither pending
    nor referenced, and otherwise the lowest-count way that is neither.
    Allocation clears the victim's valid bit, marks it pending, writes a table
    entry (line, slot, fill id) and issues the miss. The tag copies are written
    only when the fill completes.
 
-One allocation is made per cycle. Allocation priority alternates between the
-units every cycle, with unit 0 first after reset. T3 stalls when the quad loses
+A way that the other unit hits in the same T3 cycle counts as referenced from
+that cycle. The hit therefore stands and an allocation in the same set takes
+another way, so only a way evicted between the tag read and T3 makes a quad
+replay.
+
+One allocation is made per cycle. Unit 0 has allocation priority after reset,
+and priority passes to the other unit whenever both units allocate in the same
+cycle, so the units alternate under contention. Priority does not toggle every
+cycle, because a quad that loses replays two cycles later and would meet the
+same parity again, which could starve one unit. T3 stalls when the quad loses
 priority, when no way is free, when no miss credit or table entry is left, or
-when the FIFO is full. A quad that stalls in T3 goes back to T2 when the stall
-ends and reads its tags again. Because of this replay, no T3 decision is ever
+when the FIFO is full. A quad that stalls in T3 goes back to T1 when the stall
+ends and reads its tags again, together with the quad behind it, so each
+unit's quads stay in order. Because of this replay, no T3 decision is ever
 based on a tag read more than one cycle old, which keeps the duplicate-fill
 window described below to one cycle.
 
 Line state and way counters
 ---------------------------
 
-Valid bits, pending bits and way counters are kept in flip-flops for all 512
-ways (512 valid bits, 512 pending bits and 1,536 counter bits). Valid
+Valid bits and way counters are kept in flip-flops for all 512 ways (512
+valid bits and 1,536 counter bits). A way is pending while a live entry of the
+miss-merge table names it, so pending state has no flip-flops of its own. Valid
 bits clear at reset. The tag copies are not initialised, since a way is never
 read without its valid bit.
 
-Replacement follows the optimized LRU of "Design of an Embedded Flash Controller
-Based on a Cache Mechanism", section 2.2. Each way has a three-bit count, and
-after reset way w of each set counts 7 - w. A way that is hit or allocated is
-set to 7, and the ways of the set whose counts were above the way's old count
-are decremented. The counts of a set therefore stay a permutation of 0 to 7, and a
-hit on the way that already counts 7 changes nothing. When both units update one
-set in one cycle, unit 0's update is applied first. An invalidate leaves the
-counts as they are.
+Replacement follows the optimized LRU of "Design of an Embedded Flash
+Controller Based on a Cache Mechanism", section 2.2. Each way has a three-bit
+count, and after reset way w of each set counts 7 - w. A way that is hit,
+merged with or allocated is set to 7, and the ways of the set whose counts were
+above the way's old count are decremented. The counts of a set therefore stay a
+permutation of 0 to 7, and a hit on the way that already counts 7 changes
+nothing. When both units update one set in one cycle, unit 0's update is
+applied first. An invalidate leaves the counts as they are.
 
 A tag word holds one set. Way w occupies bits 32w+31:32w, with the 23-bit tag in
 bits 32w+22:32w and the upper nine bits written zero.
@@ -168,8 +197,8 @@ The top reports an entry as complete (``done_valid``, ``done_id``) when all four
 of its sectors are written into the banks. The tag macros have no write mask, so
 the tag update is a read-modify-write that takes two cycles. Completion reports
 are held, one bit per entry, until they are served, and the tag serves one at a
-time. A held report keeps its entry live, so quads for the line still merge
-until the read-modify-write begins.
+time, lowest fill id first and one every two cycles. A held report keeps its
+entry live, so quads for the line still merge until the tag write.
 
 .. list-table::
    :header-rows: 1
@@ -180,19 +209,19 @@ until the read-modify-write begins.
      - Line state
    * - C
      - The set is read from one copy, clocked at the start of C in place of
-       that unit's T2 read, so that unit's T2 stalls.
-     - The entry is freed at the end of C.
+       that unit's tag read, so that unit has no T2 in C. The merged word (the
+       old word with the way's tag) is written into both copies at the end of
+       C.
+     - The entry is freed at the end of C, on the same edge as the tag write.
    * - C+1
-     - The merged word (the old word with the way's tag) is written into both
-       copies, clocked at the start of C+1, so both T2 stages stall.
-     - The way's valid bit is set and its pending bit cleared at the end of
-       C+1.
+     - Neither unit has a T2, because the write occupies both copies.
+     - The way's valid bit is set at the end of C+1. T3 takes the pending ways
+       from T2, so the way stays pending to T3 until then.
    * - C+2
      - The next held completion may start its read.
      -
 
-The copy read in C is that of the unit which allocated the entry. When several
-completions are held, the lowest fill id is served first.
+The copy read in C is that of the unit which allocated the entry.
 
 Referenced slots
 ----------------
@@ -201,14 +230,18 @@ A way is referenced from the cycle its quad resolves in T3 until both of that
 quad's sectors have left the banks. The partition keeps a flip-flop copy of the
 9-bit slot of each FIFO entry and of each dispatched quad whose sectors are
 still queued in a bank. The dispatched copies are released in order by the top's
-``event_pop0`` and ``event_pop1``. A referenced or pending way is not chosen
-as a victim. A fill therefore does not wait on a read, and a unit that holds its
-``u*_tex_ready`` low cannot stop the other unit's fills.
+``event_pop0`` and ``event_pop1``. A way released by an ``event_pop*`` pulse
+in cycle p can be a victim from a T3 in p+3, because the pulse is registered at
+the input and the referenced ways are gathered in T2. A referenced or pending
+way is not chosen as a victim. A fill therefore does not wait on a read, and
+a unit that holds its ``u*_tex_ready`` low cannot stop the other unit's fills.
 
 Invalidate
 ----------
 
-``ctl_invalidate`` clears all 512 valid bits in one cycle. The top sends it only
+``ctl_invalidate`` clears all 512 valid bits in one cycle. It is registered at
+the input, so the valid bits clear at the end of the cycle after the pulse.
+The top sends it only
 while the partition reports ``ctl_idle``, that is with no quad in T1 to T4, both
 FIFOs empty, no dispatched quad outstanding, the table empty and no completion
 held.
@@ -279,9 +312,16 @@ returns each bank's ``rd*_credit`` to the tag, and pushes the quad
 ({sector A, sector B, selects}) into the unit's in-order queue of
 ``MAX_OUTSTANDING`` entries.
 
-For each unit, the return crossbar pops the head of the in-order queue when
-both of its sectors stand at the heads of their banks' return queues and the
-unit's two-entry output buffer held at most one quad at the start of the cycle.
+For each unit, the return crossbar counts the sectors that each bank holds for
+the unit in its return queue. The count rises with the bank's ``rd*_credit``
+pulse, which is a flop output in cycle 8 for a read granted in cycle 7 and
+whose data stands at the queue head from cycle 9, and falls with each pop. The
+crossbar pops the head of the in-order queue when both of its banks hold a
+sector by these counts and the unit's two-entry output buffer held at most one
+quad at the start of the cycle. The pop starts from flip-flops beside the
+unit's edge, so it crosses the die once, on its way to the banks.
+``rq*_valid`` is read only by an assertion that a popped queue holds a sector.
+
 No pop depends on ``u*_tex_ready`` in the same cycle, yet the unit can still
 take a quad every cycle. The pop selects each pixel's chunk from sector A or B
 and the half, or zero, writes the output buffer and reports the pop to the tag
@@ -295,12 +335,19 @@ drives the L2 miss port. As each miss enters the queue, its row is written into
 a table of 48 rows indexed by fill id. A miss credit returns to the tag when an
 entry leaves the queue.
 
-Fill beats land in a port register and then in a fill buffer of
-``FILL_BUFFER_DEPTH`` entries in the north strip, one for each L2 credit. Beat 0
-carries sectors 0 and 1 and beat 1 carries sectors 2 and 3. Each entry sends
-its lower sector to bank 2b and its upper sector to bank 2b+1 (b is the beat),
-each when that bank's fill credit allows, and frees when both have left. A
-freed entry returns one credit to L2. The top counts written sectors per fill id
+Fill beats are written from the port into a fill buffer of
+``FILL_BUFFER_DEPTH`` entries in the north strip, one for each L2 credit. The
+beat's bank row is looked up by ``l2_fill_id`` as the beat arrives and is
+stored with it. Beat 0 carries sectors 0 and 1 and beat 1 carries sectors 2
+and 3. Each entry sends its lower sector to bank 2b and its upper sector to
+bank 2b+1 (b is the beat), and frees when both have left. A freed entry
+returns one credit to L2.
+
+Every ``fill_*`` input of a bank comes from an output register of the top for
+that bank. The choice of entry and the wire to the bank therefore fall in
+separate cycles. A sector enters the register only while the bank's fill
+credit allows, counting the sector held there, and a credit still comes back
+three cycles after it was spent. The top counts written sectors per fill id
 from the banks' ``fill_done`` and reports an entry complete at four, at most one
 report per cycle, holding the rest.
 
@@ -310,7 +357,12 @@ Registers and counters
 The control and status registers, the six 48-bit counters and their high-word
 hold registers live in the core domain. Only the AXI4-Lite handshake runs on
 ``axi_clk``. A request taken on ``axi_clk`` acts once in the core domain, in the
-core cycle in which ``clk_div_phase`` is high. Each counter is split into two
+core cycle in which ``clk_div_phase`` is high. Each idle term of the top (edge
+blocks, return crossbars, miss and fill paths) is registered in the block that
+makes it, and the registers combine these terms with ``ctl_idle`` in a second
+register. The cache therefore reports idle two cycles after it becomes idle,
+one cycle later than with the terms gathered across the die in one cycle. Each
+counter is split into two
 24-bit halves with a registered carry, so no carry runs through 48 bits in one
 cycle. The invalidate sequencer stops both request ports, waits until the cache
 is idle, sends ``ctl_invalidate`` for one cycle and opens the ports again.
@@ -380,18 +432,21 @@ package ``tc_pkg``.
        once. The sixth covers one cycle of arbitration delay.
    * - ``FILL_QUEUE_DEPTH``
      - 2
-     - A sector sent in cycle X is queued at the end of X, written at the
+     - A sector that the top's bank register presents in cycle X is queued
+       at the end of X, written at the
        earliest in X+1, reported by ``fill_done`` in X+2 and usable again in
        X+3. Two credits therefore give a bank two sectors every three cycles,
        more than the one sector every two cycles that the fill port delivers
        to each bank.
    * - ``RETURN_QUEUE_DEPTH``
      - 4 (3 to 6)
-     - The room check counts the read in the macros and the entry being popped
-       in the same cycle, so three entries sustain one read per cycle. The
-       fourth absorbs a pop delayed by one cycle because the quad's other bank
-       granted late. Deeper queues absorb more skew between a quad's two banks
-       and cost 512 flip-flops per step in each bank.
+     - The room check counts the read in the macros and not a pop of the same
+       cycle. A sector is popped at the earliest in the cycle after it enters
+       the queue, so one read per cycle holds two places and three entries
+       sustain it. The fourth absorbs a pop delayed by one cycle because the
+       quad's other bank granted late. Deeper queues absorb more skew between
+       a quad's two banks and cost 512 flip-flops per step in each bank. Depth
+       4 was kept after the first syntheses (see Measured sizes).
    * - ``MAX_OUTSTANDING``
      - 16
      - A quad counts as outstanding from its dispatch decision in cycle 4 until
@@ -467,7 +522,15 @@ synchronous and are timed as such.
 asserted asynchronously, passes a two-flop synchroniser (``tc_sync``) in its
 domain and then acts synchronously, because the ASAP7 scan flops have no reset
 pin. The partitions receive the synchronised core reset on their ``rst_n`` port
-and register it once before use. ``rst_n`` is also the reset of the L2 link.
+and register it once before use. Each region of the top (both edge blocks and
+return crossbars, the miss and fill paths and the registers) also registers it
+once, so every reset tree stays local and the top's logic leaves reset one
+cycle after the synchroniser, in the same cycle as the partitions. The port
+flops that accept or send a transfer (``u*_req_ready``, ``u*_tex_valid``,
+``l2_miss_valid``, ``l2_fill_credit`` and the AXI4-Lite readies) are held in
+reset by both the synchroniser output and the local copy. They close one cycle
+before the rest of their region and open with it. ``rst_n`` is also the reset
+of the L2 link.
 What each reset does alone is specified in the interface specification
 (Resets).
 
@@ -617,8 +680,8 @@ An outline is set by the area of cells and macros over the utilization target,
 54% for the bank partition and 52% for the tag partition. Both partitions are
 dominated by flip-flops, and after the scan swap each flop is an ``SDFHx1``
 cell of 1.35 by 0.27 um (0.3645 um2). The other cells are taken at 0.08 um2
-each. These are estimates and will be replaced by the measured area of the first
-synthesis. The die's size and 2:1 shape are fixed at RTL freeze.
+each. These are estimates, and the measured figures are given under Measured
+sizes. The die's size and 2:1 shape are fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -667,13 +730,14 @@ chosen after the first synthesis without moving the floorplan. The macro row is
 centred and leaves about 44 by 88 um on each side for the queues of the unit on
 that side.
 
-The tag's flip-flops are the valid and pending bits (1,024), the way counters
-(1,536), the miss-merge table (48 x 40), the referenced slot copies (2 x 80 x
-9) and about 500 in the pipelines and FIFO control. The first tag outline of 84
-by 154 um (12,936 um2) is about 6% short of this estimate. An outline of 84 by
-164 um would still fit the middle of the die with 12 um corridors above and
-below the tag. Each tag copy and its FIFO stand on their unit's side, with
-their pins facing the middle of the partition (unit 0's macros mirrored).
+The tag's planned flip-flops were the valid and pending bits (1,024), the way
+counters (1,536), the miss-merge table (48 x 40), the referenced slot copies (2
+x 80 x 9) and about 500 in the pipelines and FIFO control. The first tag
+outline of 84 by 154 um (12,936 um2) was about 6% short of this estimate. The
+built partition keeps no pending bits but needs far more cells than planned,
+and its placed outline of 105.6 x 191.7 um leaves the corridors about 1 um high
+(see Measured sizes). Each tag copy and its FIFO stand on their unit's side,
+with their pins facing the middle of the partition (unit 0's macros mirrored).
 
 Return wires and track counts
 -----------------------------
@@ -681,10 +745,10 @@ Return wires and track counts
 The partitions route up to M6, so above them the top has only M7, which is
 vertical. East-west top wires therefore run in top-owned area, which is the
 north strip, the channel between the bank rows, the corridors above and below
-the tag and the south margin. Long wires are kept to M4 and M6, and M2 is left to the
-top's cells. In the tracks of ASAP7, M2 has seven tracks per 270 nm row,
-one of which lies on the power rail, M4 has a pitch of 48 nm and M6 one of
-64 nm. Vertical capacity is ample, since M7 (64 nm pitch) crosses over all
+the tag and the south margin. Long wires are kept to M4 and M6, and M2 is left
+to the top's cells. In the tracks of ASAP7, M2 has seven tracks per 270 nm row,
+one of which lies on the power rail, M4 has a pitch of 48 nm and M6 one of 64
+nm. Vertical capacity is ample, since M7 (64 nm pitch) crosses over all
 partitions.
 
 .. list-table::
@@ -998,17 +1062,17 @@ and logic delay, which must fit in its share.
      - 632
    * - ``fill_valid``, ``fill_row``, ``fill_id``, ``fill_data`` (in)
      -
-     - fill buffer and entry select, fill queue
+     - top's bank register, fill queue
      - 250
-     - 420
+     - 280
      - 592
      - 632
    * - ``rq*_pop`` (in)
      - 9
-     - queue head flag, pop logic, queue head
+     - sector counts beside the unit's edge, pop logic, queue head
      - 250
      - 400
-     - 462
+     - 592
      - 632
    * - ``rst_n`` (in)
      -
@@ -1018,11 +1082,11 @@ and logic delay, which must fit in its share.
      - 592
      - 632
    * - ``rq*_valid`` (out)
-     - 9
-     - queue head flag, pop logic, queue head
+     -
+     - queue head flag, assertion only
      - 130
-     - 400
-     - 462
+     - 0
+     - 712
      - 752
    * - ``rq*_data`` (out)
      - 9
@@ -1032,11 +1096,11 @@ and logic delay, which must fit in its share.
      - 692
      - 732
    * - ``rd*_credit`` (out)
-     -
-     - credit flop, tag credit counter
+     - 8
+     - credit flop, tag credit counter and the return crossbar's sector count
      - 150
-     - 115
-     - 392
+     - 115 (tag), 400 (crossbar)
+     - 392 (tag), 692 (crossbar)
      - 732
    * - ``fill_done``, ``fill_done_id`` (out)
      -
@@ -1046,14 +1110,24 @@ and logic delay, which must fit in its share.
      - 692
      - 732
 
-The pop loop is the tightest path. A bank's ``rq*_valid`` flop launches, the
-top checks that both banks of the head quad are ready and that the output buffer
-has room, and the pop returns to both banks in the same cycle. It crosses about
-400 um (300 ps) and four gate levels (100 ps) against a share of 462 ps. The
-pop logic of each unit must therefore stand between the bank columns, with
-one-hot bank selects taken from flops of the in-order queue head. The bank keeps
-its side short by preparing both outcomes of a pop, so that the pop only
-selects, and by driving ``rq*_valid`` from a flop beside its pin.
+The pop loop was planned as the tightest path, with ``rq*_valid`` of both banks
+gathered at the unit's edge and the pop sent back to the banks in the same
+cycle. The first top placement missed it by 415 ps (run 006), because the
+loop crosses the die twice. The return crossbar now pops from its own counts
+of the sectors each bank holds for the unit, which are flip-flops beside the
+unit's edge. The pop starts there, passes about four gate levels (100 ps) and
+crosses about 400 um (300 ps) once, against a share of 592 ps. The counts are
+fed by ``rd*_credit``, which leaves the bank from a flop in cycle 8 and has
+the whole cycle to reach the far edge, so the hit latency stays ten cycles.
+The bank keeps its side short by preparing both outcomes of a pop, so that the
+pop only selects.
+
+Each bank's fill inputs now come from a top register per bank, which leaves
+the register the whole share of 592 ps for about 130 um of wire to the lower
+bank row. In the first placement the unregistered path needed 280 ps for the
+choice of entry and 700 ps of buffered wire to bank 2, and missed by 383 ps.
+Neither change has been placed yet, because runs 006 and 008 were made from
+the earlier RTL.
 
 The return data is the longest wire but not the tightest path. It leaves the
 bank from flops and meets only a three-level mux before the output buffer, so it
@@ -1074,8 +1148,8 @@ do not change with the period.
 clock pin, which leads the registers' mean arrival by the gate and its subtree,
 about 200 ps. With 80 ps from the north edge to the gate and the 62 ps enable
 setup, the outside can take at most 909 - 27 - 200 - 80 - 62 = 540 ps. The
-budget of 450 ps leaves 90 ps of that, and 432 ps to the core registers that qualify
-AXI4-Lite requests with it.
+budget of 450 ps leaves 90 ps of that, and 432 ps to the core registers that
+qualify AXI4-Lite requests with it.
 
 ``rst_n`` and ``axi_rst_n`` are asynchronous at the top and reach only their
 synchronisers. Their wires are bounded by a maximum delay of one core period,
@@ -1090,46 +1164,184 @@ because the top adds its own.
 Model checking
 ==============
 
-The miss-merge and fill protocol is checked in Rumur before its RTL is written,
-with two models at the smallest size at which requests collide. Their results
-are not yet recorded here.
+The miss-merge and fill protocol was checked in Rumur before its RTL was
+written, with two models of one set at the smallest size at which requests
+collide: two units, two ways, two table entries and three lines. ``make
+model`` runs both outside CI. Each variant is generated with ``rumur --threads
+2``, compiled with ``gcc -O2 -mcx16`` and stopped after five minutes. A variant
+passes only if it gives its expected result, and a time-out, a rejected model
+or a missing tool is a failure.
 
-The message model covers both units, a two-entry miss-merge table, L2 with the
-fill buffer's credits and the link reset, the two fill beats, the completion
-report and the texel return. A message that a state does not expect is an
-error. It checks that no referenced slot is overwritten, that a quad returns the
-data of the line it asked for, that each unit's texels return in order, and that
-the protocol cannot deadlock.
+Message model
+-------------
 
-The pipeline model follows T2, T3, the line state and the table cycle by cycle
-for one set, two ways, two units and two table entries, with only the stalls and
-bypasses stated in this document. It includes the read-modify-write of fill
-completion and completions held for back-to-back entries. It checks that each
-dispatched quad reads the line it resolved for, that no referenced or pending
-way becomes a victim, and that the pipeline cannot deadlock. A constant adds the
-late change, and the model is run with and without it. Without it the model
-must show the duplicate fill, and with it the duplicate must not occur.
+The message model contains both units, the miss-merge table, L2 with its
+credits, the fill buffer, the bank writes, the completion report, dispatch,
+bank reads and the texel return. L2 answers each miss with two beats in either
+order. One core reset, which also resets the L2 link, may happen at any point.
+A message that its receiver does not expect is an error. The model checks that
+a fill never writes a slot that a quad of another line references, that every
+read returns the line the quad asked for, that each unit's texels return in
+order, that credits add up, that no line is held in two ways, and that every
+state can drain. It uses two fill buffer entries and two L2 credits, two
+outstanding quads per unit and one reset. Resolution is atomic, and any way
+that is neither pending nor referenced may be the victim.
 
-``make model`` runs both models outside CI.
+The message model leaves out the tag pipeline and its timing, the way
+counters, the miss queue, bank arbitration and read credits, sectors (a beat
+stands for its two sectors), invalidate and AXI4-Lite. It assumes that the
+units are reset with the core and drop the quads in flight.
+
+Pipeline model
+--------------
+
+The pipeline model advances T1 to T4, the line state, the table and the tag
+update by one clock cycle per rule firing, with the inputs of the cycle as
+parameters. It checks that every dispatched quad reads the line it resolved
+for, that a referenced way keeps its line, that a valid way carries its line's
+tag and a pending way belongs to exactly one fill, that no line is held in two
+ways, and that the pipeline drains within 32 cycles once quads stop. The
+single-copy check can be switched off to check the rest of the frozen design.
+
+Its default timing is the frozen design's (``FREE_AFTER_WRITE``): the
+completion's tag read is clocked at the start of C, the merged word is written
+and the entry freed at the end of C, and the way is valid at the end of C+1.
+Freeing the entry at the tag read instead would widen the duplicate window to
+two cycles (see Duplicate fill and the late change). That timing is kept as
+two further variants, to show that the one-cycle late change would not remove
+the window and that a compare over two cycles would.
+
+A run with two quads of each unit in T1 to T3 explored 3.6 million states in
+807 seconds without the drain check, past the limit. Unit 1 therefore keeps
+one quad in T1 to T3 and unit 0 two, and cases in which both units have a
+second quad behind the first are left out. The model also leaves out the miss
+queue, the bank read credits, the limit on outstanding quads, AXI4-Lite,
+invalidate and reset. The FIFO holds one entry and one quad per unit is
+dispatched. A completion can be reported in any cycle after its allocation,
+which is earlier than the fill path allows, and the drain check always lets
+the completion read unit 0's copy.
+
+Two of the RTL's rules differ from the model. The model toggles allocation
+priority every cycle, and it makes a hit replay when the other unit allocates
+its way in the same cycle. The RTL passes priority only on a conflict and
+counts that hit's way as referenced, so the allocation takes another way. The
+model has not been run with these two rules.
+
+Results
+-------
+
+The figures come from one run of ``make model`` on a machine shared with other
+jobs. The state counts of the failing variants vary from run to run, because
+the verifier stops at the first error that either thread finds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 22 8 8
+
+   * - Variant
+     - Expected
+     - Result
+     - States
+     - Seconds
+   * - message
+     - holds
+     - holds
+     - 578,469
+     - 17
+   * - pipeline, frozen
+     - duplicate fill
+     - "no line held in two ways" fails
+     - 30,402
+     - 2
+   * - pipeline, frozen, duplicate not checked
+     - holds
+     - holds
+     - 995,967
+     - 165
+   * - pipeline, late change
+     - holds
+     - holds
+     - 771,163
+     - 145
+   * - pipeline, entry freed at the tag read, late change over one cycle
+     - duplicate fill
+     - "no line held in two ways" fails
+     - 33,398
+     - 3
+   * - pipeline, entry freed at the tag read, late change over two cycles
+     - holds
+     - holds
+     - 723,423
+     - 115
+
+Every cover is reached, among them an allocation lost on priority, a replay on
+a lost valid bit, a stall with no free way, and completion reports that arrive
+during another completion's tag read and tag write. Copies of the models with
+one rule removed were run by hand, and each failed. Examples are a fill buffer
+of one entry for two credits, L2 keeping its owed beats across a reset, a
+victim that may be referenced, a T3 that ignores the valid bit of the named
+way, and a tag that serves only entry 0's completions.
+
+Findings and decisions
+----------------------
+
+The models led to the following rules, which this specification and the RTL
+follow.
+
+- The duplicate window depends on when the entry is freed. It is one cycle
+  wide only if the entry stays live until the tag write.
+- Completion reports must be held per entry, because they arrive during the
+  tag read and the tag write of another completion. A tag that serves only
+  one entry never drains.
+- With the single-copy check off, the frozen design holds. The line fetched
+  twice takes another way, the lower way wins a double hit and both ways hold
+  the same data.
+- T2 names a way only if the tag matches and the way is valid at the read. The
+  model leaves stale tags undefined, so this rule rests on reasoning.
+- A stalled or failed quad goes back to T1 together with the quad behind it,
+  so each unit's quads stay in order.
+- Hits, merges and allocations all set the way's count to 7. The checked
+  properties do not depend on this choice.
+
+Each counterexample became a case of ``test=dupfill`` or ``test=ways``. The
+duplicate of the frozen model is swept at the ports: the owner's two beats
+arrive in consecutive cycles, and the other unit's quad for the same line is
+launched at each offset from 0 to 13 cycles after the last beat, each offset
+on a fresh set. The sweep runs in six configurations (either unit as the
+owner, with and without competing allocations around the lookup, and both
+priority parities). The frozen design must show a second miss at one offset
+at most in each configuration, and it shows one at exactly 8 cycles after the
+last beat in every configuration, so ``directed_duplicate_fills`` reads 6. With
+every way of the set pending, no offset may show a duplicate. The other cases
+are both units missing on one line in one cycle, a hit that meets the other
+unit's allocation, a way evicted between T2 and T3, completions 0 to 3 cycles
+apart in both orders, a core reset with beats owed, and a full fill buffer.
 
 
 Duplicate fill and the late change
 ==================================
 
-Take a fill completion whose read is in cycle C. A quad of the unit that did
-not allocate the line, with its T2 in C, reads the old tags. If it does not
-stall, its T3 in C+1 finds the table entry already freed and the way not yet
-valid, so it allocates again. The line is then fetched twice and held in two
-ways. The data stays right, because both copies come from L2, and a later hit
-on both ways takes the lower way. Since a stalled quad reads its tags again,
-this window is exactly one cycle wide. It is the frozen design's known escape,
-and the testbench reports it as ``duplicate_fills``.
+Take a fill completion whose tag read is clocked at the start of C. That read
+uses the copy of the unit that allocated the line, so only the other unit can
+have a T2 in C. Such a quad reads the old tags. If it does not stall, its T3 in
+C+1 finds the entry freed at the end of C and the way not yet valid, so it
+allocates again. The line is then fetched twice and held in two ways. The data
+stays right, because both copies come from L2, and a later hit on both ways
+takes the lower way. A quad with its T2 in C-1 still finds the entry live and
+merges. No quad has a T2 in C+1, and a quad with its T2 in C+2 reads the new
+tags and hits. Since a stalled quad reads its tags again, the window is exactly
+one cycle wide. It is the frozen design's known escape, and the testbench
+reports it as ``duplicate_fills``.
 
-The late change removes it inside the tag partition, next to its macros. T3
-compares each new miss against the line whose completion was read in the
-previous cycle, and a match stalls the quad instead of allocating, so it reads
-its tags again and hits. The change keeps the partition's outline, pins and
-macros, and leaves the bank partitions and the top untouched.
+Had the entry been freed at the tag read, a quad of either unit with its T2 in
+C-1 would also allocate again in C, and a compare over one cycle could not
+close both cycles.
+
+The late change removes the escape inside the tag partition, next to its
+macros. T3 compares each new miss against the line whose entry was freed in
+the previous cycle, and a match stalls the quad instead of allocating, so it
+reads its tags again and hits. The change keeps the partition's outline, pins
+and macros, and leaves the bank partitions and the top untouched.
 
 
 Verification
@@ -1169,7 +1381,8 @@ engineer, and the sustained workload run also gives the activity for power.
      - ``fill_beats_per_cycle``, ``u1_quads_per_cycle_u0_stalled``
    * - ``test=dupfill``
      - the duplicate-fill window and back-to-back completions
-     - ``directed_duplicate_fills``
+     - ``directed_duplicate_fills``, 6 in the frozen design and 0 after the
+       late change
    * - ``test=replacement``
      - a serialized access stream checked against the reference model
      -
@@ -1178,38 +1391,91 @@ engineer, and the sustained workload run also gives the activity for power.
      -
 
 
-Measured cell counts
-====================
+Measured sizes
+==============
 
-Cell counts at the first synthesis of each level, with scan, are entered here.
-No level has been synthesized yet.
+The table gives cell counts without the macros, as each run recorded them.
+Synthesis counts come from Yosys, and placed counts include the buffers and
+cells that placement and timing repair add. Placed areas include the macros.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 11 13 11 13 28
 
    * - Level
      - Planned
      - Measured
      - Flip-flops
      - Area (um2)
+     - Source
+   * - ``tc_bank``, depth 3
+     - 20,000
+     - 10,193
+     - 2,222
+     - 1,252
+     - run 003, synthesis, before scan
    * - ``tc_bank``, depth 4
      - 20,000
-     - not run
-     - not run
-     - not run
+     - 18,247
+     - 2,736
+     - 2,124
+     - run 003, synthesis, before scan
    * - ``tc_bank``, depth 6
      - 20,000
-     - not run
-     - not run
-     - not run
+     - 16,507
+     - 3,764
+     - 2,173
+     - run 003, synthesis, before scan
+   * - ``tc_bank``, depth 4
+     - 20,000
+     - 20,809
+     -
+     - 8,182
+     - run 003, placed (17,877 logic cells)
    * - ``tc_tag``
      - 22,000
-     - not run
-     - not run
-     - not run
+     - 50,080
+     - 6,299
+     - 6,604
+     - run 002, third synthesis, with scan
+   * - ``tc_tag``
+     - 22,000
+     - 52,438
+     -
+     - 10,250
+     - run 004, placed (49,949 logic cells)
+   * - ``tc_tag``, later RTL
+     - 22,000
+     - 38,311
+     - 6,206
+     -
+     - synthesis in Yosys alone, not yet placed
    * - ``mardan_tc`` own cells
      - 12,000
-     - not run
-     - not run
-     - not run
+     - 27,612
+     - 6,601
+     - 4,500
+     - run 006, synthesis, with scan
+
+``RETURN_QUEUE_DEPTH`` stays 4, because depth 4 comes nearest the planned
+20,000 cells. The count does not grow with the depth, and the cause has not
+been explained.
+
+The tag partition and the top are far above their planned 22,000 and 12,000
+cells. The plan counted their flip-flops but took the other cells at the
+bank's density, and both levels are mostly registers with wide enables and
+muxes around them. The tag holds about 6,200 flip-flops in the line state,
+the miss-merge table, the slot copies and the pipelines, with 351 clock gates.
+In the top, the output buffers, the fill buffer and the fill-id table alone
+hold about 4,500 flip-flops. The top's 27,612 cells are above its limit of
+24,000, and the tag's run 004 was above its limit of 44,000. The later tag RTL
+synthesizes under that limit but has not been placed.
+
+The tag's placed outline is 105.6 x 191.7 um at 52% utilization, against the
+planned 84 x 154 um. It is about as tall as a bank column, so the corridors
+above and below it shrink from 17 um to about 1 um (runs 004 and 006), and
+the die grew to 510.8 x 255.4 um (run 008). The track counts under Floorplan
+rest on the planned outline. Without the corridors, the return bundles that
+cross the centre must share the north strip, the channel between the bank rows
+and the south margin, and the first top placement reported 62% of its tiles
+overflowed (run 006).
