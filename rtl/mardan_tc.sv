@@ -62,6 +62,8 @@ module mardan_tc (
     .gated_clk   (axi_clk)
   );
 
+  // Each region of the top registers core_rst_n once, as the partitions do, so the
+  // whole design leaves reset in one cycle and every reset tree stays local.
   tc_sync u_core_reset_sync (
     .clk      (clk),
     .data_in  (rst_n),
@@ -142,6 +144,7 @@ module mardan_tc (
   logic       miss_empty;
   logic       fill_empty;
   logic       stop_ports;
+  logic       core_ready;
 
   // tag partition
   tc_tag u_tag (
@@ -448,7 +451,7 @@ module mardan_tc (
   tc_axi_slave u_axi_slave (
     .axi_clk        (axi_clk),
     .rst_n          (axi_reset_n),
-    .core_ready     (core_rst_n),
+    .core_ready     (core_ready),
     .axi_awvalid    (axi_awvalid),
     .axi_awready    (axi_awready),
     .axi_awaddr     (axi_awaddr),
@@ -497,7 +500,8 @@ module mardan_tc (
     .ports_drained  (&edge_drained),
     .tag_idle       (ctl_idle),
     .stop_ports     (stop_ports),
-    .invalidate     (ctl_invalidate)
+    .invalidate     (ctl_invalidate),
+    .core_ready     (core_ready)
   );
 
 endmodule

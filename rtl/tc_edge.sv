@@ -30,6 +30,13 @@ module tc_edge (
   logic         main_free;
   logic         skid_next;
 
+  // local copy of the synchronised reset
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   assign accept = req_valid & req_ready;
   assign send = main_valid & tag_ready;
   assign main_free = !main_valid | send;
@@ -37,15 +44,22 @@ module tc_edge (
 
   // edge register and skid entry
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
-      req_ready <= 1'b0;
     end else begin
       if (main_free) begin
         main_valid <= skid_valid | accept;
       end
       skid_valid <= skid_next;
+    end
+  end
+
+  // the port closes with the synchroniser output, a cycle ahead of the local copy
+  always_ff @(posedge clk) begin
+    if (!reset_n || !rst_n) begin
+      req_ready <= 1'b0;
+    end else begin
       req_ready <= !stop & !skid_next;
     end
   end
@@ -134,7 +148,16 @@ module tc_edge (
 
   assign access_event = accept;
   assign error_event = send & (!(&in_line) | too_many);
-  assign empty = !main_valid & !skid_valid;
-  assign drained = empty & !req_ready;
+
+  // idle terms are registered here, beside the state they watch
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      empty <= 1'b1;
+      drained <= 1'b1;
+    end else begin
+      empty <= !main_valid & !skid_valid;
+      drained <= !main_valid & !skid_valid & !req_ready;
+    end
+  end
 
 endmodule

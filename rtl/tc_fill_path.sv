@@ -32,6 +32,13 @@ module tc_fill_path
   localparam int CREDIT_BITS = $clog2(FILL_QUEUE_DEPTH + 1);
   localparam int RETURN_BITS = $clog2(ENTRIES + 1);
 
+  // local copy of the synchronised reset
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // fill id to bank row, written as the miss is sent
   logic [8:0] row_table [0:TABLE_ENTRIES-1];
 
@@ -67,7 +74,7 @@ module tc_fill_path
 
   // L2 sends a beat only under a credit, so a free entry must exist
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_n) begin
       assert (!l2_fill_valid || (|free_entry));
     end
   end
@@ -164,7 +171,7 @@ module tc_fill_path
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         bank_credit[k] <= CREDIT_BITS'(FILL_QUEUE_DEPTH);
         hold_valid[k] <= 1'b0;
         fill_valid[k] <= 1'b0;
@@ -201,7 +208,7 @@ module tc_fill_path
 
   // older[i][j] is set when entry j arrived before entry i
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       entry_busy <= '0;
       entry_sent <= '0;
     end else begin
@@ -234,11 +241,18 @@ module tc_fill_path
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       credit_owed <= '0;
-      l2_fill_credit <= 1'b0;
     end else begin
       credit_owed <= credit_total - RETURN_BITS'(credit_total != '0);
+    end
+  end
+
+  // the port closes with the synchroniser output, a cycle ahead of the local copy
+  always_ff @(posedge clk) begin
+    if (!reset_n || !rst_n) begin
+      l2_fill_credit <= 1'b0;
+    end else begin
       l2_fill_credit <= credit_total != '0;
     end
   end
@@ -254,7 +268,7 @@ module tc_fill_path
   logic [2:0]                    sum;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       written <= '0;
     end else begin
       written <= fill_done;
@@ -288,7 +302,7 @@ module tc_fill_path
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       sector_count <= '0;
       held <= '0;
       done_valid <= 1'b0;
@@ -316,6 +330,13 @@ module tc_fill_path
     end
   end
 
-  assign empty = !(|entry_busy) & banks_drained & !(|written) & !(|held) & !done_valid & !(|sector_count);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      empty <= 1'b1;
+    end else begin
+      empty <= !(|entry_busy) & banks_drained & !(|written) & !(|held) & !done_valid & !(|sector_count);
+    end
+  end
 
 endmodule

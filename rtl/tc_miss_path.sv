@@ -33,6 +33,13 @@ module tc_miss_path
   logic                    body_load;
   logic                    body_push;
 
+  // local copy of the synchronised reset
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   assign new_entry = {miss_way, miss_id, miss_line};
   assign leave = l2_miss_valid & l2_miss_ready;
   assign port_take = !l2_miss_valid | l2_miss_ready;
@@ -40,16 +47,12 @@ module tc_miss_path
   assign body_push = miss_valid & !(port_take & (body_count == '0));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      l2_miss_valid <= 1'b0;
+    if (!reset_n) begin
       miss_credit <= 1'b0;
       body_read <= '0;
       body_write <= '0;
       body_count <= '0;
     end else begin
-      if (port_take) begin
-        l2_miss_valid <= body_load | miss_valid;
-      end
       miss_credit <= leave;
       if (body_load) begin
         body_read <= body_read == POINTER_BITS'(BODY_DEPTH - 1) ? '0 : body_read + 1'b1;
@@ -58,6 +61,15 @@ module tc_miss_path
         body_write <= body_write == POINTER_BITS'(BODY_DEPTH - 1) ? '0 : body_write + 1'b1;
       end
       body_count <= body_count + COUNT_BITS'(body_push) - COUNT_BITS'(body_load);
+    end
+  end
+
+  // the port closes with the synchroniser output, a cycle ahead of the local copy
+  always_ff @(posedge clk) begin
+    if (!reset_n || !rst_n) begin
+      l2_miss_valid <= 1'b0;
+    end else if (port_take) begin
+      l2_miss_valid <= body_load | miss_valid;
     end
   end
 
@@ -73,6 +85,13 @@ module tc_miss_path
   end
 
   assign l2_miss_data = {26'd0, port_entry};
-  assign empty = !l2_miss_valid & (body_count == '0);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      empty <= 1'b1;
+    end else begin
+      empty <= !l2_miss_valid & (body_count == '0);
+    end
+  end
 
 endmodule

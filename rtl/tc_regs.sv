@@ -21,12 +21,23 @@ module tc_regs (
   input  logic        ports_drained,
   input  logic        tag_idle,
   output logic        stop_ports,
-  output logic        invalidate
+  output logic        invalidate,
+  output logic        core_ready
 );
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [1:0] DECERR = 2'b11;
+
+  // local copy of the synchronised reset
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // the AXI4-Lite channels close with the synchroniser output and open with the local copy
+  assign core_ready = reset_n & rst_n;
 
   // requests act in the core cycle that ends on an axi_clk edge
   logic write_act;
@@ -88,7 +99,7 @@ module tc_regs (
   logic [5:0][15:0] held_high;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       event_seen <= '0;
     end else begin
       event_seen <= {error_event[1], miss_event[1], access_event[1], error_event[0], miss_event[0], access_event[0]};
@@ -98,7 +109,7 @@ module tc_regs (
   for (genvar c = 0; c < 6; c++) begin : g_counter
     tc_counter48 u_counter (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (reset_n),
       .clear     (clear_counters),
       .increment (event_seen[c]),
       .count     (count[48*c +: 48])
@@ -108,7 +119,7 @@ module tc_regs (
   // a low word read captures the high word for the next read
   always_ff @(posedge clk) begin
     for (int c = 0; c < 6; c++) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         held_high[c] <= '0;
       end else if (read_act && read_low[c]) begin
         held_high[c] <= count[48*c+32 +: 16];
@@ -121,14 +132,16 @@ module tc_regs (
   logic quiet;
   logic top_quiet;
   logic top_idle;
+  logic tag_quiet;
   logic cache_idle;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       busy <= 1'b0;
       invalidate <= 1'b0;
       top_quiet <= 1'b0;
       top_idle <= 1'b0;
+      tag_quiet <= 1'b0;
     end else begin
       if (invalidate) begin
         busy <= 1'b0;
@@ -138,13 +151,14 @@ module tc_regs (
       invalidate <= busy & quiet & !invalidate;
       top_quiet <= top_empty & ports_drained;
       top_idle <= top_empty;
+      tag_quiet <= tag_idle;
     end
   end
 
-  // tag_idle is a flop of the previous cycle's state, so the top's own terms
-  // are registered once to compare the same cycle
-  assign quiet = top_quiet & tag_idle;
-  assign cache_idle = top_idle & tag_idle;
+  // The top's idle terms are registered where they are made and combined here in a
+  // second register, so tag_idle is registered once more to describe the same cycle.
+  assign quiet = top_quiet & tag_quiet;
+  assign cache_idle = top_idle & tag_quiet;
   assign stop_ports = busy;
 
   // read data

@@ -27,6 +27,13 @@ module tc_ret_xbar
   localparam int POINTER_BITS = $clog2(BODY_DEPTH);
   localparam int COUNT_BITS = $clog2(BODY_DEPTH + 1);
 
+  // local copy of the synchronised reset
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // bank mask and per pixel one-hot pick {bank, half}, empty for a zero pixel
   function automatic logic [35:0] route(input logic [1:0] sector_a, input logic [1:0] sector_b, input logic [11:0] select);
     logic [3:0] mask;
@@ -63,7 +70,7 @@ module tc_ret_xbar
   assign body_head = body[body_read];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       head_valid <= 1'b0;
       body_read <= '0;
       body_write <= '0;
@@ -103,7 +110,7 @@ module tc_ret_xbar
   logic [3:0]                present;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       held <= '0;
       present <= '0;
     end else begin
@@ -115,7 +122,7 @@ module tc_ret_xbar
   end
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_n) begin
       for (int k = 0; k < 4; k++) begin
         assert (!rq_pop[k] || rq_valid[k]);
       end
@@ -165,14 +172,21 @@ module tc_ret_xbar
   assign second_load = pop & first_valid & !fire;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      first_valid <= 1'b0;
+    if (!reset_n) begin
       second_valid <= 1'b0;
       event_pop <= 1'b0;
     end else begin
-      first_valid <= first_from_chunks | first_from_second | (first_valid & !fire);
       second_valid <= second_load | (second_valid & !fire);
       event_pop <= pop;
+    end
+  end
+
+  // the port closes with the synchroniser output, a cycle ahead of the local copy
+  always_ff @(posedge clk) begin
+    if (!reset_n || !rst_n) begin
+      first_valid <= 1'b0;
+    end else begin
+      first_valid <= first_from_chunks | first_from_second | (first_valid & !fire);
     end
   end
 
@@ -199,6 +213,13 @@ module tc_ret_xbar
   end
 
   assign tex_valid = first_valid;
-  assign empty = !head_valid & (body_count == '0) & !first_valid & !second_valid & !event_pop;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      empty <= 1'b1;
+    end else begin
+      empty <= !head_valid & (body_count == '0) & !first_valid & !second_valid & !event_pop;
+    end
+  end
 
 endmodule

@@ -7,3 +7,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 006,mardan_tc,detailed placement,-415.21,-1008570,0.87,,,86051.8,43282,006-top-first-placement.rst
 007,tc_tag,global placement (ci variant),,,,,,10266.0,53131,007-ci-tag-global-placement.rst
 008,mardan_tc,detailed placement,-407.63,-1108710,0.86,,,88442.4,43391,008-top-second-placement.rst
+009,mardan_tc,detailed placement,-324.1,-82179,,,,88702,44891,009-top-local-resets.rst

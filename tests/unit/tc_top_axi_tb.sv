@@ -72,11 +72,12 @@ module tc_top_axi_tb;
   logic       tag_idle = 1'b1;
   logic       stop_ports;
   logic       invalidate;
+  logic       core_ready;
 
   tc_axi_slave u_axi_slave (
     .axi_clk        (axi_clk),
     .rst_n          (axi_reset_n),
-    .core_ready     (core_rst_n),
+    .core_ready     (core_ready),
     .axi_awvalid    (awvalid),
     .axi_awready    (awready),
     .axi_awaddr     (awaddr),
@@ -125,7 +126,8 @@ module tc_top_axi_tb;
     .ports_drained  (ports_drained),
     .tag_idle       (tag_idle),
     .stop_ports     (stop_ports),
-    .invalidate     (invalidate)
+    .invalidate     (invalidate),
+    .core_ready     (core_ready)
   );
 
   localparam logic [1:0] OKAY = 2'b00;
@@ -489,7 +491,7 @@ module tc_top_axi_tb;
     repeat (8) @(posedge clk);
     rst_n <= 1'b1;
     @(posedge clk);
-    while (!core_rst_n) begin
+    while (!core_ready) begin
       @(posedge clk);
     end
     expect_read(12'h004, 32'h1, OKAY);

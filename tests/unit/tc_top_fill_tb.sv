@@ -113,7 +113,8 @@ module tc_top_fill_tb;
   int beat;
   bit answered;
 
-  // a synchronous reset clears the outputs at its first edge
+  // a synchronous reset clears the L2 credit at its first edge, and the bank and
+  // tag outputs one edge later, behind the local reset register
   int reset_edges = 0;
 
   always @(posedge clk) begin
@@ -123,8 +124,11 @@ module tc_top_fill_tb;
   always @(posedge clk) begin
     if (!rst_n) begin
       checks++;
-      if (reset_edges > 0 && (fill_valid !== 4'b0000 || l2_fill_credit !== 1'b0 || done_valid !== 1'b0)) begin
-        fail("fill, credit or done during reset");
+      if (reset_edges > 0 && l2_fill_credit !== 1'b0) begin
+        fail("credit during reset");
+      end
+      if (reset_edges > 1 && (fill_valid !== 4'b0000 || done_valid !== 1'b0)) begin
+        fail("fill or done during reset");
       end
       miss_valid <= 1'b0;
       l2_fill_valid <= 1'b0;

@@ -109,6 +109,28 @@ module tc_top_miss_tb;
     repeat (1000) @(posedge clk);
     ready_rate = 5;
     repeat (1000) @(posedge clk);
+
+    // core reset with requests waiting, the port closes at the first edge
+    rst_n <= 1'b0;
+    running = 1'b0;
+    miss_valid <= 1'b0;
+    @(posedge clk);
+    repeat (4) begin
+      @(posedge clk);
+      checks++;
+      if (l2_miss_valid !== 1'b0) begin
+        fail("miss request during reset");
+      end
+    end
+    sent = sent - expected.size();
+    expected.delete();
+    credits = CREDITS;
+    waiting = 1'b0;
+    rst_n <= 1'b1;
+    running = 1'b1;
+    ready_rate = 50;
+    repeat (1000) @(posedge clk);
+
     running = 1'b0;
     ready_rate = 100;
     repeat (50) @(posedge clk);
