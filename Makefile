@@ -101,7 +101,7 @@ CI_TAG_PLACED := $(call results,tc_tag)/../ci/3_3_place_gp.odb
 	unit model-test check-floorplan-bad ci
 
 # lock, design, bench and mutants of one level
-bench-%:
+$(addprefix bench-,$(SIGNOFF_LEVELS)): bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(CI_OUT)/bench-$*
 
 bench: $(addprefix bench-,$(SIGNOFF_LEVELS))

@@ -42,8 +42,16 @@ for level in tc_bank tc_tag mardan_tc; do
     grep -q "^PASS  bench-$level" "$out/bench-$level.status" || failed="$failed bench-$level"
 done
 
+# a sign-off target that ran nothing has no verdict, and fails here
+for name in bench-tc_bank bench-tc_tag bench-mardan_tc early-tc_tag early-tc_bank early-mardan_tc; do
+    if ! grep -q "^SIGNOFF PARTIAL" "$out/$name.log" 2>/dev/null; then
+        echo "FAIL  $name gave no SIGNOFF PARTIAL verdict"
+        failed="$failed $name-verdict"
+    fi
+done
+
 # the verdict lines of every sign-off run
-grep -h "^SIGNOFF" "$out"/*.log || true
+grep -H "^SIGNOFF" "$out"/*.log || true
 
 if [ -n "$failed" ]; then
     echo "CI FAIL:$failed"

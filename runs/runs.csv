@@ -8,3 +8,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 007,tc_tag,global placement (ci variant),,,,,,10266.0,53131,007-ci-tag-global-placement.rst
 008,mardan_tc,detailed placement,-407.63,-1108710,0.86,,,88442.4,43391,008-top-second-placement.rst
 009,mardan_tc,detailed placement,-324.1,-82179,,,,88702,44891,009-top-local-resets.rst
+010,tc_bank,detailed placement,-19.99,-6114.6,,,,,17772,010-bank-current-rtl.rst
