@@ -184,7 +184,8 @@ form. Bench runs are named by their ``test`` argument.
      - serious
      - Priority passes to the other unit only when both units allocate in
        the same cycle, with unit 0 first after reset.
-     - ``test=conflict`` (``min_unit_share_pct``), tag partition unit bench
+     - ``test=conflict`` (``min_unit_share_pct``), tag partition unit bench,
+       pipeline model (a quad never loses priority twice)
    * - 19
      - The width of the duplicate window depends on when the entry is freed.
        Freed at the completion's tag read, a quad of either unit that read its

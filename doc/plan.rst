@@ -1221,11 +1221,13 @@ dispatched. A completion can be reported in any cycle after its allocation,
 which is earlier than the fill path allows, and the drain check always lets
 the completion read unit 0's copy.
 
-Two of the RTL's rules differ from the model. The model toggles allocation
-priority every cycle, and it makes a hit replay when the other unit allocates
-its way in the same cycle. The RTL passes priority only on a conflict and
-counts that hit's way as referenced, so the allocation takes another way. The
-model has not been run with these two rules.
+The model follows the RTL's allocation rules. Priority passes to the other
+unit only when both units allocate in the same cycle, and a way that the other
+unit hits in the same cycle is left out of the victim choice. An assertion
+fails if a quad loses the allocation on priority twice before it resolves, and
+the drain check runs from every state that has not drained. With priority
+toggled every cycle instead, that assertion fails after 14 steps, which is the
+starvation that the RTL's rule removes.
 
 Results
 -------
@@ -1251,28 +1253,28 @@ the verifier stops at the first error that either thread finds.
    * - pipeline, frozen
      - duplicate fill
      - "no line held in two ways" fails
-     - 30,402
-     - 2
+     - 4,433
+     - 0
    * - pipeline, frozen, duplicate not checked
      - holds
      - holds
-     - 995,967
-     - 165
+     - 1,023,651
+     - 225
    * - pipeline, late change
      - holds
      - holds
-     - 771,163
-     - 145
+     - 783,343
+     - 171
    * - pipeline, entry freed at the tag read, late change over one cycle
      - duplicate fill
      - "no line held in two ways" fails
-     - 33,398
-     - 3
+     - 1,419
+     - 0
    * - pipeline, entry freed at the tag read, late change over two cycles
      - holds
      - holds
-     - 723,423
-     - 115
+     - 735,603
+     - 166
 
 Every cover is reached, among them an allocation lost on priority, a replay on
 a lost valid bit, a stall with no free way, and completion reports that arrive

@@ -79,6 +79,7 @@ var
   freed: slot_t;
   written: slot_t;
   priority: unit_t;
+  lost: array[unit_t] of boolean;
 
   new_quad: array[unit_t] of boolean;
   new_line: array[unit_t] of line_t;
@@ -230,9 +231,11 @@ var
   outcome: array[unit_t] of outcome_t;
   target: array[unit_t] of way_t;
   stall_cause: array[unit_t] of cause_t;
-  victim: 0..2;
+  taken: array[unit_t] of array[way_t] of boolean;
+  victim: array[unit_t] of 0..2;
   entry: 0..2;
   allocator: 0..2;
+  conflict: boolean;
   other: unit_t;
   l: line_t;
   w: way_t;
@@ -271,15 +274,7 @@ begin
     room[u] := !fifo[u].valid | dispatch[u];
   end;
 
-  -- victim and entry for an allocation
-  victim := 2;
-  for k: count_t do
-    for v: way_t do
-      if victim = 2 & ways[v].count = k & !ways[v].pending & !referenced(v) then
-        victim := v;
-      end;
-    end;
-  end;
+  -- entry for an allocation
   entry := 2;
   for e: entry_t do
     if entry = 2 & !table[e].live then
@@ -292,15 +287,9 @@ begin
     outcome[u] := Idle;
     undefine target[u];
     stall_cause[u] := Running;
-    if resolve[u].valid then
+    if resolve[u].valid & resolve[u].cause = Running then
       l := resolve[u].line;
-      if resolve[u].cause != Running then
-        switch resolve[u].cause
-          case NoWay: outcome[u] := (victim < 2 ? Replay : Hold);
-          case NoEntry: outcome[u] := (entry < 2 ? Replay : Hold);
-          case FifoFull: outcome[u] := (room[u] ? Replay : Hold);
-        end;
-      elsif resolve[u].named then
+      if resolve[u].named then
         if ways[resolve[u].way].valid then
           outcome[u] := Hit;
           target[u] := resolve[u].way;
@@ -329,11 +318,48 @@ begin
           outcome[u] := Allocate;
         end;
       end;
+    end;
+  end;
+
+  -- a way that the other unit hits in this cycle counts as referenced, even
+  -- when that hit then stalls on a full FIFO, so the hit stands and an
+  -- allocation takes another way
+  for u: unit_t do
+    for v: way_t do
+      taken[u][v] := false;
+    end;
+    if outcome[1 - u] = Hit then
+      taken[u][target[1 - u]] := true;
+    end;
+  end;
+
+  -- victims
+  for u: unit_t do
+    victim[u] := 2;
+    for k: count_t do
+      for v: way_t do
+        if victim[u] = 2 & ways[v].count = k & !ways[v].pending & !referenced(v) & !taken[u][v] then
+          victim[u] := v;
+        end;
+      end;
+    end;
+  end;
+
+  -- stalls
+  for u: unit_t do
+    if resolve[u].valid then
+      if resolve[u].cause != Running then
+        switch resolve[u].cause
+          case NoWay: outcome[u] := (victim[u] < 2 ? Replay : Hold);
+          case NoEntry: outcome[u] := (entry < 2 ? Replay : Hold);
+          case FifoFull: outcome[u] := (room[u] ? Replay : Hold);
+        end;
+      end;
       if (outcome[u] = Hit | outcome[u] = Merge | outcome[u] = Allocate) & !room[u] then
         outcome[u] := Stall;
         stall_cause[u] := FifoFull;
       end;
-      if outcome[u] = Allocate & victim = 2 then
+      if outcome[u] = Allocate & victim[u] = 2 then
         outcome[u] := Stall;
         stall_cause[u] := NoWay;
       end;
@@ -349,24 +375,31 @@ begin
 
   -- one allocation a cycle, the loser replays
   allocator := 2;
+  conflict := false;
   other := 1 - priority;
   if outcome[priority] = Allocate then
     allocator := priority;
     if outcome[other] = Allocate then
       cover "allocation lost on priority" true;
+      conflict := true;
       outcome[other] := Replay;
     end;
   elsif outcome[other] = Allocate then
     allocator := other;
   end;
   if allocator < 2 then
-    target[allocator] := victim;
-    for u: unit_t do
-      if u != allocator & outcome[u] = Hit then
-        if target[u] = victim then
-          cover "hit loses its way to the other unit" true;
-          outcome[u] := Replay;
-          undefine target[u];
+    target[allocator] := victim[allocator];
+    for v: way_t do
+      if taken[allocator][v] & !ways[v].pending & !referenced(v) then
+        cover "allocation passes over the way that the other unit hits" true;
+      end;
+    end;
+  end;
+  for u: unit_t do
+    if outcome[u] = Stall & stall_cause[u] = NoWay then
+      for v: way_t do
+        if taken[u][v] & !ways[v].pending & !referenced(v) then
+          cover "allocation stalls because the other unit hits the only free way" true;
         end;
       end;
     end;
@@ -426,14 +459,15 @@ begin
   -- allocation
   if allocator < 2 then
     l := resolve[allocator].line;
-    ways[victim].valid := false;
-    ways[victim].pending := true;
-    ways[victim].content := l;
-    undefine ways[victim].tag;
-    undefine ways[victim].data;
+    w := target[allocator];
+    ways[w].valid := false;
+    ways[w].pending := true;
+    ways[w].content := l;
+    undefine ways[w].tag;
+    undefine ways[w].data;
     table[entry].live := true;
     table[entry].line := l;
-    table[entry].way := victim;
+    table[entry].way := w;
     table[entry].reported := false;
   end;
 
@@ -537,7 +571,23 @@ begin
     end;
   end;
 
-  priority := 1 - priority;
+  -- the loser of a conflict wins the next one, because a loser replays two
+  -- cycles later and a priority that toggled every cycle could meet it at the
+  -- same parity each time
+  if conflict then
+    priority := other;
+  end;
+
+  -- a quad that lost a conflict replays and is its unit's next quad in T3, so
+  -- a second loss before it resolves means the priority can starve a unit
+  for u: unit_t do
+    if conflict & u = other then
+      assert !lost[u] "a quad loses the allocation on priority twice";
+      lost[u] := true;
+    elsif outcome[u] = Hit | outcome[u] = Merge | outcome[u] = Allocate then
+      lost[u] := false;
+    end;
+  end;
 
   for u: unit_t do
     new_quad[u] := false;
@@ -560,6 +610,7 @@ begin
     dispatched[u].valid := false;
     new_quad[u] := false;
     undefine new_line[u];
+    lost[u] := false;
   end;
   for w: way_t do
     undefine ways[w];
@@ -628,10 +679,8 @@ end;
 -- from every state an environment that sends no more quads and answers every
 -- miss and pop at once must see the pipeline drain, and the check runs it on
 -- a copy and puts the state back, so it adds no states
--- a state in which unit 1 has priority is skipped because its eager cycle is
--- explored and leads to a checked state
 rule "drain check"
-  !drained() & priority = 0
+  !drained()
 ==>
 var
   saved_waiting: array[unit_t] of array[position_t] of line_t;
@@ -646,6 +695,7 @@ var
   saved_freed: slot_t;
   saved_written: slot_t;
   saved_priority: unit_t;
+  saved_lost: array[unit_t] of boolean;
   cycles: 0..DRAIN_LIMIT;
 begin
   saved_waiting := waiting;
@@ -660,6 +710,7 @@ begin
   saved_freed := freed;
   saved_written := written;
   saved_priority := priority;
+  saved_lost := lost;
 
   cycles := 0;
   while !drained() & cycles < DRAIN_LIMIT do
@@ -680,6 +731,7 @@ begin
   freed := saved_freed;
   written := saved_written;
   priority := saved_priority;
+  lost := saved_lost;
 end;
 
 -- properties
