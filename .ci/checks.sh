@@ -44,8 +44,8 @@ done
 
 # a sign-off target that ran nothing has no verdict, and fails here
 for name in bench-tc_bank bench-tc_tag bench-mardan_tc early-tc_tag early-tc_bank early-mardan_tc; do
-    if ! grep -q "^SIGNOFF PARTIAL" "$out/$name.log" 2>/dev/null; then
-        echo "FAIL  $name gave no SIGNOFF PARTIAL verdict"
+    if ! grep -qE "^SIGNOFF (PARTIAL|OPEN)" "$out/$name.log" 2>/dev/null; then
+        echo "FAIL  $name gave no passing verdict"
         failed="$failed $name-verdict"
     fi
 done

@@ -9,3 +9,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 008,mardan_tc,detailed placement,-407.63,-1108710,0.86,,,88442.4,43391,008-top-second-placement.rst
 009,mardan_tc,detailed placement,-324.1,-82179,,,,88702,44891,009-top-local-resets.rst
 010,tc_bank,detailed placement,-19.99,-6114.6,,,,,17772,010-bank-current-rtl.rst
+011,tc_tag,detailed placement,-1.74,-1.74,,,,,51153,011-tag-current-rtl.rst
+012,all levels,mutants (CI),,,,,,,,012-mutants-first-draw.rst
