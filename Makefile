@@ -95,7 +95,7 @@ model:
 # tests and sign-off
 SIGNOFF_LEVELS := tc_bank tc_tag mardan_tc
 CI_OUT := $(BUILD)/ci
-CI_TAG_PLACED := $(call results,tc_tag)/../ci/3_3_place_gp.odb
+CI_TAG_PLACED := $(BUILD)/flow/tc_tag/results/asap7/tc_tag/ci/3_3_place_gp.odb
 
 .PHONY: bench $(addprefix bench-,$(SIGNOFF_LEVELS)) early $(addprefix early-,$(SIGNOFF_LEVELS)) \
 	unit model-test check-floorplan-bad ci

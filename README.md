@@ -47,7 +47,7 @@ Open:
 - clock trees, routing, GDS, hand-off views, whole sign-off runs, flat timing,
   IR drop, the scan shift and four-state simulations and `make signoff`
 - the late change (ECO) of the tag partition
-- CI takes about 25 minutes against an aim of 20
+- CI takes about 26 minutes against an aim of 20
 
 ## Targets and results
 
