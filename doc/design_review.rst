@@ -173,10 +173,11 @@ form. Bench runs are named by their ``test`` argument.
        and missed by 383 ps at the first top placement.
      - serious
      - Each bank's ``fill_*`` inputs come from a top register per bank,
-       counted in the fill credits, and the fill id's row is looked up as the
-       beat arrives.
-     - next top placement (run 006 shows the failure), ``test=full``
-       (``fill_beats_per_cycle``)
+       counted in the fill credits. Each half of the fill buffer schedules its
+       next sector a cycle ahead from flops, and the fill id's row is looked up
+       a cycle after the beat arrives.
+     - runs 013 and 014 (top placement), ``test=full``
+       (``fill_beats_per_cycle``), the fill unit bench
    * - 18
      - Allocation priority toggled every cycle. A quad that loses priority
        replays two cycles later and meets the same parity, so a unit whose

@@ -606,7 +606,7 @@ anew. The ports see the results below.
        way. The window is exactly one cycle wide. A quad one cycle earlier
        merges, and a quad one cycle later hits. When the line's two beats
        arrive in consecutive cycles and the banks are free, the window is the
-       quad accepted exactly 8 cycles after the last beat. Otherwise the cycle
+       quad accepted exactly 9 cycles after the last beat. Otherwise the cycle
        moves with the fill's progress through the cache, so a testbench finds
        it by sweeping the launch cycle. After
        the late change no second miss occurs.

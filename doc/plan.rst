@@ -300,8 +300,12 @@ Each unit has an edge block that registers the request in a two-entry skid
 buffer (so ``u*_req_ready`` is a flop output), decodes the line, sectors A and
 B, the per-pixel selects and the error rule in the next cycle, and passes them
 to the tag partition. The selects travel with the quad through the FIFO and come
-back with the dispatch. The edge block also counts the unit's accesses and
-error quads.
+back with the dispatch. The edge block also reports the unit's accesses and
+error quads to the counters. The clock gates of the two request registers open
+on ``u*_req_ready`` rather than on the port's valid, which arrives too late for
+a gate enable, and a request taken without its valid is never marked valid. The
+error event is registered in the edge block, so an error quad is counted one
+cycle after it is sent to the tag.
 
 Request and return crossbars
 ----------------------------
@@ -336,20 +340,25 @@ a table of 48 rows indexed by fill id. A miss credit returns to the tag when an
 entry leaves the queue.
 
 Fill beats are written from the port into a fill buffer of
-``FILL_BUFFER_DEPTH`` entries in the north strip, one for each L2 credit. The
-beat's bank row is looked up by ``l2_fill_id`` as the beat arrives and is
-stored with it. Beat 0 carries sectors 0 and 1 and beat 1 carries sectors 2
-and 3. Each entry sends its lower sector to bank 2b and its upper sector to
-bank 2b+1 (b is the beat), and frees when both have left. A freed entry
-returns one credit to L2.
+``FILL_BUFFER_DEPTH`` entries in the north strip, one for each L2 credit. Beat
+0 carries sectors 0 and 1 and beat 1 carries sectors 2 and 3. Each entry sends
+its lower sector to bank 2b and its upper sector to bank 2b+1 (b is the beat),
+and frees when both have left. A freed entry returns one credit to L2, two
+cycles after its beat arrived when the banks have room. The beat's bank row is
+looked up from a registered copy of ``l2_fill_id`` in the cycle after the beat
+arrives, before its first sector can leave.
 
 Every ``fill_*`` input of a bank comes from an output register of the top for
-that bank. The choice of entry and the wire to the bank therefore fall in
-separate cycles. A sector enters the register only while the bank's fill
-credit allows, counting the sector held there, and a credit still comes back
-three cycles after it was spent. The top counts written sectors per fill id
-from the banks' ``fill_done`` and reports an entry complete at four, at most one
-report per cycle, holding the rest.
+that bank. The buffer is split in two halves, one for banks 0 and 2 and one for
+banks 1 and 3. Each half picks the sector that it sends next one cycle ahead,
+from the oldest entry whose bank register will have room, and holds the choice
+as a one-hot select and a load enable per bank in flip-flops. The data mux and
+the bank register's clock gate are therefore driven from flops, and the wire to
+the far bank has a whole cycle. A sector counts as sent when it is scheduled,
+and reaches its bank two cycles after the beat. A sector enters the register
+only while the bank's fill credit allows, counting the sector held there. The
+top counts written sectors per fill id from the banks' ``fill_done`` and reports
+an entry complete at four, at most one report per cycle, holding the rest.
 
 Registers and counters
 ----------------------
@@ -1312,7 +1321,7 @@ launched at each offset from 0 to 13 cycles after the last beat, each offset
 on a fresh set. The sweep runs in six configurations (either unit as the
 owner, with and without competing allocations around the lookup, and both
 priority parities). The frozen design must show a second miss at one offset
-at most in each configuration, and it shows one at exactly 8 cycles after the
+at most in each configuration, and it shows one at exactly 9 cycles after the
 last beat in every configuration, so ``directed_duplicate_fills`` reads 6. With
 every way of the set pending, no offset may show a duplicate. The other cases
 are both units missing on one line in one cycle, a hit that meets the other

@@ -67,16 +67,19 @@ module tc_edge (
   logic main_clk;
   logic skid_clk;
 
+  // the gates open on req_ready, not on the port's valid, which arrives too late for a
+  // gate enable. Data taken without a valid is never marked valid, and req_ready is only
+  // high while the skid entry is empty.
   tc_clock_gate u_main_gate (
     .clk         (clk),
-    .enable      (main_free & (skid_valid | accept)),
+    .enable      (main_free & (skid_valid | req_ready)),
     .test_enable (test_mode),
     .gated_clk   (main_clk)
   );
 
   tc_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (!main_free & accept),
+    .enable      (!main_free & req_ready),
     .test_enable (test_mode),
     .gated_clk   (skid_clk)
   );
@@ -147,7 +150,15 @@ module tc_edge (
   assign tag_sector_b = sector_b;
 
   assign access_event = accept;
-  assign error_event = send & (!(&in_line) | too_many);
+
+  // the error decode is registered here, since the counters sit at the far edge
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      error_event <= 1'b0;
+    end else begin
+      error_event <= send & (!(&in_line) | too_many);
+    end
+  end
 
   // idle terms are registered here, beside the state they watch
   always_ff @(posedge clk) begin

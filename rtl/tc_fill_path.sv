@@ -79,6 +79,28 @@ module tc_fill_path
     end
   end
 
+  // row lookup
+  // The row is looked up from the registered fill id a cycle after the beat arrives, to keep the
+  // 48-entry table off the port path. An entry is first offered to a bank in that cycle and sent
+  // a cycle later, so its row is in place before it is read.
+  logic [ENTRIES-1:0] arrived;
+  logic [5:0]         arrived_id;
+  logic [8:0]         arrived_row;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      arrived <= '0;
+    end else begin
+      arrived <= allocate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrived_id <= l2_fill_id;
+  end
+
+  assign arrived_row = row_table[arrived_id];
+
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     tc_clock_gate u_entry_gate (
       .clk         (clk),
@@ -95,8 +117,13 @@ module tc_fill_path
     always_ff @(posedge entry_clk[i]) begin
       id <= l2_fill_id;
       beat <= l2_fill_beat;
-      row <= row_table[l2_fill_id];
       data <= l2_fill_data;
+    end
+
+    always_ff @(posedge clk) begin
+      if (arrived[i]) begin
+        row <= arrived_row;
+      end
     end
 
     assign entry_id[6*i +: 6] = id;
@@ -105,77 +132,83 @@ module tc_fill_path
     assign entry_data[512*i +: 512] = data;
   end
 
-  // the oldest entry with a sector whose bank register has room sends,
-  // both of its sectors in one cycle when both registers have room
+  // sector schedule
+  // Each half picks its next sector a cycle ahead (the oldest entry whose bank has room), so the
+  // mux select and the bank registers' clock enables are flops and the wire to the bank has a
+  // whole cycle. A sector counts as sent when it is scheduled, and a freed entry can take a new
+  // beat at the edge on which the bank register reads its old one.
   logic [3:0]                  hold_valid;
-  logic [3:0]                  bank_open;
-  logic [2*ENTRIES-1:0]        sendable;
-  logic [ENTRIES-1:0]          eligible;
-  logic [ENTRIES-1:0]          winner;
-  logic [2*ENTRIES-1:0]        sent_next;
-  logic [ENTRIES-1:0]          freed;
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      bank_open[k] = !hold_valid[k] | fill_valid[k];
-    end
-    for (int i = 0; i < ENTRIES; i++) begin
-      for (int h = 0; h < 2; h++) begin
-        sendable[2*i+h] = entry_busy[i] & !entry_sent[2*i+h] & (entry_beat[i] ? bank_open[2+h] : bank_open[h]);
-      end
-      eligible[i] = |sendable[2*i +: 2];
-    end
-    for (int i = 0; i < ENTRIES; i++) begin
-      winner[i] = eligible[i] & !(|(eligible & older[i]));
-    end
-  end
-
-  logic [3:0]   send_valid;
-  logic [8:0]   send_row;
-  logic [5:0]   send_id;
-  logic [511:0] send_data;
-
-  always_comb begin
-    send_valid = '0;
-    send_row = '0;
-    send_id = '0;
-    send_data = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      send_valid = send_valid | ({4{winner[i]}} & (entry_beat[i] ? {sendable[2*i +: 2], 2'b00} : {2'b00, sendable[2*i +: 2]}));
-      send_row = send_row | ({9{winner[i]}} & entry_row[9*i +: 9]);
-      send_id = send_id | ({6{winner[i]}} & entry_id[6*i +: 6]);
-      send_data = send_data | ({512{winner[i]}} & entry_data[512*i +: 512]);
-    end
-    for (int i = 0; i < ENTRIES; i++) begin
-      sent_next[2*i +: 2] = entry_sent[2*i +: 2] | ({2{winner[i]}} & sendable[2*i +: 2]);
-      freed[i] = entry_busy[i] & (&sent_next[2*i +: 2]);
-    end
-  end
-
-  // output register of each bank
-  // Every fill input of a bank comes from a flop here, so the entry choice and the wire to the
-  // bank are timed in separate cycles. A held sector is offered only while the bank holds a fill
-  // credit, and fill_done joins the credit for the next cycle, so a credit comes back three
-  // cycles after it was spent, as without the register.
+  logic [3:0]                  load;
+  logic [2*ENTRIES-1:0]        source;
+  logic [2*ENTRIES-1:0]        row_source;
   logic [3:0][CREDIT_BITS-1:0] bank_credit;
   logic [3:0][CREDIT_BITS-1:0] credit_next;
   logic [3:0]                  hold_next;
-  logic [3:0]                  bank_clk;
+  logic [3:0]                  bank_ready;
+  logic [4*ENTRIES-1:0]        waiting;
+  logic [4*ENTRIES-1:0]        first;
+  logic [3:0]                  pending;
+  logic [1:0]                  low_beat_first;
+  logic [3:0]                  schedule;
+  logic [2*ENTRIES-1:0]        source_next;
+  logic [2*ENTRIES-1:0]        row_source_next;
+  logic [2*ENTRIES-1:0]        sent_next;
+  logic [ENTRIES-1:0]          freed;
 
+  // bank_ready says the output register can take a sector next cycle. It relies on fill_valid
+  // never being raised without a credit, so a fill_done alone proves a credit for next cycle.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       credit_next[k] = bank_credit[k] + CREDIT_BITS'(fill_done[k]) - CREDIT_BITS'(fill_valid[k]);
-      hold_next[k] = send_valid[k] | (hold_valid[k] & !fill_valid[k]);
+      hold_next[k] = load[k] | (hold_valid[k] & !fill_valid[k]);
+      bank_ready[k] = !hold_next[k] | fill_done[k] | (bank_credit[k] > CREDIT_BITS'(fill_valid[k]));
+    end
+  end
+
+  // oldest waiting entry per bank, from flops alone
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        waiting[ENTRIES*k + i] = entry_busy[i] & (entry_beat[i] == 1'(k / 2)) & !entry_sent[2*i + k%2];
+      end
+      for (int i = 0; i < ENTRIES; i++) begin
+        first[ENTRIES*k + i] = waiting[ENTRIES*k + i] & !(|(waiting[ENTRIES*k +: ENTRIES] & older[i]));
+      end
+      pending[k] = |waiting[ENTRIES*k +: ENTRIES];
+    end
+    for (int h = 0; h < 2; h++) begin
+      low_beat_first[h] = 1'b0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        low_beat_first[h] = low_beat_first[h] | (first[ENTRIES*(2+h) + i] & (|(first[ENTRIES*h +: ENTRIES] & older[i])));
+      end
+    end
+  end
+
+  // the bank readiness comes late and only picks between the two candidates of each half
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      schedule[h] = pending[h] & bank_ready[h] & (!(pending[2+h] & bank_ready[2+h]) | low_beat_first[h]);
+      schedule[2+h] = pending[2+h] & bank_ready[2+h] & (!(pending[h] & bank_ready[h]) | !low_beat_first[h]);
+      source_next[ENTRIES*h +: ENTRIES] = schedule[2+h] ? first[ENTRIES*(2+h) +: ENTRIES] : first[ENTRIES*h +: ENTRIES];
+      row_source_next[ENTRIES*h +: ENTRIES] = ({ENTRIES{schedule[h]}} & first[ENTRIES*h +: ENTRIES]) | ({ENTRIES{schedule[2+h]}} & first[ENTRIES*(2+h) +: ENTRIES]);
+    end
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int h = 0; h < 2; h++) begin
+        sent_next[2*i+h] = entry_sent[2*i+h] | (schedule[h] & first[ENTRIES*h + i]) | (schedule[2+h] & first[ENTRIES*(2+h) + i]);
+      end
+      freed[i] = entry_busy[i] & (&sent_next[2*i +: 2]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (!reset_n) begin
+        load[k] <= 1'b0;
         bank_credit[k] <= CREDIT_BITS'(FILL_QUEUE_DEPTH);
         hold_valid[k] <= 1'b0;
         fill_valid[k] <= 1'b0;
       end else begin
+        load[k] <= schedule[k];
         bank_credit[k] <= credit_next[k];
         hold_valid[k] <= hold_next[k];
         fill_valid[k] <= hold_next[k] & (credit_next[k] != '0);
@@ -183,10 +216,47 @@ module tc_fill_path
     end
   end
 
+  // The row and id muxes take their own copy of the select, so they do not wait at the far end
+  // of the data select's buffer tree. The copy is zero when nothing is scheduled, which also
+  // keeps synthesis from merging the two.
+  always_ff @(posedge clk) begin
+    source <= source_next;
+    row_source <= row_source_next;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (reset_n) begin
+        assert (!load[k] || !hold_valid[k] || fill_valid[k]);
+      end
+    end
+  end
+
+  // sector mux of each half
+  logic [1:0][8:0]   half_row;
+  logic [1:0][5:0]   half_id;
+  logic [1:0][255:0] half_data;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      half_row[h] = '0;
+      half_id[h] = '0;
+      half_data[h] = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        half_row[h] = half_row[h] | ({9{row_source[ENTRIES*h + i]}} & entry_row[9*i +: 9]);
+        half_id[h] = half_id[h] | ({6{row_source[ENTRIES*h + i]}} & entry_id[6*i +: 6]);
+        half_data[h] = half_data[h] | ({256{source[ENTRIES*h + i]}} & entry_data[512*i + 256*h +: 256]);
+      end
+    end
+  end
+
+  // output register of each bank
+  logic [3:0] bank_clk;
+
   for (genvar k = 0; k < 4; k++) begin : g_bank
     tc_clock_gate u_bank_gate (
       .clk         (clk),
-      .enable      (send_valid[k]),
+      .enable      (load[k]),
       .test_enable (test_mode),
       .gated_clk   (bank_clk[k])
     );
@@ -196,9 +266,9 @@ module tc_fill_path
     logic [255:0] data;
 
     always_ff @(posedge bank_clk[k]) begin
-      row <= send_row;
-      id <= send_id;
-      data <= send_data[256*(k%2) +: 256];
+      row <= half_row[k%2];
+      id <= half_id[k%2];
+      data <= half_data[k%2];
     end
 
     assign fill_row[k] = row;
@@ -232,19 +302,21 @@ module tc_fill_path
   // L2 credits, one pulse per freed entry
   logic [RETURN_BITS-1:0] credit_owed;
   logic [RETURN_BITS-1:0] credit_total;
+  logic                   credit_pulse;
 
   always_comb begin
     credit_total = credit_owed;
     for (int i = 0; i < ENTRIES; i++) begin
       credit_total = credit_total + RETURN_BITS'(freed[i]);
     end
+    credit_pulse = (credit_owed != '0) | (|freed);
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       credit_owed <= '0;
     end else begin
-      credit_owed <= credit_total - RETURN_BITS'(credit_total != '0);
+      credit_owed <= credit_total - RETURN_BITS'(credit_pulse);
     end
   end
 
@@ -253,7 +325,7 @@ module tc_fill_path
     if (!reset_n || !rst_n) begin
       l2_fill_credit <= 1'b0;
     end else begin
-      l2_fill_credit <= credit_total != '0;
+      l2_fill_credit <= credit_pulse;
     end
   end
 
@@ -326,10 +398,9 @@ module tc_fill_path
   always_comb begin
     banks_drained = 1'b1;
     for (int k = 0; k < 4; k++) begin
-      banks_drained = banks_drained & !hold_valid[k] & (bank_credit[k] == CREDIT_BITS'(FILL_QUEUE_DEPTH));
+      banks_drained = banks_drained & !load[k] & !hold_valid[k] & (bank_credit[k] == CREDIT_BITS'(FILL_QUEUE_DEPTH));
     end
   end
-
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

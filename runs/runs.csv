@@ -11,3 +11,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 010,tc_bank,detailed placement,-19.99,-6114.6,,,,,17772,010-bank-current-rtl.rst
 011,tc_tag,detailed placement,-1.74,-1.74,,,,,51153,011-tag-current-rtl.rst
 012,all levels,mutants (CI),,,,,,,,012-mutants-first-draw.rst
+013,mardan_tc,detailed placement,-63.3,-107,,,,88762,45487,013-top-fill-schedule.rst
+014,mardan_tc,detailed placement,-18.1,-48.2,,,,88775,,014-top-edge-gates.rst

@@ -144,10 +144,16 @@ module tc_top_edge_tb;
     end
   end
 
-  // checker on the tag side
+  // checker on the tag side, with the error event a cycle after its quad is sent
   logic [45:0] head;
+  logic        error_due = 1'b0;
   always @(posedge clk) begin
     if (rst_n) begin
+      if (error_event !== error_due) begin
+        failures++;
+        $display("FAIL: quad %0d error event %b expected %b", received_count, error_event, error_due);
+      end
+      error_due = 1'b0;
       if (access_event) begin
         access_count++;
       end
@@ -170,10 +176,7 @@ module tc_top_edge_tb;
               $display("FAIL: quad %0d got %h expected %h", received_count, {tag_select, tag_sector_b, tag_sector_a, tag_line}, head[44:0]);
             end
           end
-          if (error_event !== head[45]) begin
-            failures++;
-            $display("FAIL: quad %0d error event %b expected %b", received_count, error_event, head[45]);
-          end
+          error_due = head[45];
         end
       end
     end

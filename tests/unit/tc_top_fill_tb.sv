@@ -87,6 +87,7 @@ module tc_top_fill_tb;
   int l2_rate = 100;
   int miss_rate = 60;
   bit running = 1'b0;
+  bit in_order = 1'b0;
 
   // bank fill queues
   int bank_count [4];
@@ -217,16 +218,24 @@ module tc_top_fill_tb;
       end
 
       // L2 answers with two beats in any order, one beat a cycle under credits;
-      // a miss sent this cycle is not answered before the next
+      // a miss sent this cycle is not answered before the next. In order, L2
+      // finishes a line before it starts another, beat 0 first.
       l2_fill_valid <= 1'b0;
       if (l2_credits > 0 && ($urandom % 100) < l2_rate) begin
         start = $urandom % IDS;
         answered = 1'b0;
+        if (in_order) begin
+          for (int n = 0; n < IDS; n++) begin
+            if (state[n] == 1 && beat_sent[n][0]) begin
+              start = n;
+            end
+          end
+        end
         for (int n = 0; n < IDS; n++) begin
           id = (start + n) % IDS;
           if (!answered && state[id] == 1 && missed_cycle[id] < cycles) begin
             answered = 1'b1;
-            beat = beat_sent[id][0] ? 1 : beat_sent[id][1] ? 0 : $urandom % 2;
+            beat = beat_sent[id][0] ? 1 : beat_sent[id][1] ? 0 : in_order ? 0 : $urandom % 2;
             beat_sent[id][beat] = 1'b1;
             if (beat_sent[id][0] && beat_sent[id][1]) begin
               state[id] = 2;
@@ -292,6 +301,9 @@ module tc_top_fill_tb;
     repeat (3000) @(posedge clk);
 
     // full rate with fast banks
+    // Random beat order sends runs of beats to one pair of banks, which the
+    // buffer absorbs only while each credit comes back two cycles after its
+    // beat. A credit one cycle later costs about three percent here.
     start_beats = beats;
     start_cycles = cycles;
     miss_rate = 100;
@@ -299,8 +311,21 @@ module tc_top_fill_tb;
     rate = real'(beats - start_beats) / real'(cycles - start_cycles);
     $display("fill beats per cycle with free banks: %0.3f", rate);
     checks++;
-    if (rate < 0.95) begin
+    if (rate < 0.955) begin
       fail("fill path below one beat per cycle");
+    end
+
+    // beats in order, one line after another
+    in_order = 1'b1;
+    repeat (100) @(posedge clk);
+    start_beats = beats;
+    start_cycles = cycles;
+    repeat (4000) @(posedge clk);
+    rate = real'(beats - start_beats) / real'(cycles - start_cycles);
+    $display("fill beats per cycle in order: %0.3f", rate);
+    checks++;
+    if (beats - start_beats != cycles - start_cycles) begin
+      fail("fill path missed a beat with the banks free and beats in order");
     end
 
     drain();
