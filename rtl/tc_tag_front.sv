@@ -59,9 +59,11 @@ module tc_tag_front (
       logic [1:0]  sector_b;
       logic [11:0] select;
 
+      // the entry at the tail is free while the port is ready, so it takes the port's fields
+      // without waiting for the late valid
       tc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (push && (tail[1:0] == 2'(i))),
+        .enable      (req_ready && (tail[1:0] == 2'(i))),
         .test_enable (test_mode),
         .gated_clk   (entry_clk)
       );

@@ -51,7 +51,6 @@ module tc_tag_queue
   logic [MAX_OUTSTANDING-1:0]   sent_live;
   logic                         head_load;
   logic                         head_clk;
-  logic                         disp_clk;
   logic [4:0]                   sent_head;
   logic [4:0]                   sent_tail;
   logic [3:0][CREDIT_BITS-1:0]  credit;
@@ -152,9 +151,11 @@ module tc_tag_queue
     end
   end
 
+  // the head's gate opens whenever the head is free, since the load itself depends on the
+  // late T3 result. A head loaded without a quad stays invalid.
   tc_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (head_free),
     .test_enable (test_mode),
     .gated_clk   (head_clk)
   );
@@ -182,14 +183,9 @@ module tc_tag_queue
     end
   end
 
-  tc_clock_gate u_disp_gate (
-    .clk         (clk),
-    .enable      (dispatch),
-    .test_enable (test_mode),
-    .gated_clk   (disp_clk)
-  );
-
-  always_ff @(posedge disp_clk) begin
+  // the dispatch fields load every cycle and count only with disp_valid, because a
+  // bypass is known too late for a gate enable
+  always_ff @(posedge clk) begin
     disp_row <= head_dispatch ? head_row : t3_row;
     disp_sector_a <= dispatch_sector_a;
     disp_sector_b <= dispatch_sector_b;
@@ -247,9 +243,10 @@ module tc_tag_queue
       logic       body_clk;
       logic [8:0] body_slot;
 
+      // the free entry at the write pointer takes every cycle's slot, and a push marks it live
       tc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (to_body && (write_pointer == 6'(i))),
+        .enable      ((write_pointer == 6'(i)) && (!body_live[i] || body_pop)),
         .test_enable (test_mode),
         .gated_clk   (body_clk)
       );
@@ -267,7 +264,7 @@ module tc_tag_queue
 
       tc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (dispatch && (sent_tail[3:0] == 4'(i))),
+        .enable      ((sent_tail[3:0] == 4'(i)) && !sent_live[i]),
         .test_enable (test_mode),
         .gated_clk   (sent_clk)
       );

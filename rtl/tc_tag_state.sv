@@ -129,9 +129,11 @@ module tc_tag_state (
       assign allocated = alloc_valid && (alloc_slot[8:3] == 6'(s));
       assign filled = finish_valid && (finish_slot[8:3] == 6'(s));
 
+      // every set's gate opens on any allocation or fill, so that the enable comes from flops
+      // and the set decode stays in the data
       tc_clock_gate u_valid_gate (
         .clk         (clk),
-        .enable      (!rst_n || invalidate || allocated || filled),
+        .enable      (!rst_n || invalidate || alloc_valid || finish_valid),
         .test_enable (test_mode),
         .gated_clk   (valid_clk)
       );

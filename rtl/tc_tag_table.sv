@@ -91,9 +91,10 @@ module tc_tag_table
       logic [2:0]  way;
       logic        owner;
 
+      // the lowest free entry takes every cycle's line, and an allocation marks it live
       tc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (allocate && (free_id == 6'(g))),
+        .enable      (!entry_live[g] && (free_id == 6'(g))),
         .test_enable (test_mode),
         .gated_clk   (entry_clk)
       );
