@@ -33,9 +33,11 @@ images: $(addprefix image-,$(LEVELS))
 
 # one level through placement
 define level
-.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) check-floorplan-$(1) image-$(1) clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) layout-$(1) handoff-$(1) check-floorplan-$(1) \
+	image-$(1) clean-$(1)
 
 synth-$(1): $(2)
+	python3 flow/stage_stamps.py refresh $(1) $$(FLOW_VARIANT)
 	$$(call orfs,$(1),$$(SYNTH_DONT_USE)) synth
 
 $(call plan,$(1))/floorplan.mk: $(call results,$(1))/1_synth.odb flow/floorplan/$(1).py flow/floorplan/plan.py
@@ -62,6 +64,20 @@ image-$(1):
 		openroad -no_init -gui -exit flow/save_image.tcl
 	convert $(BUILD)/flow/images/$(1)_place.png -resize 480x480 -colors 64 doc/img/$(1).png
 
+# clock tree, routing, fill and GDS
+layout-$(1): place-$(1)
+	$$(call orfs,$(1)) finish
+	python3 flow/stage_stamps.py record $(1) $$(FLOW_VARIANT)
+
+# hand-off views: GDS, netlist, SPEF and SDC of the routed level, LEF and Liberty from the views
+handoff-$(1): layout-$(1) $(if $(filter $(1),$(PARTITIONS)),views-$(1))
+	mkdir -p $(BUILD)/handoff/$(1)
+	cp $(call results,$(1))/6_final.gds $(BUILD)/handoff/$(1)/$(1).gds
+	cp $(call results,$(1))/6_final.v $(BUILD)/handoff/$(1)/$(1).v
+	cp $(call results,$(1))/6_final.spef $(BUILD)/handoff/$(1)/$(1).spef
+	cp $(call results,$(1))/6_final.sdc $(BUILD)/handoff/$(1)/$(1).sdc
+	$(if $(filter $(1),$(PARTITIONS)),cp $(call views,$(1))/$(1).lef $(call views,$(1))/$(1)_*.lib $(BUILD)/handoff/$(1)/)
+
 clean-$(1):
 	rm -rf $(BUILD)/flow/$(1)
 endef
@@ -69,18 +85,20 @@ endef
 $(foreach partition,$(PARTITIONS),$(eval $(call level,$(partition),)))
 $(eval $(call level,mardan_tc,views))
 
-# partition views for the top, one corner a session. Views of the placed
-# partitions serve until they are routed, and figures that rest on them are estimates.
-VIEW_SOURCE ?= 3_place
+# partition views for the top, one corner a session, from the routed partition.
+# VIEW_SOURCE=3_place gives early views of a placed partition, and figures that
+# rest on them are estimates.
+VIEW_SOURCE ?= 6_final
 CORNER_NAMES := slow typical fast
 
 define partition_views
 .PHONY: views-$(1)
-views-$(1): place-$(1)
+views-$(1): $(if $(filter 6_final,$(VIEW_SOURCE)),layout-$(1),place-$(1))
 	mkdir -p $(call views,$(1))
 	$$(foreach corner,$$(CORNER_NAMES),$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
 		RUN_LOG_NAME_STEM=views_$$(corner) CORNERS=$$(corner) VIEW_SOURCE=$$(VIEW_SOURCE) \
 		VIEW_DIR=$(call views,$(1)) &&) true
+	$(if $(filter 6_final,$(VIEW_SOURCE)),cp $(call results,$(1))/6_final.gds $(call views,$(1))/$(1).gds)
 endef
 
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
@@ -100,9 +118,9 @@ CI_TAG_PLACED := $(BUILD)/flow/tc_tag/results/asap7/tc_tag/ci/3_3_place_gp.odb
 .PHONY: bench $(addprefix bench-,$(SIGNOFF_LEVELS)) early $(addprefix early-,$(SIGNOFF_LEVELS)) \
 	unit model-test check-floorplan-bad ci
 
-# lock, design, bench and mutants of one level
+# lock, design, bench, coverage and mutants of one level
 $(addprefix bench-,$(SIGNOFF_LEVELS)): bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(CI_OUT)/bench-$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench-$*
 
 bench: $(addprefix bench-,$(SIGNOFF_LEVELS))
 

@@ -52,18 +52,35 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# reads from the tag dispatch, fills from the fill buffer, queue pops
-set register_inputs [get_ports {rst_n rd*_valid rd*_row* fill_valid fill_row* fill_id* fill_data* rq*_pop}]
-set_input_delay {*}$outside -max 632 $register_inputs
-set_input_delay {*}$outside -min 0 $register_inputs
+# reset
+set_input_delay {*}$outside -max 632 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
-# credits, fill completions, return data
-set flop_outputs [get_ports {rd*_credit fill_done fill_done_id* rq*_data*}]
+# reads from the tag dispatch
+set read_inputs [get_ports {rd*_valid rd*_row*}]
+set_input_delay {*}$outside -max 562 $read_inputs
+set_input_delay {*}$outside -min 0 $read_inputs
+
+# fills from the top's register beside the bank
+set fill_inputs [get_ports {fill_valid fill_row* fill_id* fill_data*}]
+set_input_delay {*}$outside -max 452 $fill_inputs
+set_input_delay {*}$outside -min 0 $fill_inputs
+
+# queue pops
+set_input_delay {*}$outside -max 592 [get_ports rq*_pop]
+set_input_delay {*}$outside -min 0 [get_ports rq*_pop]
+
+# credits and fill completions
+set flop_outputs [get_ports {rd*_credit fill_done fill_done_id*}]
 set_output_delay {*}$outside -max 732 $flop_outputs
 set_output_delay {*}$outside -min 0 $flop_outputs
 
-# queue heads, which the top turns into pops in the same cycle
-set_output_delay {*}$outside -max 752 [get_ports rq*_valid]
+# return data
+set_output_delay {*}$outside -max 682 [get_ports rq*_data*]
+set_output_delay {*}$outside -min 0 [get_ports rq*_data*]
+
+# queue heads, read by an assertion only
+set_output_delay {*}$outside -max 712 [get_ports rq*_valid]
 set_output_delay {*}$outside -min 0 [get_ports rq*_valid]
 
 # scan, and the test controls that only the flow leaves free

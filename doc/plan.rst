@@ -1065,24 +1065,24 @@ and logic delay, which must fit in its share.
    * - ``rd*_valid``, ``rd*_row`` (in)
      - 5
      - tag dispatch register, bank input register
-     - 250
+     - 320
      - 275
-     - 442
-     - 632
+     - 522
+     - 562
    * - ``fill_valid``, ``fill_row``, ``fill_id``, ``fill_data`` (in)
      -
      - top's bank register, fill queue
-     - 250
+     - 430
      - 280
-     - 592
-     - 632
+     - 412
+     - 452
    * - ``rq*_pop`` (in)
      - 9
      - sector counts beside the unit's edge, pop logic, queue head
-     - 250
+     - 290
      - 400
+     - 552
      - 592
-     - 632
    * - ``rst_n`` (in)
      -
      - reset synchroniser, reset register
@@ -1093,17 +1093,17 @@ and logic delay, which must fit in its share.
    * - ``rq*_valid`` (out)
      -
      - queue head flag, assertion only
-     - 130
+     - 170
      - 0
+     - 672
      - 712
-     - 752
    * - ``rq*_data`` (out)
      - 9
      - queue head, return crossbar, output buffer
-     - 150
+     - 200
      - 445
-     - 692
-     - 732
+     - 642
+     - 682
    * - ``rd*_credit`` (out)
      - 8
      - credit flop, tag credit counter and the return crossbar's sector count
@@ -1132,11 +1132,20 @@ The bank keeps its side short by preparing both outcomes of a pop, so that the
 pop only selects.
 
 Each bank's fill inputs now come from a top register per bank, which leaves
-the register the whole share of 592 ps for about 130 um of wire to the lower
-bank row. In the first placement the unregistered path needed 280 ps for the
+the register a share of 412 ps for about 130 um of wire to the lower bank row. In the first placement the unregistered path needed 280 ps for the
 choice of entry and 700 ps of buffered wire to bank 2, and missed by 383 ps.
 Neither change has been placed yet, because runs 006 and 008 were made from
 the earlier RTL.
+
+Once the bank had a clock tree (run 015), each of its port paths also paid for
+the tree. The input delay counts from a reference register's late arrival,
+while the capturing register is taken at its early arrival, and no common
+path is credited between the two. The 5% derates on about 230 ps of tree and
+the skew between the two registers cost 50 to 55 ps, and the fill, pop and
+return data paths missed by up to 67 ps. The bank's side was raised by 40 to
+180 ps on those ports. The fill registers of the top stand beside their bank,
+so the fill inputs take most of it, and every top share above still covers
+the top's planned need.
 
 The return data is the longest wire but not the tightest path. It leaves the
 bank from flops and meets only a three-level mux before the output buffer, so it

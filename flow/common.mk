@@ -45,3 +45,17 @@ export MACRO_ROWS_HALO_Y = 1.08
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_FLOW)/place_repair.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# clock tree: the SRAMs join the register tree (cts_pre.tcl, cts_post.tcl), and
+# the SDC is sourced again after the tree so that port budgets follow it
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(PROJECT_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_FLOW)/cts_post.tcl
+# The obstruction-aware tree moved the branch points off the macros to their outer
+# edge, and the bank's far side then hung on 150 um wires (122 ps of skew against 70)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+	-no_obstruction_aware
+
+# the SRAMs ship no layout
+export GDS_ALLOW_EMPTY = fake.*

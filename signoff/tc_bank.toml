@@ -21,18 +21,36 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis; functional mode holds scan_en and test_mode low"
 
+# budgets as derived in the plan, with the bank's side raised where its clock tree costs a port path
+# about 55 ps and the top's need leaves room
 [[timing.port]]
-name = ["rst_n", "rd0_valid", "rd0_row", "rd1_valid", "rd1_row", "fill_valid", "fill_row", "fill_id", "fill_data", "rq0_pop", "rq1_pop"]
+name = ["rst_n"]
 input_ns = [0.0, 0.632]
 
 [[timing.port]]
-name = ["rd0_credit", "rd1_credit", "fill_done", "fill_done_id", "rq0_data", "rq1_data"]
+name = ["rd0_valid", "rd0_row", "rd1_valid", "rd1_row"]
+input_ns = [0.0, 0.562]
+
+[[timing.port]]
+name = ["fill_valid", "fill_row", "fill_id", "fill_data"]
+input_ns = [0.0, 0.452]
+
+[[timing.port]]
+name = ["rq0_pop", "rq1_pop"]
+input_ns = [0.0, 0.592]
+
+[[timing.port]]
+name = ["rd0_credit", "rd1_credit", "fill_done", "fill_done_id"]
 output_ns = [0.0, 0.732]
 
-# the queue head flags start the pop loop across the top, so the bank keeps only 130 ps for them
+[[timing.port]]
+name = ["rq0_data", "rq1_data"]
+output_ns = [0.0, 0.682]
+
+# the queue head flags are read by an assertion only
 [[timing.port]]
 name = ["rq0_valid", "rq1_valid"]
-output_ns = [0.0, 0.752]
+output_ns = [0.0, 0.712]
 
 [[timing.port]]
 name = ["scan_in", "scan_en", "test_mode", "scan_out"]

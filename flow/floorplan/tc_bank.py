@@ -52,12 +52,15 @@ high = core_y + core_height
 west_unit = design.ports(r"^rd0_", r"^rq0_")
 east_unit = design.ports(r"^rd1_", r"^rq1_")
 fill = design.ports(r"^fill_")
-test = design.ports(r"^clk$", r"^rst_n$", r"^test_mode$", r"^scan_")
+clock = design.ports(r"^clk$")
+test = design.ports(r"^rst_n$", r"^test_mode$", r"^scan_")
 script.pins("left", low, high, west_unit, "unit 0 reads and returns")
 script.pins("right", low, high, east_unit, "unit 1 reads and returns")
 script.pins("top", core_x, core_x + core_width, fill, "fills from the top's fill buffer")
-script.pins("bottom", core_x, core_x + core_width, test, "clock, reset and scan")
-leftover = design.unassigned_ports(west_unit + east_unit + fill + test)
+clock_x = row_x + macro_width + channel / 2
+script.pins("bottom", clock_x - 1, clock_x + 1, clock, "clock under the first pair's channel, where the tree's root sits")
+script.pins("bottom", core_x, core_x + core_width, test, "reset and scan")
+leftover = design.unassigned_ports(west_unit + east_unit + fill + test + clock)
 if leftover:
     raise SystemExit("ports without a side: " + " ".join(leftover))
 

@@ -61,10 +61,13 @@ script.pins("left", lower[0], lower[1], dispatches[0], "unit 0 dispatches, read 
 script.pins("right", upper[0], upper[1], requests[1], "unit 1 requests")
 script.pins("right", lower[0], lower[1], dispatches[1], "unit 1 dispatches, read credits and returns")
 north = design.ports(r"^miss_", r"^done_", r"^ctl_")
-test = design.ports(r"^clk$", r"^rst_n$", r"^test_mode$", r"^scan_")
+clock = design.ports(r"^clk$")
+test = design.ports(r"^rst_n$", r"^test_mode$", r"^scan_")
+clock_x = (core_x + core_right) / 2
 script.pins("top", core_x, core_right, north, "misses, fill completions and control")
-script.pins("bottom", core_x, core_right, test, "clock, reset and scan")
-assigned = sum(requests, []) + sum(dispatches, []) + north + test
+script.pins("bottom", clock_x - 1, clock_x + 1, clock, "clock in the middle, between the units' columns")
+script.pins("bottom", core_x, core_right, test, "reset and scan")
+assigned = sum(requests, []) + sum(dispatches, []) + north + test + clock
 leftover = design.unassigned_ports(assigned)
 if leftover:
     raise SystemExit("ports without a side: " + " ".join(leftover))

@@ -14,6 +14,7 @@ export ADDITIONAL_LIBS = $(VIEWS)/tc_bank/tc_bank_slow.lib $(VIEWS)/tc_tag/tc_ta
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(VIEWS)/tc_bank/tc_bank_slow.lib $(VIEWS)/tc_tag/tc_tag_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(VIEWS)/tc_bank/tc_bank_fast.lib $(VIEWS)/tc_tag/tc_tag_fast.lib
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(VIEWS)/tc_bank/tc_bank_typical.lib $(VIEWS)/tc_tag/tc_tag_typical.lib
+export ADDITIONAL_GDS = $(VIEWS)/tc_bank/tc_bank.gds $(VIEWS)/tc_tag/tc_tag.gds
 
 # power grid and layers of the top
 export PDN_TCL = $(PROJECT_FLOW)/pdn_top.tcl

@@ -9,8 +9,6 @@ export ADDITIONAL_LEFS = $(ASAP7)/lef/fakeram7_64x256.lef \
 export ADDITIONAL_LIBS = $(ASAP7)/lib/NLDM/fakeram7_64x256.lib \
                          $(ASAP7)/lib/NLDM/fakeregfile_64x64.lib
 
-# the register file ships no layout
-export GDS_ALLOW_EMPTY = fake.*
 
 # power grid and layers of a partition
 export PDN_TCL = $(PROJECT_FLOW)/pdn_partition.tcl
