@@ -151,3 +151,45 @@ check-floorplan-bad:
 
 ci:
 	bash .ci/checks.sh
+
+# scan shift simulation through every chain, and its failure on a broken chain
+SCAN_STAGE ?= 6_final
+SCAN_OUT := $(BUILD)/scan
+scan_db = $(BUILD)/flow/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)/$(SCAN_STAGE).odb
+
+.PHONY: scan $(addprefix scan-,$(LEVELS)) scan-ci scan-bad xprop xprop-bad
+scan: $(addprefix scan-,$(LEVELS))
+
+scan-tc_bank scan-tc_tag: scan-%:
+	bash tests/scan/run_scan.sh -o $(SCAN_OUT)/$* $(call scan_db,$*)
+
+scan-mardan_tc:
+	bash tests/scan/run_scan.sh -o $(SCAN_OUT)/mardan_tc $(call scan_db,mardan_tc) \
+		$(call scan_db,tc_bank) $(call scan_db,tc_tag)
+
+# the chains of CI's tag placement, stitched after global placement
+scan-ci:
+	bash tests/scan/run_scan.sh -o $(CI_OUT)/scan $(CI_TAG_PLACED)
+
+# a copy of the tag's CI netlist with one chain broken must fail
+scan-bad:
+	mkdir -p $(CI_OUT)/scan-bad
+	SCAN_ODB=$(CI_TAG_PLACED) SCAN_NETLIST_DIR=$(CI_OUT)/scan-bad \
+		openroad -no_init -exit tests/scan/write_netlist.tcl > $(CI_OUT)/scan-bad/write.log 2>&1
+	python3 tests/cases/scan_break_chain.py $(CI_OUT)/scan-bad/tc_tag.v $(CI_OUT)/scan-bad/broken/tc_tag.v
+	! bash tests/scan/run_scan.sh -o $(CI_OUT)/scan-bad/run $(CI_OUT)/scan-bad/broken/tc_tag.v \
+		> $(CI_OUT)/scan-bad/run.log 2>&1
+	cat $(CI_OUT)/scan-bad/run.log
+	grep -q "^FAIL scan tc_tag: .*chain" $(CI_OUT)/scan-bad/run.log
+
+# four-state simulation of the RTL, no control output unknown after reset
+xprop:
+	bash tests/xprop/run_xprop.sh -o $(BUILD)/xprop
+
+xprop-bad:
+	mkdir -p $(BUILD)/xprop-bad
+	python3 tests/cases/xprop_drop_reset.py rtl/tc_axi_slave.sv address_held $(BUILD)/xprop-bad/tc_axi_slave.sv
+	! bash tests/xprop/run_xprop.sh -o $(BUILD)/xprop-bad \
+		--replace rtl/tc_axi_slave.sv=$(BUILD)/xprop-bad/tc_axi_slave.sv > $(BUILD)/xprop-bad/run.log 2>&1
+	cat $(BUILD)/xprop-bad/run.log
+	grep -q "^FAIL cycle .*: axi_awready is unknown" $(BUILD)/xprop-bad/run.log

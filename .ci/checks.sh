@@ -26,10 +26,14 @@ done
 
 run model-test make --no-print-directory model-test || failed="$failed model-test"
 run unit make --no-print-directory unit || failed="$failed unit"
+run xprop make --no-print-directory xprop || failed="$failed xprop"
+run xprop-bad make --no-print-directory xprop-bad || failed="$failed xprop-bad"
 run ci-place make --no-print-directory ci-place NUM_CORES=8 || failed="$failed ci-place"
 if [[ " $failed " != *" ci-place "* ]]; then
     run check-floorplan-bad make --no-print-directory check-floorplan-bad || failed="$failed check-floorplan-bad"
     run early-tc_tag make --no-print-directory early-tc_tag || failed="$failed early-tc_tag"
+    run scan-tc_tag make --no-print-directory scan-ci || failed="$failed scan-tc_tag"
+    run scan-bad make --no-print-directory scan-bad || failed="$failed scan-bad"
 else
     failed="$failed early-tc_tag"
 fi

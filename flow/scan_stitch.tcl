@@ -63,19 +63,29 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     incr position
   }
 
-  # the chain's end replaces the tie that held scan_out low
+  # the chain's end replaces the tie that held scan_out low, with any port buffer in between,
+  # which would otherwise drive a dangling net of the port's name
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$out_port getNet]
   if { $old_net != "NULL" } {
     $out_port disconnect
+  }
+  while { $old_net != "NULL" } {
     set terms [$old_net getITerms]
-    if { [llength [$old_net getBTerms]] == 0 && [llength $terms] == 1 } {
-      set driver [[lindex $terms 0] getInst]
-      if { [string match TIE* [[$driver getMaster] getName]] } {
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $old_net
-      }
+    if { [llength [$old_net getBTerms]] != 0 || [llength $terms] != 1 } {
+      break
     }
+    set driver [[lindex $terms 0] getInst]
+    set master [[$driver getMaster] getName]
+    set next "NULL"
+    if { [string match BUF* $master] } {
+      set next [[$driver findITerm A] getNet]
+    } elseif { ![string match TIE* $master] } {
+      break
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net $next
   }
   $out_port connect $shift_net
   utl::info FLW 910 "scan chain $chain: [llength $members] flops"

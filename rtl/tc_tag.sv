@@ -384,16 +384,25 @@ module tc_tag
   );
 
   // status
+  // a push is registered on its own and combined after the flops, because the port's valid
+  // arrives too late for the whole idle term
+  logic idle_inside;
+  logic push_seen;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      ctl_idle <= 1'b0;
+      idle_inside <= 1'b0;
+      push_seen <= 1'b0;
       ctl_miss0 <= 1'b0;
       ctl_miss1 <= 1'b0;
     end else begin
-      ctl_idle <= &front_empty && !(|push) && &queue_idle && table_idle && !done_in;
+      idle_inside <= &front_empty && &queue_idle && table_idle && !done_in;
+      push_seen <= |push;
       ctl_miss0 <= accept[0] && !hit[0];
       ctl_miss1 <= accept[1] && !hit[1];
     end
   end
+
+  assign ctl_idle = idle_inside && !push_seen;
 
 endmodule

@@ -25,3 +25,7 @@ export PLACE_DENSITY = 0.45
 # timing-driven placement stopped in its buffering of port nets (RSZ-2008, wire
 # step options empty), so the top relies on the repair after placement
 export GPL_TIMING_DRIVEN = 0
+
+# clk_div_phase gates the clock ahead of the registers that the port budgets refer to, and the
+# stock metrics report (report_checks from every input) did not end after the tree
+export SKIP_REPORT_METRICS = 1
