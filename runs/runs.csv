@@ -13,3 +13,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 012,all levels,mutants (CI),,,,,,,,012-mutants-first-draw.rst
 013,mardan_tc,detailed placement,-63.3,-107,,,,88762,45487,013-top-fill-schedule.rst
 014,mardan_tc,detailed placement,-18.1,-48.2,,,,88775,,014-top-edge-gates.rst
+015,tc_bank and tc_tag,clock tree,-54.9,-8919,,0,,,,015-first-clock-trees.rst
+016,all levels,mutants,,,,,,,,016-mutant-tests.rst

@@ -540,6 +540,19 @@ module tc_tb;
     end
   endtask
 
+  task automatic wait_unit_idle(int unit, string what, int unsigned limit = 3000);
+    int unsigned start;
+    start = cycle;
+    while (!unit_idle(unit)) begin
+      step(1);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: unit %0d owes %0d quads after %0d cycles", what, unit,
+                       expected[unit].size() + send_queue[unit].size(), limit));
+        end_run();
+      end
+    end
+  endtask
+
   task automatic wait_outstanding(int count, string what, int unsigned limit = 2000);
     int unsigned start;
     start = cycle;
@@ -736,6 +749,83 @@ module tc_tb;
     drain(what);
   endtask
 
+  // eight new lines in every set, which leaves every way valid
+  task automatic fill_every_way(output logic [28:0] lines [$]);
+    lines.delete();
+    for (int way = 0; way < 8; way++) begin
+      for (int set = 0; set < 64; set++) begin
+        lines.push_back(fresh_line(6'(set)));
+        push(set % 2, random_quad(lines[lines.size() - 1], test_random));
+      end
+    end
+    drain("every way filled");
+    for (int slot = 0; slot < 512; slot++) begin
+      if (!l2.slot_valid[slot]) begin
+        fail($sformatf("bench: slot %h was not filled", slot));
+      end
+    end
+  endtask
+
+  // every line is asked for once, so each must miss exactly once
+  task automatic expect_one_miss_each(logic [28:0] lines [$], string what);
+    int unsigned misses_before [$];
+    foreach (lines[index]) begin
+      misses_before.push_back(l2.miss_count(lines[index]));
+      push(index % 2, random_quad(lines[index], test_random));
+    end
+    drain(what);
+    foreach (lines[index]) begin
+      if (l2.miss_count(lines[index]) != misses_before[index] + 1) begin
+        fail($sformatf("%s: line %h missed %0d times, expected once", what, lines[index],
+                       l2.miss_count(lines[index]) - misses_before[index]));
+      end
+    end
+  endtask
+
+  // both units miss on new lines of two sets in the same cycle, so the unit that wins the
+  // allocation sends the first of the two misses
+  task automatic allocation_conflict(output int winner);
+    logic [28:0] line [2];
+    int unsigned launch;
+
+    launch = cycle + 2;
+    for (int unit = 0; unit < 2; unit++) begin
+      line[unit] = fresh_line(6'(62 + unit));
+      push(unit, random_quad(line[unit], test_random), launch);
+    end
+    drain("allocation conflict");
+    if (accept_cycle[0] != accept_cycle[1]) begin
+      fail($sformatf("bench: conflicting quads taken in cycles %0d and %0d", accept_cycle[0], accept_cycle[1]));
+    end
+    if (l2.miss_count(line[0]) != 1 || l2.miss_count(line[1]) != 1) begin
+      fail($sformatf("conflicting quads sent %0d and %0d misses, not one each",
+                     l2.miss_count(line[0]), l2.miss_count(line[1])));
+    end
+    winner = (l2.miss_cycle(line[0]) < l2.miss_cycle(line[1])) ? 0 : 1;
+  endtask
+
+  task automatic expect_conflict(int expected, string what);
+    int winner;
+    allocation_conflict(winner);
+    if (winner != expected) begin
+      fail($sformatf("%s: unit %0d won the allocation, expected unit %0d", what, winner, expected));
+    end
+  endtask
+
+  task automatic wait_invalidate(string what);
+    logic [31:0] data;
+    logic [1:0]  response;
+    int unsigned start;
+    start = cycle;
+    do begin
+      axi_read(CTRL, data, response);
+      if (cycle - start > 1000) begin
+        fail($sformatf("%s: invalidate did not finish", what));
+        end_run();
+      end
+    end while (data != 32'h0);
+  endtask
+
   // sustained workload
   task automatic test_workload();
     logic [28:0] hot [256];
@@ -808,6 +898,9 @@ module tc_tb;
     rate = real'(2 * quads) / real'(finish - start + 1);
     $display("workload: %0d quads in %0d cycles, %0d L2 misses", 2 * quads, finish - start + 1, l2_misses);
     $display("FIGURE quads_per_cycle %0.3f", rate);
+    if (rate < 1.2) begin
+      fail($sformatf("sustained workload at %0.3f quads per cycle, limit 1.2", rate));
+    end
     $display("FIGURE u0_hit_pct %0.2f", hit_percent[0]);
     $display("FIGURE u1_hit_pct %0.2f", hit_percent[1]);
     $display("FIGURE duplicate_fills %0d", l2.duplicates);
@@ -854,6 +947,9 @@ module tc_tb;
     end
     $display("conflict: %0d and %0d quads in 800 cycles", served[0], served[1]);
     $display("FIGURE min_unit_share_pct %0.2f", lowest);
+    if (lowest < 45.0) begin
+      fail($sformatf("unit share %0.2f%% under conflicting quads, limit 45%%", lowest));
+    end
     drain("conflict");
   endtask
 
@@ -926,6 +1022,12 @@ module tc_tb;
     int unsigned accepted_before [2];
     int unsigned start;
     int          id;
+    int          winner;
+    logic [28:0] every [$];
+    logic [28:0] stream [$];
+
+    // unit 0 wins the first allocation conflict after reset
+    expect_conflict(0, "first conflict after reset");
 
     l2.latency_min = 10;
     l2.latency_max = 30;
@@ -1052,6 +1154,49 @@ module tc_tb;
     end
     drain("lines open at the reset");
     check_counters("core reset", 0, count_access[0], 0, count_access[1]);
+
+    // A second reset comes with every way valid, with fills completing in a stream from unit 1,
+    // and after a conflict that unit 0 won, which leaves the priority with unit 1. The reset must
+    // clear every valid bit and give the priority back to unit 0.
+    fill_every_way(every);
+    allocation_conflict(winner);
+    if (winner != 0) begin
+      expect_conflict(0, "conflict after one that unit 1 won");
+    end
+    l2.latency_min = 4;
+    l2.latency_max = 12;
+    beats_before = l2.beats;
+    for (int index = 0; index < 40; index++) begin
+      stream.push_back(fresh_line(6'(index)));
+      push(1, random_quad(stream[index], test_random));
+    end
+    start = cycle;
+    while (l2.beats < beats_before + 24 || send_queue[1].size() != 0 || req_valid[1]) begin
+      step(1);
+      if (cycle - start > 2000) begin
+        fail("the fill stream before the second reset did not start");
+        end_run();
+      end
+    end
+    core_reset_request = 1;
+    step(10);
+    core_reset_request = 0;
+    start = cycle;
+    while (!(req_ready[0] && req_ready[1])) begin
+      step(1);
+      if (cycle - start > 24) begin
+        fail("request ports did not open within 24 cycles of the second core reset ending");
+        end_run();
+      end
+    end
+    misses_counted_from = l2.misses;
+    expect_conflict(0, "first conflict after the second reset");
+    expect_conflict(1, "second conflict after the second reset");
+    foreach (stream[index]) begin
+      every.push_back(stream[index]);
+    end
+    expect_one_miss_each(every, "lines valid or filling at the second reset");
+    check_counters("second core reset", 0, count_access[0], 0, count_access[1]);
   endtask
 
   // AXI reset in mid-traffic
@@ -1144,10 +1289,16 @@ module tc_tb;
   task automatic test_invalidate();
     logic [28:0] lines [$];
     logic [28:0] late;
+    logic [28:0] every [$];
+    logic [28:0] held_line;
+    logic [28:0] taken_line;
     int unsigned misses_before [$];
+    int unsigned held_misses;
+    int unsigned taken_misses;
     int unsigned accepted_before;
     int unsigned start;
     int unsigned last_beat;
+    int          lone_hits;
     logic [31:0] data;
     logic [1:0]  response;
 
@@ -1241,6 +1392,50 @@ module tc_tb;
     l2.clear_directory();
     for (int index = 0; index < 2; index++) begin
       send_alone(index % 2, random_quad(lines[index], test_random), 1, "line after the second invalidate");
+    end
+
+    // every way of every set valid, then invalidated
+    fill_every_way(every);
+    expect_write(CTRL, 32'h1, 4'h1, OKAY);
+    wait_invalidate("invalidate of every way");
+    l2.clear_directory();
+    expect_one_miss_each(every, "after the invalidate of every way");
+
+    // A lone hit is in flight as the invalidate is written, and its unit holds the texels. If
+    // it hit, it resolved before the valid bits were cleared, so the invalidate cannot finish
+    // before its texels are taken, and a request taken after the write response must come later.
+    // The launch is swept across the cycle in which the write acts.
+    lone_hits = 0;
+    for (int offset = 0; offset < 16; offset++) begin
+      held_line = every[offset];
+      taken_line = every[64 + offset];
+      send_alone(0, random_quad(held_line, test_random), -1, "line for the lone hit");
+      send_alone(1, random_quad(taken_line, test_random), -1, "line asked for after the invalidate");
+      held_misses = l2.miss_count(held_line);
+      taken_misses = l2.miss_count(taken_line);
+      ready_percent[0] = 0;
+      push(0, random_quad(held_line, test_random), cycle + offset);
+      expect_write(CTRL, 32'h1, 4'h1, OKAY);
+      l2.clear_directory();
+      push(1, random_quad(taken_line, test_random));
+      step(60);
+      ready_percent[0] = 100;
+      drain("invalidate behind a lone hit");
+      wait_invalidate("invalidate behind a lone hit");
+      if (l2.miss_count(taken_line) != taken_misses + 1) begin
+        fail($sformatf("line %h asked for after the invalidate did not miss", taken_line));
+      end
+      if (l2.miss_count(held_line) == held_misses) begin
+        lone_hits++;
+        if (accept_cycle[1] <= return_cycle[0]) begin
+          fail($sformatf("request taken in cycle %0d, before the texels of the hit ahead of the invalidate (cycle %0d, offset %0d)",
+                         accept_cycle[1], return_cycle[0], offset));
+        end
+      end
+    end
+    $display("invalidate: %0d of 16 quads launched around the write were taken and hit", lone_hits);
+    if (lone_hits == 0 || lone_hits == 16) begin
+      fail("bench: the sweep did not cross the cycle in which the invalidate acts");
     end
     check_counters("invalidate", 0, count_access[0], 0, count_access[1]);
   endtask
@@ -1363,6 +1558,9 @@ module tc_tb;
     int unsigned beats_before;
     int unsigned first_beat;
     real         rate;
+    logic [28:0] patterned [$];
+    logic [28:0] line;
+    int          owner;
 
     l2.latency_min = 10;
     l2.latency_max = 30;
@@ -1383,6 +1581,11 @@ module tc_tb;
     step(300);
     $display("full: %0d of 121 quads taken while the miss was held, port stalled %0d cycles",
              accepted_count[0] - accepted_before, stalled_cycles[0] - stalled_before);
+    // 64 quads in the FIFO with its head, four in the T1 ring and two in the edge buffer
+    if (accepted_count[0] - accepted_before != 70) begin
+      fail($sformatf("%0d quads taken behind a held miss, expected 70 with the tag-ahead FIFO full",
+                     accepted_count[0] - accepted_before));
+    end
     l2.hold_new = 0;
     l2.release_all(cycle + 1);
     drain("tag-ahead FIFO full");
@@ -1402,6 +1605,41 @@ module tc_tb;
     l2.release_all(cycle + 1);
     drain("table full");
 
+    // One unit fills the table on its own, so entry i holds its i-th line. Every line bit of
+    // every entry is set in one round and clear in the next. While the misses are held the other
+    // unit asks for each line and must merge, and once filled each line must hit.
+    for (int round = 0; round < 4; round++) begin
+      owner = round / 2;
+      patterned.delete();
+      l2.hold_new = 1;
+      for (int index = 0; index < TABLE_ENTRIES; index++) begin
+        line = (owner == 0 ? 29'h0aaa_aaaa : 29'h0ccc_cccc) ^ 29'(index);
+        patterned.push_back(round % 2 == 0 ? line : ~line);
+        push(owner, random_quad(patterned[index], test_random));
+      end
+      wait_outstanding(TABLE_ENTRIES, "table filled by one unit");
+      foreach (patterned[index]) begin
+        push(1 - owner, random_quad(patterned[index], test_random));
+      end
+      step(40);
+      l2.hold_new = 0;
+      l2.release_all(cycle + 1);
+      drain("table filled by one unit");
+      foreach (patterned[index]) begin
+        if (l2.miss_count(patterned[index]) != 1) begin
+          fail($sformatf("line %h of table entry %0d fetched %0d times", patterned[index], index,
+                         l2.miss_count(patterned[index])));
+        end
+        push(index % 2, random_quad(patterned[index], test_random));
+      end
+      drain("lines of the table read back");
+      foreach (patterned[index]) begin
+        if (l2.miss_count(patterned[index]) != 1) begin
+          fail($sformatf("line %h of table entry %0d missed again after its fill", patterned[index], index));
+        end
+      end
+    end
+
     // bank queues full
     ready_percent[0] = 0;
     ready_percent[1] = 0;
@@ -1414,6 +1652,25 @@ module tc_tb;
     ready_percent[0] = 100;
     ready_percent[1] = 100;
     drain("bank queues full");
+
+    // again with lines whose tags are the complements, so every data bit held in a return
+    // queue entry takes both values
+    patterned.delete();
+    for (int set = 0; set < 64; set++) begin
+      patterned.push_back(make_line(~23'h150000, 6'(set)));
+    end
+    fill_lines(1, patterned, "complemented lines");
+    ready_percent[0] = 0;
+    ready_percent[1] = 0;
+    for (int unit = 0; unit < 2; unit++) begin
+      for (int index = 0; index < 100; index++) begin
+        push(unit, random_quad(patterned[pick(test_random, 64)], test_random));
+      end
+    end
+    step(400);
+    ready_percent[0] = 100;
+    ready_percent[1] = 100;
+    drain("bank queues full, complemented lines");
 
     // fill credits spent back to back
     l2.hold_new = 1;
@@ -1524,6 +1781,10 @@ module tc_tb;
     int          parked_way [64];
     int          parking;
     int          victim [64];
+    int          holder;
+    int          first_set;
+    int          least [16];
+    logic [1:0]  sector;
 
     l2.latency_min = 10;
     l2.latency_max = 20;
@@ -1577,6 +1838,88 @@ module tc_tb;
       fail($sformatf("the line behind the referenced set was fetched %0d times", l2.miss_count(late)));
     end
 
+    // The one way of a set that no queued quad names is held by a quad that has been
+    // dispatched and not returned. Its unit holds its texels, the quads ahead of it fill the
+    // output buffer, and the quads behind it keep the other seven ways referenced from the
+    // tag-ahead FIFO. The other unit's miss in that set must wait.
+    for (holder = 0; holder < 2; holder++) begin
+      prepare_set(6'(56 + holder), added);
+      prepare_set(6'(58 + holder), lines);
+      ready_percent[holder] = 0;
+      for (int index = 0; index < 3; index++) begin
+        push(holder, random_quad(added[index], test_random));
+      end
+      push(holder, random_quad(lines[0], test_random));
+      for (int index = 0; index < 16; index++) begin
+        push(holder, random_quad(added[index % 8], test_random));
+      end
+      for (int way = 1; way < 8; way++) begin
+        push(holder, random_quad(lines[way], test_random));
+      end
+      step(80);
+      late = fresh_line(6'(58 + holder));
+      push(1 - holder, random_quad(late, test_random));
+      step(150);
+      if (l2.miss_count(late) != 0) begin
+        fail($sformatf("unit %0d allocated over slot %h, which a dispatched quad of unit %0d had not yet read",
+                       1 - holder, l2.slot_of_line(late), holder));
+      end
+      ready_percent[holder] = 100;
+      drain("way held by a dispatched quad");
+      if (l2.miss_count(late) != 1) begin
+        fail($sformatf("the line behind the dispatched quad was fetched %0d times", l2.miss_count(late)));
+      end
+    end
+
+    // One unit holds its texels while sixteen of its hits, one in each of sixteen sets, are
+    // dispatched, so each dispatch slot copy holds one of them. The other unit then touches the
+    // other seven ways of each set, which leaves the held way least recently used and the way
+    // above it next, and misses once in each set. The miss must replace the way above the held
+    // one. The held way is even in one round and odd in the next, for either holding unit.
+    prepare_set(6'd61, added);
+    for (int round = 0; round < 4; round++) begin
+      holder = round / 2;
+      first_set = 16 + 16 * (round % 2);
+      lines.delete();
+      for (int way = 0; way < 8; way++) begin
+        for (int index = 0; index < 16; index++) begin
+          lines.push_back(fresh_line(6'(first_set + index)));
+        end
+      end
+      fill_lines(0, lines, "sixteen sets filled");
+      ready_percent[holder] = 0;
+      push(holder, random_quad(added[0], test_random));
+      push(holder, random_quad(added[1], test_random));
+      for (int index = 0; index < 16; index++) begin
+        least[index] = (2 * index + round) % 8;
+        sector = 2'(index);
+        slot = {6'(first_set + index), 3'(least[index])};
+        push(holder, make_quad(l2.slot_line[slot], sector, sector ^ 2'd1, test_random));
+      end
+      step(60);
+      for (int index = 0; index < 16; index++) begin
+        for (int touch = 1; touch < 8; touch++) begin
+          slot = {6'(first_set + index), 3'((least[index] + touch) % 8)};
+          push(1 - holder, random_quad(l2.slot_line[slot], test_random));
+        end
+      end
+      wait_unit_idle(1 - holder, "touches beside dispatched quads");
+      for (int index = 0; index < 16; index++) begin
+        newest[index] = fresh_line(6'(first_set + index));
+        push(1 - holder, random_quad(newest[index], test_random));
+      end
+      wait_unit_idle(1 - holder, "misses beside dispatched quads");
+      for (int index = 0; index < 16; index++) begin
+        slot = {6'(first_set + index), 3'((least[index] + 1) % 8)};
+        if (l2.slot_of_line(newest[index]) != slot) begin
+          fail($sformatf("set %0d replaced slot %h, expected slot %h beside way %0d of a dispatched quad of unit %0d",
+                         first_set + index, l2.slot_of_line(newest[index]), slot, least[index], holder));
+        end
+      end
+      ready_percent[holder] = 100;
+      drain("victims beside dispatched quads");
+    end
+
     // eight lines in every set, then one more, which must replace the oldest
     for (int way = 0; way < 8; way++) begin
       for (int set = 1; set < 64; set++) begin
@@ -1598,6 +1941,30 @@ module tc_tb;
       if (l2.slot_of_line(newest[set]) != victim[set]) begin
         fail($sformatf("set %0d replaced slot %h, not its least recently used slot %h",
                        set, l2.slot_of_line(newest[set]), victim[set]));
+      end
+    end
+
+    // way (set mod 8) of each set is touched first, so the next miss replaces it and every way
+    // number is the victim somewhere
+    for (int set = 1; set < 64; set++) begin
+      for (int touch = 0; touch < 8; touch++) begin
+        slot = {6'(set), 3'((set + touch) % 8)};
+        if (!l2.slot_valid[slot] || l2.slot_pending[slot]) begin
+          fail($sformatf("bench: slot %h is not filled", slot));
+        end
+        push(0, random_quad(l2.slot_line[slot], test_random));
+      end
+    end
+    drain("least recently used way at every position");
+    for (int set = 1; set < 64; set++) begin
+      newest[set] = fresh_line(6'(set));
+      push(1, random_quad(newest[set], test_random));
+    end
+    drain("one more line after the touches");
+    for (int set = 1; set < 64; set++) begin
+      if (l2.slot_of_line(newest[set]) != {6'(set), 3'(set % 8)}) begin
+        fail($sformatf("set %0d replaced slot %h, not its least recently used slot %h",
+                       set, l2.slot_of_line(newest[set]), {6'(set), 3'(set % 8)}));
       end
     end
 
@@ -1750,11 +2117,11 @@ module tc_tb;
   endtask
 
   // L2 sends the owner's two beats in cycles start and start + 1, and the other unit's quad for the
-  // same line is taken offset cycles after the last beat, so a sweep of offsets walks its tag read
-  // across the cycle in which the fill completes
+  // same line (or the owner's own, with owner_asks) is taken offset cycles after the last beat, so a
+  // sweep of offsets walks its tag read across the cycle in which the fill completes
   int dup_set = 0;
 
-  task automatic dup_trial(int owner, int offset, bit compete, bit parity, bit full_set,
+  task automatic dup_trial(int owner, int offset, bit compete, bit parity, bit full_set, bit owner_asks,
                            output bit duplicate, output int measured);
     logic [28:0] line;
     int          other;
@@ -1763,7 +2130,7 @@ module tc_tb;
     int unsigned last_beat;
     int unsigned accepted_before;
 
-    other = 1 - owner;
+    other = owner_asks ? owner : 1 - owner;
     dup_set = (dup_set + 1) % 32;
     l2.hold_new = 1;
     line = fresh_line(6'(dup_set));
@@ -1832,7 +2199,7 @@ module tc_tb;
     for (int config_index = 0; config_index < 6; config_index++) begin
       found.delete();
       for (int offset = 0; offset < 14; offset++) begin
-        dup_trial(owners[config_index], offset, competes[config_index], parities[config_index], 0, duplicate, measured);
+        dup_trial(owners[config_index], offset, competes[config_index], parities[config_index], 0, 0, duplicate, measured);
         if (duplicate) begin
           total++;
           known = 0;
@@ -1857,10 +2224,22 @@ module tc_tb;
     // with every way of the set pending no quad can allocate, so none may fetch the line again
     for (int owner = 0; owner < 2; owner++) begin
       for (int offset = 0; offset < 14; offset++) begin
-        dup_trial(owner, offset, 0, 0, 1, duplicate, measured);
+        dup_trial(owner, offset, 0, 0, 1, 0, duplicate, measured);
         if (duplicate) begin
           fail($sformatf("duplicate fill with the set full of pending ways, request %0d cycles after the last beat",
                          measured));
+        end
+      end
+    end
+
+    // the unit that allocated a line reads no tags while its fill completes, so its own next
+    // quad never fetches the line again
+    for (int owner = 0; owner < 2; owner++) begin
+      for (int offset = 0; offset < 14; offset++) begin
+        dup_trial(owner, offset, 0, 0, 0, 1, duplicate, measured);
+        if (duplicate) begin
+          fail($sformatf("unit %0d fetched its own line again, request %0d cycles after the last beat",
+                         owner, measured));
         end
       end
     end

@@ -42,6 +42,7 @@ module tc_tb_l2
 
   bit          requested [logic [28:0]];
   int unsigned misses_of [logic [28:0]];
+  int unsigned miss_cycle_of [logic [28:0]];
   int unsigned last_beat_of [logic [28:0]];
 
   int          credits = FILL_CREDITS;
@@ -98,6 +99,10 @@ module tc_tb_l2
 
   function automatic int unsigned miss_count(logic [28:0] line);
     return misses_of.exists(line) ? misses_of[line] : 0;
+  endfunction
+
+  function automatic int unsigned miss_cycle(logic [28:0] line);
+    return miss_cycle_of.exists(line) ? miss_cycle_of[line] : 0;
   endfunction
 
   function automatic int unsigned beat_cycle(logic [28:0] line);
@@ -247,6 +252,7 @@ module tc_tb_l2
     end
     misses++;
     misses_of[line] = miss_count(line) + 1;
+    miss_cycle_of[line] = cycle;
   endfunction
 
   // earliest due beat for the next cycle, if a credit allows
@@ -309,6 +315,7 @@ module tc_tb_l2
       clear_directory();
       requested.delete();
       misses_of.delete();
+      miss_cycle_of.delete();
       miss_ready <= 1'b0;
       fill_valid <= 1'b0;
     end else begin
