@@ -121,14 +121,19 @@ class Script:
                               % (side, low, high, " ".join(names)))
 
     def write(self, summary):
-        with open(os.path.join(self.folder, "floorplan.mk"), "w") as stream:
-            stream.write("\n".join(self.make_lines) + "\n")
-        with open(os.path.join(self.folder, "macros.tcl"), "w") as stream:
-            stream.write("\n".join(self.macro_lines).lstrip("\n") + "\n")
-        with open(os.path.join(self.folder, "pins.tcl"), "w") as stream:
-            stream.write("\n".join(self.pin_lines).lstrip("\n") + "\n")
-        with open(os.path.join(self.folder, "summary.txt"), "w") as stream:
-            for key, value in summary:
-                stream.write("%-28s %s\n" % (key, value))
+        # files are rewritten only when their text changes, since the flow judges stages by dates
+        def keep(name, text):
+            path = os.path.join(self.folder, name)
+            if os.path.exists(path):
+                with open(path) as stream:
+                    if stream.read() == text:
+                        return
+            with open(path, "w") as stream:
+                stream.write(text)
+
+        keep("floorplan.mk", "\n".join(self.make_lines) + "\n")
+        keep("macros.tcl", "\n".join(self.macro_lines).lstrip("\n") + "\n")
+        keep("pins.tcl", "\n".join(self.pin_lines).lstrip("\n") + "\n")
+        keep("summary.txt", "".join("%-28s %s\n" % (key, value) for key, value in summary))
         for key, value in summary:
             print("%-28s %s" % (key, value))
