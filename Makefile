@@ -118,9 +118,13 @@ CI_TAG_PLACED := $(BUILD)/flow/tc_tag/results/asap7/tc_tag/ci/3_3_place_gp.odb
 .PHONY: bench $(addprefix bench-,$(SIGNOFF_LEVELS)) early $(addprefix early-,$(SIGNOFF_LEVELS)) \
 	unit model-test check-floorplan-bad ci
 
-# lock, design, bench, coverage and mutants of one level
-$(addprefix bench-,$(SIGNOFF_LEVELS)): bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench-$*
+# lock, design, bench and mutants of one level, and coverage at the top, whose runs reach
+# every module of the design (the partitions' own coverage comes with their whole runs)
+bench-tc_bank bench-tc_tag: bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(CI_OUT)/bench-$*
+
+bench-mardan_tc:
+	signoff run signoff/mardan_tc.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench-mardan_tc
 
 bench: $(addprefix bench-,$(SIGNOFF_LEVELS))
 
@@ -193,3 +197,11 @@ xprop-bad:
 		--replace rtl/tc_axi_slave.sv=$(BUILD)/xprop-bad/tc_axi_slave.sv > $(BUILD)/xprop-bad/run.log 2>&1
 	cat $(BUILD)/xprop-bad/run.log
 	grep -q "^FAIL cycle .*: axi_awready is unknown" $(BUILD)/xprop-bad/run.log
+
+# every level to GDS, signoff at every level and the project's own checks
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_LEVELS))
+signoff:
+	bash flow/signoff_all.sh
+
+$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
+	signoff run signoff/$*.toml

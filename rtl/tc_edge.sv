@@ -67,25 +67,27 @@ module tc_edge (
   logic main_clk;
   logic skid_clk;
 
-  // the gates open on req_ready, not on the port's valid, which arrives too late for a
-  // gate enable. Data taken without a valid is never marked valid, and req_ready is only
-  // high while the skid entry is empty.
+  // The gate enables come from flops. The port's valid arrives too late for them, and so does
+  // the tag's ready, which the edge register waits on through its own hold. Data taken without a
+  // valid is never marked valid, and req_ready is only high while the skid entry is empty.
   tc_clock_gate u_main_gate (
     .clk         (clk),
-    .enable      (main_free & (skid_valid | req_ready)),
+    .enable      (skid_valid | req_ready),
     .test_enable (test_mode),
     .gated_clk   (main_clk)
   );
 
   tc_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (!main_free & req_ready),
+    .enable      (req_ready),
     .test_enable (test_mode),
     .gated_clk   (skid_clk)
   );
 
   always_ff @(posedge main_clk) begin
-    main_data <= skid_valid ? skid_data : req_data;
+    if (main_free) begin
+      main_data <= skid_valid ? skid_data : req_data;
+    end
   end
 
   always_ff @(posedge skid_clk) begin

@@ -101,10 +101,12 @@ module tc_fill_path
 
   assign arrived_row = row_table[arrived_id];
 
+  // the lowest free entry takes the port's fields in every cycle, and a beat marks it busy, so
+  // that the gate enable does not wait for l2_fill_valid
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     tc_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (allocate[i]),
+      .enable      (free_entry[i]),
       .test_enable (test_mode),
       .gated_clk   (entry_clk[i])
     );

@@ -190,22 +190,27 @@ module tc_ret_xbar
     end
   end
 
+  // The gates open on a pop or a waiting second entry, from flops. u*_tex_ready arrives too late
+  // for a gate enable, so the output register holds through its own enable, and the second
+  // entry, free whenever a pop is possible, takes every popped quad.
   tc_clock_gate u_first_gate (
     .clk         (clk),
-    .enable      (first_from_chunks | first_from_second),
+    .enable      (pop | second_valid),
     .test_enable (test_mode),
     .gated_clk   (first_clk)
   );
 
   tc_clock_gate u_second_gate (
     .clk         (clk),
-    .enable      (second_load),
+    .enable      (pop & first_valid),
     .test_enable (test_mode),
     .gated_clk   (second_clk)
   );
 
   always_ff @(posedge first_clk) begin
-    tex_data <= chunks;
+    if (first_from_chunks | first_from_second) begin
+      tex_data <= chunks;
+    end
   end
 
   always_ff @(posedge second_clk) begin
