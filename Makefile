@@ -33,7 +33,7 @@ images: $(addprefix image-,$(LEVELS))
 
 # one level through placement
 define level
-.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) layout-$(1) handoff-$(1) check-floorplan-$(1) \
+.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) layout-$(1) eco-$(1) handoff-$(1) check-floorplan-$(1) \
 	image-$(1) clean-$(1)
 
 synth-$(1): $(2)
@@ -68,6 +68,14 @@ image-$(1):
 layout-$(1): place-$(1)
 	$$(call orfs,$(1)) finish
 	python3 flow/stage_stamps.py record $(1) $$(FLOW_VARIANT)
+
+# timing ECO on the routed level, as the variant closed: repair with extracted parasitics,
+# route what changed, then the flow's own final report and GDS
+eco-$(1): layout-$(1)
+	mkdir -p $(BUILD)/flow/$(1)/results/asap7/$(1)/closed
+	$$(call orfs,$(1)) FLOW_VARIANT=closed ECO_SOURCE=$(call results,$(1)) run \
+		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
+	$$(call orfs,$(1)) FLOW_VARIANT=closed do-6_report do-gds
 
 # hand-off views: GDS, netlist, SPEF and SDC of the routed level, LEF and Liberty from the views
 handoff-$(1): layout-$(1) $(if $(filter $(1),$(PARTITIONS)),views-$(1))

@@ -302,8 +302,10 @@ B, the per-pixel selects and the error rule in the next cycle, and passes them
 to the tag partition. The selects travel with the quad through the FIFO and come
 back with the dispatch. The edge block also reports the unit's accesses and
 error quads to the counters. The clock gates of the two request registers open
-on ``u*_req_ready`` rather than on the port's valid, which arrives too late for
-a gate enable, and a request taken without its valid is never marked valid. The
+on flops (``u*_req_ready`` and the skid state), since the port's valid and the
+tag's ready arrive too late for a gate enable. The edge register holds through
+its own enable while the tag stalls, and a request taken without its valid is
+never marked valid. The
 error event is registered in the edge block, so an error quad is counted one
 cycle after it is sent to the tag.
 
@@ -327,7 +329,9 @@ unit's edge, so it crosses the die once, on its way to the banks.
 ``rq*_valid`` is read only by an assertion that a popped queue holds a sector.
 
 No pop depends on ``u*_tex_ready`` in the same cycle, yet the unit can still
-take a quad every cycle. The pop selects each pixel's chunk from sector A or B
+take a quad every cycle. The output buffer's clock gates open on a pop or a
+waiting second entry, and the first entry holds through its own enable, so
+``u*_tex_ready`` reaches only data enables. The pop selects each pixel's chunk from sector A or B
 and the half, or zero, writes the output buffer and reports the pop to the tag
 one cycle later.
 
@@ -340,7 +344,9 @@ a table of 48 rows indexed by fill id. A miss credit returns to the tag when an
 entry leaves the queue.
 
 Fill beats are written from the port into a fill buffer of
-``FILL_BUFFER_DEPTH`` entries in the north strip, one for each L2 credit. Beat
+``FILL_BUFFER_DEPTH`` entries in the north strip, one for each L2 credit. The
+lowest free entry takes the port's fields in every cycle and a beat marks it
+busy, so no gate enable waits on ``l2_fill_valid``. Beat
 0 carries sectors 0 and 1 and beat 1 carries sectors 2 and 3. Each entry sends
 its lower sector to bank 2b and its upper sector to bank 2b+1 (b is the beat),
 and frees when both have left. A freed entry returns one credit to L2, two
@@ -894,7 +900,12 @@ delays against the mean clock arrival at its own registers, so a budget is the
 time spent outside the level.
 
 Every level closes against the period less the setup uncertainty, 909 - 27 =
-882 ps. The budget of a partition port is 882 ps less the partition's own
+882 ps.
+
+Clock gate enables come from flops throughout the design. The tree builder
+clocks a gate ahead of the registers behind it by the gate's delay and the
+subtree below it, about 200 ps at the tag's first tree (run 015), so an enable
+that ran through a late result or a port missed by that much. The budget of a partition port is 882 ps less the partition's own
 allocation for that port. The top's share of a path is 882 ps less the
 allocations of both ends and less a reserve of 40 ps for flat timing. A top
 register at one end takes no allocation, since its clock-to-output or setup time

@@ -99,7 +99,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_1_tree.sdc
-repair_timing_helper
+
+# a level whose tree is known to be off can be taken through routing unrepaired
+if { ![info exists ::env(CTS_REPAIR)] || $::env(CTS_REPAIR) } {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

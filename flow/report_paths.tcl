@@ -20,7 +20,9 @@ if { $stage >= 4 || $mode ne "flow" } {
 if { $stage >= 4 } {
   set_propagated_clock [all_clocks]
 }
-if { $stage >= 5 } {
+if { $stage >= 6 } {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} elseif { $stage >= 5 } {
   estimate_parasitics -global_routing
 } else {
   # clock wires as the tree step estimates them

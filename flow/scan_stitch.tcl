@@ -87,7 +87,15 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     odb::dbNet_destroy $old_net
     set old_net $next
   }
-  $out_port connect $shift_net
+  # the last flop's output also feeds logic, so the port gets a buffer of its own
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+  [$buffer findITerm A] connect $shift_net
+  [$buffer findITerm Y] connect $port_net
+  lassign [[lindex $members end] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $out_port connect $port_net
   utl::info FLW 910 "scan chain $chain: [llength $members] flops"
 }
 

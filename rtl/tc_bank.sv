@@ -262,8 +262,15 @@ module tc_bank
     end
   end
 
+  // checks start after three cycles of reset, since a simulation may start from any state
+  bit [1:0] reset_run = 2'd0;
+  bit       checking = 1'b0;
+
   always @(posedge clk) begin
-    if (reset_n && grant[2]) begin
+    if (!reset_n) begin
+      reset_run <= reset_run + {1'b0, reset_run != 2'd3};
+      checking <= checking | (reset_run == 2'd2);
+    end else if (checking && grant[2]) begin
       assert (!fill_meets_read);
     end
   end

@@ -51,9 +51,15 @@ module tc_bank_queue #(
     entry_data <= pop ? data_when_popped : data_when_held;
   end
 
-  // protocol checks
+  // protocol checks, after three cycles of reset, since a simulation may start from any state
+  bit [1:0] reset_run = 2'd0;
+  bit       checking = 1'b0;
+
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_run <= reset_run + {1'b0, reset_run != 2'd3};
+      checking <= checking | (reset_run == 2'd2);
+    end else if (checking) begin
       assert (!pop || entry_valid[0]);
       assert (!push || pop || !entry_valid[DEPTH-1]);
     end

@@ -65,9 +65,15 @@ module tc_bank_read_queue #(
     end
   end
 
-  // credit overrun
+  // credit overrun, checked after three cycles of reset, since a simulation may start from any state
+  bit [1:0] reset_run = 2'd0;
+  bit       checking = 1'b0;
+
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_run <= reset_run + {1'b0, reset_run != 2'd3};
+      checking <= checking | (reset_run == 2'd2);
+    end else if (checking) begin
       assert (!rd_valid || !input_valid || input_move);
     end
   end

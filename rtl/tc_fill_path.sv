@@ -72,9 +72,16 @@ module tc_fill_path
 
   assign allocate = {ENTRIES{l2_fill_valid}} & free_entry;
 
-  // L2 sends a beat only under a credit, so a free entry must exist
-  always_ff @(posedge clk) begin
-    if (reset_n) begin
+  // L2 sends a beat only under a credit, so a free entry must exist. Checks start after three
+  // cycles of reset, since a simulation may start from any state.
+  bit [1:0] reset_run = 2'd0;
+  bit       checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      reset_run <= reset_run + {1'b0, reset_run != 2'd3};
+      checking <= checking | (reset_run == 2'd2);
+    end else if (checking) begin
       assert (!l2_fill_valid || (|free_entry));
     end
   end
@@ -226,9 +233,9 @@ module tc_fill_path
     row_source <= row_source_next;
   end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (reset_n) begin
+      if (reset_n && checking) begin
         assert (!load[k] || !hold_valid[k] || fill_valid[k]);
       end
     end

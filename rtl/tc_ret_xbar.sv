@@ -121,8 +121,16 @@ module tc_ret_xbar
     end
   end
 
+  // the check starts after three cycles of reset, since the counts and the banks' queues agree
+  // only from a common reset and a simulation may start from any state
+  bit [1:0] reset_run = 2'd0;
+  bit       checking = 1'b0;
+
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_run <= reset_run + {1'b0, reset_run != 2'd3};
+      checking <= checking | (reset_run == 2'd2);
+    end else if (checking) begin
       for (int k = 0; k < 4; k++) begin
         assert (!rq_pop[k] || rq_valid[k]);
       end

@@ -74,3 +74,11 @@ model = ["models/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
+
+# the bank's registers are enabled by data muxes and it holds no clock gate, so test_mode, which
+# only opens clock gates, has nothing to drive; the port stays so that every partition has the same
+# test interface
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the bank holds no clock gate, and test_mode only opens clock gates"
