@@ -576,6 +576,26 @@ Each ``scan_out`` bit ends the chain of the same index. In mode ``func``,
 ``test_mode`` and ``scan_en`` are held low. In mode ``shift`` both are high.
 
 
+Clock trees
+-----------
+
+Each level builds its own tree from its clock pin. The SRAMs' clock pins are
+taken off the root before the tree is built and hung on the nearest leaf of the
+ungated register tree afterwards, so that an SRAM is clocked with the
+registers that feed and read it. The tree is built from ``BUFx12`` on M5 and
+without obstruction handling, which in the bank leaves the branch buffers in
+the channels between the macro pairs (70 ps of skew against 122 ps with it,
+run 015). Each partition's clock pin sits under its tree's root: the bank's in
+the first macro pair's channel and the tag's in the middle of its south edge.
+
+The tree builder puts clock gates on a tree of their own, as it does macros,
+and clocks a gate ahead of its registers by the gate's delay and the subtree
+below it. Gate enables therefore come from flops. At the top the partitions'
+insertion delay must also be balanced against the top's registers, and the
+tree builder's own balancing did not do that usefully (run 019), so the top's
+tree is still open.
+
+
 Memories
 ========
 

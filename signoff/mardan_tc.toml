@@ -2,10 +2,14 @@ include = "signoff/mardan_tc.limits.toml"
 design = "design.json"
 patience = 4
 
+# the layout is the flow's own (base) or the routed-level ECO's (closed)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/mardan_tc/results/asap7/mardan_tc/base/1_2_yosys.v"
-odb = "build/flow/mardan_tc/results/asap7/mardan_tc/base/6_final.odb"
-gds = "build/flow/mardan_tc/results/asap7/mardan_tc/base/6_final.gds"
+odb = "build/flow/mardan_tc/results/asap7/mardan_tc/$variant/6_final.odb"
+gds = "build/flow/mardan_tc/results/asap7/mardan_tc/$variant/6_final.gds"
 
 # One SDC serves both modes: signoff sets SIGNOFF_MODE to the mode's name, and the SDC
 # picks the periods and case analysis from it. With SIGNOFF_MODE unset (the flow) it writes the

@@ -2,10 +2,14 @@ include = "signoff/tc_bank.limits.toml"
 design = "designs/tc_bank.json"
 patience = 2
 
+# the layout is the flow's own (base) or the routed-level ECO's (closed)
+[vars]
+variant = "closed"
+
 [files]
 synth = "build/flow/tc_bank/results/asap7/tc_bank/base/1_2_yosys.v"
-odb = "build/flow/tc_bank/results/asap7/tc_bank/base/6_final.odb"
-gds = "build/flow/tc_bank/results/asap7/tc_bank/base/6_final.gds"
+odb = "build/flow/tc_bank/results/asap7/tc_bank/$variant/6_final.odb"
+gds = "build/flow/tc_bank/results/asap7/tc_bank/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -2,10 +2,14 @@ include = "signoff/tc_tag.limits.toml"
 design = "designs/tc_tag.json"
 patience = 2
 
+# the layout is the flow's own (base) or the routed-level ECO's (closed)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/tc_tag/results/asap7/tc_tag/base/1_2_yosys.v"
-odb = "build/flow/tc_tag/results/asap7/tc_tag/base/6_final.odb"
-gds = "build/flow/tc_tag/results/asap7/tc_tag/base/6_final.gds"
+odb = "build/flow/tc_tag/results/asap7/tc_tag/$variant/6_final.odb"
+gds = "build/flow/tc_tag/results/asap7/tc_tag/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
