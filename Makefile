@@ -75,6 +75,7 @@ eco-$(1): layout-$(1)
 	mkdir -p $(BUILD)/flow/$(1)/results/asap7/$(1)/closed
 	$$(call orfs,$(1)) FLOW_VARIANT=closed ECO_SOURCE=$(call results,$(1)) run \
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
+	cp $(BUILD)/flow/$(1)/results/asap7/$(1)/closed/6_1_fill.sdc $(BUILD)/flow/$(1)/results/asap7/$(1)/closed/6_final.sdc
 	$$(call orfs,$(1)) FLOW_VARIANT=closed do-6_report do-gds
 
 # hand-off views: GDS, netlist, SPEF and SDC of the routed level, LEF and Liberty from the views

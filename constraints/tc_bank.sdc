@@ -63,11 +63,11 @@ set_input_delay {*}$outside -min 0 $read_inputs
 
 # fills from the top's register beside the bank
 set fill_inputs [get_ports {fill_valid fill_row* fill_id* fill_data*}]
-set_input_delay {*}$outside -max 452 $fill_inputs
+set_input_delay {*}$outside -max 420 $fill_inputs
 set_input_delay {*}$outside -min 0 $fill_inputs
 
 # queue pops
-set_input_delay {*}$outside -max 592 [get_ports rq*_pop]
+set_input_delay {*}$outside -max 560 [get_ports rq*_pop]
 set_input_delay {*}$outside -min 0 [get_ports rq*_pop]
 
 # credits and fill completions

@@ -1103,17 +1103,17 @@ and logic delay, which must fit in its share.
    * - ``fill_valid``, ``fill_row``, ``fill_id``, ``fill_data`` (in)
      -
      - top's bank register, fill queue
-     - 430
+     - 462
      - 280
-     - 412
-     - 452
+     - 380
+     - 420
    * - ``rq*_pop`` (in)
      - 9
      - sector counts beside the unit's edge, pop logic, queue head
-     - 290
+     - 322
      - 400
-     - 552
-     - 592
+     - 520
+     - 560
    * - ``rst_n`` (in)
      -
      - reset synchroniser, reset register
@@ -1163,7 +1163,7 @@ The bank keeps its side short by preparing both outcomes of a pop, so that the
 pop only selects.
 
 Each bank's fill inputs now come from a top register per bank, which leaves
-the register a share of 412 ps for about 130 um of wire to the lower bank row. In the first placement the unregistered path needed 280 ps for the
+the register a share of 380 ps for about 130 um of wire to the lower bank row. In the first placement the unregistered path needed 280 ps for the
 choice of entry and 700 ps of buffered wire to bank 2, and missed by 383 ps.
 Neither change has been placed yet, because runs 006 and 008 were made from
 the earlier RTL.
@@ -1174,7 +1174,8 @@ while the capturing register is taken at its early arrival, and no common
 path is credited between the two. The 5% derates on about 230 ps of tree and
 the skew between the two registers cost 50 to 55 ps, and the fill, pop and
 return data paths missed by up to 67 ps. The bank's side was raised by 40 to
-180 ps on those ports. The fill registers of the top stand beside their bank,
+180 ps on those ports, and after routing (run 017) by another 32 ps on the
+fill and pop inputs, whose capturing registers lie farthest from their ports. The fill registers of the top stand beside their bank,
 so the fill inputs take most of it, and every top share above still covers
 the top's planned need.
 

@@ -37,11 +37,11 @@ input_ns = [0.0, 0.562]
 
 [[timing.port]]
 name = ["fill_valid", "fill_row", "fill_id", "fill_data"]
-input_ns = [0.0, 0.452]
+input_ns = [0.0, 0.42]
 
 [[timing.port]]
 name = ["rq0_pop", "rq1_pop"]
-input_ns = [0.0, 0.592]
+input_ns = [0.0, 0.56]
 
 [[timing.port]]
 name = ["rd0_credit", "rd1_credit", "fill_done", "fill_done_id"]
