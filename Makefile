@@ -31,6 +31,9 @@ views: $(addprefix views-,$(PARTITIONS))
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
 images: $(addprefix image-,$(LEVELS))
 
+# the database that the floorplan check reads, and the routed one for check-layout
+CHECK_STAGE ?= 3_place
+
 # one level through placement
 define level
 .PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) layout-$(1) eco-$(1) handoff-$(1) check-floorplan-$(1) \
@@ -55,7 +58,7 @@ place-$(1): floorplan-$(1)
 
 check-floorplan-$(1):
 	openroad -python -exit flow/check_floorplan.py --level $(1) \
-		--odb $(call results,$(1))/3_place.odb --config flow/$(1)/config.mk
+		--odb $(call results,$(1))/$$(CHECK_STAGE).odb --config flow/$(1)/config.mk
 
 image-$(1):
 	mkdir -p $(BUILD)/flow/images doc/img
@@ -73,6 +76,7 @@ layout-$(1): place-$(1)
 # route what changed, then the flow's own final report and GDS
 eco-$(1): layout-$(1)
 	mkdir -p $(BUILD)/flow/$(1)/results/asap7/$(1)/closed
+	cp $(call results,$(1))/1_2_yosys.v $(BUILD)/flow/$(1)/results/asap7/$(1)/closed/
 	$$(call orfs,$(1)) FLOW_VARIANT=closed ECO_SOURCE=$(call results,$(1)) run \
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
 	cp $(BUILD)/flow/$(1)/results/asap7/$(1)/closed/6_1_fill.sdc $(BUILD)/flow/$(1)/results/asap7/$(1)/closed/6_final.sdc
@@ -207,6 +211,14 @@ xprop-bad:
 	cat $(BUILD)/xprop-bad/run.log
 	grep -q "^FAIL cycle .*: axi_awready is unknown" $(BUILD)/xprop-bad/run.log
 
+# floorplan, utilization, SLVT, keep-out and scan targets on the routed levels, the bank's
+# after its ECO
+.PHONY: check-layout
+check-layout:
+	$(MAKE) --no-print-directory check-floorplan-tc_bank CHECK_STAGE=6_final FLOW_VARIANT=closed
+	$(MAKE) --no-print-directory check-floorplan-tc_tag CHECK_STAGE=6_final
+	$(MAKE) --no-print-directory check-floorplan-mardan_tc CHECK_STAGE=6_final
+
 # every level to GDS, signoff at every level and the project's own checks
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff:
@@ -214,3 +226,34 @@ signoff:
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	signoff run signoff/$*.toml
+
+# flat timing across the hierarchy with every level's final netlist and SPEF
+.PHONY: flat-timing flat-timing-bad ir-split ir-split-bad
+flat-timing:
+	FLAT_VARIANT=$(FLOW_VARIANT) bash flow/flat_timing.sh $(BUILD)/flow
+
+# a copy of the top's netlist without u_bank3 must fail, on that instance
+flat-timing-bad:
+	mkdir -p $(BUILD)/flat/bad
+	python3 tests/cases/flat_drop_partition.py $(call results,mardan_tc)/6_final.v $(BUILD)/flat/bad/mardan_tc.v u_bank3
+	! FLAT_VARIANT=$(FLOW_VARIANT) FLAT_NETLIST_mardan_tc=$(BUILD)/flat/bad/mardan_tc.v FLAT_OUT=$(BUILD)/flat/bad \
+		FLAT_MODES=func FLAT_CORNERS=slow bash flow/flat_timing.sh $(BUILD)/flow
+	grep "has no instance u_bank3" $(BUILD)/flat/bad/summary.txt
+
+# the IR split between the levels, from their sign-off reports
+ir_split_reports = --top $(1)/mardan_tc/report.json --partition $(1)/tc_bank/report.json \
+	--partition $(1)/tc_tag/report.json
+
+ir-split:
+	python3 flow/check_ir_split.py $(call ir_split_reports,$(BUILD)/signoff)
+
+# every bad case must fail on the line that its expected.txt gives, and the case within the shares must pass
+ir-split-bad:
+	python3 flow/check_ir_split.py $(call ir_split_reports,tests/cases/ir_split_within)
+	for expected in tests/cases/ir_split_*/expected.txt; do \
+		case=$$(dirname $$expected); \
+		if output=$$(python3 flow/check_ir_split.py $(call ir_split_reports,$$case)); then \
+			echo "$$case passed"; exit 1; \
+		fi; \
+		echo "$$output" | grep -F -f $$expected || { echo "$$case failed on another check"; exit 1; }; \
+	done

@@ -28,6 +28,7 @@ run model-test make --no-print-directory model-test || failed="$failed model-tes
 run unit make --no-print-directory unit || failed="$failed unit"
 run xprop make --no-print-directory xprop || failed="$failed xprop"
 run xprop-bad make --no-print-directory xprop-bad || failed="$failed xprop-bad"
+run ir-split-bad make --no-print-directory ir-split-bad || failed="$failed ir-split-bad"
 run ci-place make --no-print-directory ci-place NUM_CORES=8 || failed="$failed ci-place"
 if [[ " $failed " != *" ci-place "* ]]; then
     run check-floorplan-bad make --no-print-directory check-floorplan-bad || failed="$failed check-floorplan-bad"

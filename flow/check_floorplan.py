@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -106,6 +107,9 @@ parser.add_argument("--config", required=True)
 options = parser.parse_args()
 level = options.level
 
+if not os.path.isfile(options.odb):
+    print("FAIL   database                     %s is missing" % options.odb)
+    sys.exit(1)
 db = odb.dbDatabase.create()
 try:
     odb.read_db(db, options.odb)

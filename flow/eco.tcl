@@ -44,12 +44,30 @@ foreach bterm [$block getBTerms] {
   }
   set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
   set buffer [odb::dbInst_create $block $port_buffer "eco_port_buffer_$name"]
-  set port_net [odb::dbNet_create $block "eco_port_net_$name"]
+
+  # the port's own name moves to the new net, since a netlist cannot hold an inner net of that name
+  if { [$net getName] eq [$bterm getName] } {
+    $net rename "eco_port_source_$name"
+    set port_net [odb::dbNet_create $block [$bterm getName]]
+  } else {
+    set port_net [odb::dbNet_create $block "eco_port_net_$name"]
+  }
   $bterm disconnect
   $bterm connect $port_net
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net
-  lassign [$bterm getFirstPinLocation] found x y
+  # beside its driver, so that the long wire to the port is driven by the buffer and repaired
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver ne "" } {
+    lassign [$driver getLocation] x y
+  } else {
+    lassign [$bterm getFirstPinLocation] found x y
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "eco: buffer for port [$bterm getName]"

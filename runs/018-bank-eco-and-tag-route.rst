@@ -1,0 +1,37 @@
+Bank ECO, budgets after routing, and the tag's route
+====================================================
+
+Bank
+----
+
+The routed bank of run 017 went through the ECO stage (``make eco-tc_bank``,
+variant ``closed``). With the flow's extracted parasitics the repair resized
+24 cells, added 117 hold buffers and a buffer at each ``scan_out`` port, and
+498 changed nets were routed again to no violation. The level then stood at
+-26.8 ps on ``rq*_pop`` (13 endpoints) and -21.9 ps on ``fill_valid`` (74
+endpoints) in the functional mode, because re-routing the repaired nets gave
+them other parasitics than the repair had seen. These are the ports whose
+capturing registers lie farthest from their pins, so the bank's side of them
+was raised by 32 ps (input delays of 560 ps on the pops and 420 ps on the fill
+inputs), which the top's shares still cover.
+
+A second whole run of ``signoff`` on that layout with the new budgets passed
+``slack`` in every mode and corner, and failed ``structure`` and
+``electrical`` on the port buffers: where the port's net carried the port's
+own name, the written netlist showed the buffer driving its own input (three
+loops, three nets with two drivers), and one buffer placed at its port left a
+long net at its input (377 ps of slew against 320 ps). The ECO now moves the
+port's name to the new net and places each buffer beside its driver, and the
+stitch script buffers ``scan_out`` itself. The run was stopped when its layout
+was replaced by the second ECO round.
+
+Tag
+---
+
+The tag (commit 9a5f03f RTL, with the registered idle term) met setup after
+its tree (+0.018 ps, 4,137 hold buffers, setup skew 183 ps) and after global
+routing (+0.042 ps, no overflow, 32% of the tracks). Its detailed routing ran
+for an hour on six threads beside the top's and the bank's runs and a CI
+rehearsal, and was killed by the kernel when the machine ran out of memory
+(17.6 GB for the router). It was started again from its global route on eight
+threads.

@@ -54,6 +54,35 @@ Open:
 - the late change (ECO) of the tag partition
 - CI took 29 minutes on a loaded machine against an aim of 20
 
+## Targets and results
+
+Bench figures come from `signoff run signoff/mardan_tc.toml --only
+lock,design,bench` on the RTL of commit 73e3750, coverage and mutants from CI's
+runs at commit 6a84054 (run 016). Layout figures name their run in `runs/`.
+Figures of the top rest on the partitions' views and are estimates, and every
+figure that touches an SRAM rests on typical-only macro views.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Sustained throughput | at least 1.2 quads per cycle | 1.613 | bench test=workload |
+| Hits per unit on the workload | 95 to 99% | 97.33% and 96.87% | bench test=workload |
+| Service under conflicting quads | at least 45% per unit | 50.0% | bench test=conflict |
+| Hit latency | at most 11 cycles | 10 | bench test=latency |
+| Duplicate fills on the workload | | 0 | bench test=workload |
+| Duplicate fills, directed window | 0 after the late change | 6 (frozen design) | bench test=dupfill |
+| Line and branch coverage | at least 90% | 100% and 100% | signoff coverage, top |
+| Mutants caught, tag / bank / top | 85% of 30 | 90% / 93.3% / 100% | run 016 |
+| Placed WNS, top (func, SS) | no worse than -45 ps | -18.1 ps | run 014 |
+| Routed setup, bank (func, SS) | 0 ps | -34.8 ps, then met after one ECO round | runs 017, 018 |
+| Routed hold, bank (FF) | 0 ps | +0.8 ps | run 017 |
+| Static IR drop, bank | 1% (its share of 3%) | 0.30% | run 017 |
+| Utilization, bank / tag | 54% / 52% | 55.7% / 53% | runs 018, 011 |
+| SLVT share, bank | at most 35% of cells | 34.6% after the ECO | run 018 |
+| Channels between partitions | at most 12 um | 11.62 to 11.79 um | run 008 |
+| SE keep-out clear | no cells, no signal routing | clear at placement | run 008 |
+| Cells at synthesis, bank / tag / top own | 40,000 / 44,000 / 24,000 (locked) | 18,247 / 50,683 / 34,154 | runs 017, 018, 019 |
+| Setup and hold, tag and top after routing | 909 ps, SS and FF | not run | |
+
 ## Tools
 
 The project needs `signoff`, the sign-off command installed on the design
@@ -67,15 +96,25 @@ with `read_slang`, Verilator, Icarus Verilog, Python 3 and, outside CI, Rumur
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of every landing (`.ci/run` calls it) |
-| `make bench-LEVEL` | lock, design, bench and mutants of one level |
+| `make signoff` | every level from its sources to GDS, `signoff` at every level, then the own checks |
+| `make bench-LEVEL` | lock, design, bench and mutants of one level (coverage too at the top) |
 | `make place-LEVEL` | synthesis, floorplan and placement of one level |
-| `make views-LEVEL` | LEF and Liberty views of a placed partition |
+| `make layout-LEVEL` | clock tree, routing, fill and GDS of one level |
+| `make eco-LEVEL` | timing ECO on the routed level (variant `closed`) |
+| `make views-LEVEL` | LEF, GDS and Liberty (one corner a session) of a routed partition |
+| `make handoff-LEVEL` | GDS, LEF, Liberty, netlist, SPEF and SDC of a level in `build/handoff/` |
+| `make signoff-LEVEL` | a whole `signoff` run of one level |
+| `make scan-LEVEL`, `make scan-bad` | scan shift simulation of every chain, and its failure on a broken chain |
+| `make xprop`, `make xprop-bad` | four-state simulation after each reset, and its failure on a lost reset |
+| `make check-floorplan-LEVEL` | floorplan, utilization, SLVT, keep-out and scan targets on a database |
 | `make early` | `signoff --early` at every level |
 | `make model` | both Rumur models, outside CI |
 | `make unit` | unit benches of the partitions and the top |
 
-`build/` holds every result and is never committed. A level is rebuilt from
-committed files alone with `make place-LEVEL`, partitions before the top.
+`build/` holds every result and is never committed. `make signoff` rebuilds
+every result from committed files, partitions before the top. A level whose
+inputs hash the same as at its last finished layout keeps its results
+(`flow/stage_stamps.py`).
 
 ## Repository
 
