@@ -34,4 +34,7 @@ routing (+0.042 ps, no overflow, 32% of the tracks). Its detailed routing ran
 for an hour on six threads beside the top's and the bank's runs and a CI
 rehearsal, and was killed by the kernel when the machine ran out of memory
 (17.6 GB for the router). It was started again from its global route on eight
-threads.
+threads and stopped after 20 minutes, at 30% of its first pass with 4,925
+violations, to leave the machine to the checks of this landing. The tag has no
+routed database yet, and the top was stopped in its global route (run 019), so
+neither has had a sign-off run.

@@ -15,3 +15,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 014,mardan_tc,detailed placement,-18.1,-48.2,,,,88775,,014-top-edge-gates.rst
 015,tc_bank and tc_tag,clock tree,-54.9,-8919,,0,,,,015-first-clock-trees.rst
 016,all levels,mutants,,,,,,,,016-mutant-tests.rst
+017,tc_bank,GDS and whole signoff,-34.8,-881,0.8,0,0,15480,19153,017-bank-first-signoff.rst
+018,tc_bank (closed) and tc_tag,ECO; tag detailed route stopped,-26.8,-827,8.5,0,0,,,018-bank-eco-and-tag-route.rst
+019,mardan_tc,clock tree (stopped in global route),-388.2,-256114,,,,,,019-top-clock-tree.rst

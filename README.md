@@ -11,15 +11,18 @@ the tag partition `tc_tag` (placed once) and the bank partition `tc_bank`
 
 ![Placed top level](doc/img/mardan_tc.png)
 
-The picture shows the placed top (run 008): banks 0 and 2 on the west, banks 1
+The picture shows the placed top (run 019): banks 0 and 2 on the west, banks 1
 and 3 on the east, the tag partition in the middle and the south-east keep-out.
+The routed bank (run 018) is in `doc/img/tc_bank.png`.
 
 ## Status
 
-The design is **not signed off**. Every level has been taken through its clock
-tree, routing and GDS at least once, and the bank has had a whole `signoff`
-run, but no level passes yet. The figures below name the run and commit that
-made them; layout figures of the top rest on partition views and are estimates.
+The design is **not signed off**. The bank has been taken to GDS, through an
+ECO round and through whole `signoff` runs; the tag and the top have had their
+clock trees and global routes but no finished route yet. Figures name the run
+and commit that made them. Figures of the top rest on partition views, and
+every figure that touches an SRAM rests on typical-only macro views, so both
+are estimates.
 
 Closed:
 - specification, interface, review table and integration notes (`doc/`)
@@ -27,32 +30,38 @@ Closed:
   reference model and the replacement case it generates
 - RTL of all three levels, with wrappers for every SRAM, the clock gates and
   the synchronisers; every clock gate enable comes from flops
-- the self-checking testbench: all twelve runs pass; `design`, `bench` and
+- the self-checking testbench: all twelve runs pass, `design`, `bench` and
   `mutants` pass at every level and `coverage` at the top (100% of lines and
-  branches), in CI
+  branches), all in CI
 - constraints for `func` and `shift` at every level with derived partition
   budgets; `signoff --early` passes at every level
-- synthesis, scan, generated floorplans, power grids and placement for every
-  level, with the top placed at -18.1 ps (run 014) against -45 ps
-- the flow through the clock tree (SRAMs on the register tree, SDC sourced
+- synthesis, scan, generated floorplans, power grids and placement at every
+  level; the top placed at -18.1 ps against -45 ps (run 014)
+- the flow through the clock tree (SRAMs on the register tree, the SDC sourced
   again before repair), routing, fill and GDS, the routed-level ECO
-  (`make eco-LEVEL`) and hand-off views (`make handoff-LEVEL`)
-- own checks: scan shift simulation through every chain (`make scan-LEVEL`),
-  four-state simulation after each reset (`make xprop`), floorplan and scan
-  targets on any database (`make check-floorplan-LEVEL`), each seen to fail on
-  a bad input
+  (`make eco-LEVEL`), hand-off views (`make handoff-LEVEL`) and `make signoff`
+- own checks, each seen to fail on a bad input: the scan shift simulation
+  through every chain, the four-state simulation after each reset, the IR
+  split between the levels, and the floorplan and scan targets on any
+  database; flat timing is written and fails on a netlist without a partition
 
 Open:
-- no level passes a whole `signoff` run yet (see below), so nothing is signed
-  off and RTL freeze is not declared
-- the top's clock tree: the tree builder treats clock gates and partitions as
-  macro sinks and delayed some branches by up to 690 ps (run 019), so the top
-  was routed without timing repair and its timing is not closed
-- flat timing across the hierarchy, the IR split between levels and the
-  layout checks on the routed databases are written but not yet run on a
-  complete set of routed levels
+- bank: the first whole `signoff` run failed on setup (-34.8 ps on port
+  paths), slew at eight scan inputs, a `scan_out` port buffer, gate simulation
+  from a random start and the missing `runs/signoff.csv` row (run 017). After
+  an ECO round and 32 ps more on two input budgets, `slack` passed in every
+  mode and corner, and the port buffers that the ECO added broke `structure`
+  and `electrical` (run 018). Those and the assertions are fixed in the
+  scripts and RTL, and the second ECO round had not been judged at this
+  commit.
+- tag: met setup after its tree and its global route, but its detailed route
+  was stopped (run 018), so it has no GDS, views or sign-off run
+- top: the tree builder's balancing delayed branches by up to 690 ps (run
+  019); the tree must be built again before timing repair, routing, flat
+  timing and the top's sign-off run
+- RTL freeze is not declared, and the outlines are not yet fixed
 - the late change (ECO) of the tag partition
-- CI took 29 minutes on a loaded machine against an aim of 20
+- CI took 34 minutes on a loaded machine against an aim of 20
 
 ## Targets and results
 
@@ -73,10 +82,10 @@ figure that touches an SRAM rests on typical-only macro views.
 | Line and branch coverage | at least 90% | 100% and 100% | signoff coverage, top |
 | Mutants caught, tag / bank / top | 85% of 30 | 90% / 93.3% / 100% | run 016 |
 | Placed WNS, top (func, SS) | no worse than -45 ps | -18.1 ps | run 014 |
-| Routed setup, bank (func, SS) | 0 ps | -34.8 ps, then met after one ECO round | runs 017, 018 |
+| Routed setup, bank (func, SS) | 0 ps | -34.8 ps; met after one ECO round with the raised budgets | runs 017, 018 |
 | Routed hold, bank (FF) | 0 ps | +0.8 ps | run 017 |
 | Static IR drop, bank | 1% (its share of 3%) | 0.30% | run 017 |
-| Utilization, bank / tag | 54% / 52% | 55.7% / 53% | runs 018, 011 |
+| Utilization, bank / tag | 54% / 52% | 55.7% routed / 53% placed | run 018 |
 | SLVT share, bank | at most 35% of cells | 34.6% after the ECO | run 018 |
 | Channels between partitions | at most 12 um | 11.62 to 11.79 um | run 008 |
 | SE keep-out clear | no cells, no signal routing | clear at placement | run 008 |
