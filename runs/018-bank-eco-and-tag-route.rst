@@ -25,6 +25,23 @@ port's name to the new net and places each buffer beside its driver, and the
 stitch script buffers ``scan_out`` itself. The run was stopped when its layout
 was replaced by the second ECO round.
 
+The second round, from the same routed bank with both fixes, resized 17 cells,
+added the same 117 hold buffers and the four port buffers, and routed 482
+changed nets to no violation. Its whole ``signoff`` run passed ``structure``,
+``rtl``, ``equiv``, ``routing``, ``lvs``, ``crossings``, ``sdc`` and the bench
+on the new layout, and missed by little::
+
+    FAIL  electrical   fail slew/func/SS: 1 pins over; worst eco_port_buffer_scan_out_1_/Y 0.3356 ns (at most 0.32)
+    FAIL  slack        fail setup/func/SS: -0.015538 ns, rq1_pop to u_return_queue1/entry_data[563]/D; 7 of 6024 endpoints miss
+    FAIL  clocks       fail slew/func/TT: 60.428 ps (at most 60), u_return_queue1/entry_data[894]/CLK
+
+Re-routing the repaired nets moved the pop paths again, by 15.5 ps against the
+first round's pass. The port buffer beside its driver now drives the long wire
+to the port alone, which the repair before routing did not see. These misses
+stand in ``signoff/pending`` with their figures. The scan shift simulation
+passed on this layout (four chains of 684 flops) and the floorplan check too
+(55.7% utilization, 34.6% SLVT cells).
+
 Tag
 ---
 

@@ -17,9 +17,9 @@ The routed bank (run 018) is in `doc/img/tc_bank.png`.
 
 ## Status
 
-The design is **not signed off**. The bank has been taken to GDS, through an
-ECO round and through whole `signoff` runs; the tag and the top have had their
-clock trees and global routes but no finished route yet. Figures name the run
+The design is **not signed off**. The bank has been taken to GDS, through two
+ECO rounds and through whole `signoff` runs. The tag has had its clock tree and
+global route, and the top its clock tree, but neither has a finished route yet. Figures name the run
 and commit that made them. Figures of the top rest on partition views, and
 every figure that touches an SRAM rests on typical-only macro views, so both
 are estimates.
@@ -49,11 +49,10 @@ Open:
 - bank: the first whole `signoff` run failed on setup (-34.8 ps on port
   paths), slew at eight scan inputs, a `scan_out` port buffer, gate simulation
   from a random start and the missing `runs/signoff.csv` row (run 017). After
-  an ECO round and 32 ps more on two input budgets, `slack` passed in every
-  mode and corner, and the port buffers that the ECO added broke `structure`
-  and `electrical` (run 018). Those and the assertions are fixed in the
-  scripts and RTL, and the second ECO round had not been judged at this
-  commit.
+  two ECO rounds, 32 ps more on two input budgets and the fixes that those runs
+  called for, it misses by 15.5 ps at seven pop-path endpoints, 16 ps of slew
+  at one port buffer and 0.4 ps of clock slew at one pin (run 018, listed in
+  `signoff/pending`)
 - tag: met setup after its tree and its global route, but its detailed route
   was stopped (run 018), so it has no GDS, views or sign-off run
 - top: the tree builder's balancing delayed branches by up to 690 ps (run
@@ -61,7 +60,7 @@ Open:
   timing and the top's sign-off run
 - RTL freeze is not declared, and the outlines are not yet fixed
 - the late change (ECO) of the tag partition
-- CI took 34 minutes on a loaded machine against an aim of 20
+- CI took 28 minutes on a clean clone beside running flows, against an aim of 20
 
 ## Targets and results
 
@@ -82,11 +81,11 @@ figure that touches an SRAM rests on typical-only macro views.
 | Line and branch coverage | at least 90% | 100% and 100% | signoff coverage, top |
 | Mutants caught, tag / bank / top | 85% of 30 | 90% / 93.3% / 100% | run 016 |
 | Placed WNS, top (func, SS) | no worse than -45 ps | -18.1 ps | run 014 |
-| Routed setup, bank (func, SS) | 0 ps | -34.8 ps; met after one ECO round with the raised budgets | runs 017, 018 |
+| Routed setup, bank (func, SS) | 0 ps | -34.8 ps, then -15.5 ps after two ECO rounds | runs 017, 018 |
 | Routed hold, bank (FF) | 0 ps | +0.8 ps | run 017 |
 | Static IR drop, bank | 1% (its share of 3%) | 0.30% | run 017 |
 | Utilization, bank / tag | 54% / 52% | 55.7% routed / 53% placed | run 018 |
-| SLVT share, bank | at most 35% of cells | 34.6% after the ECO | run 018 |
+| SLVT share, bank | at most 35% of cells | 34.6% after the ECOs | run 018 |
 | Channels between partitions | at most 12 um | 11.62 to 11.79 um | run 008 |
 | SE keep-out clear | no cells, no signal routing | clear at placement | run 008 |
 | Cells at synthesis, bank / tag / top own | 40,000 / 44,000 / 24,000 (locked) | 18,247 / 50,683 / 34,154 | runs 017, 018, 019 |
