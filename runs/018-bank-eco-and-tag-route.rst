@@ -35,6 +35,23 @@ on the new layout, and missed by little::
     FAIL  slack        fail setup/func/SS: -0.015538 ns, rq1_pop to u_return_queue1/entry_data[563]/D; 7 of 6024 endpoints miss
     FAIL  clocks       fail slew/func/TT: 60.428 ps (at most 60), u_return_queue1/entry_data[894]/CLK
 
+Gate simulation from random starts, coverage, mutants, DRC, power and IR drop
+passed as well, so the run ended with 24 checks passed and failed only on
+``slack``, ``clocks``, ``electrical`` and ``record``.
+
+=====================================  ==============
+Figure (second ECO round)              Value
+=====================================  ==============
+setup slack, func, SS                  -15.5 ps
+hold slack, worst                      +7.3 ps
+clock latency, skew, port skew         241, 49.3, 36.0 ps
+clock slew                             60.4 ps
+cells placed, utilisation              19,276, 55.7%
+power (workload)                       36.9 mW
+static IR drop                         0.30%
+router violations                      0
+=====================================  ==============
+
 Re-routing the repaired nets moved the pop paths again, by 15.5 ps against the
 first round's pass. The port buffer beside its driver now drives the long wire
 to the port alone, which the repair before routing did not see. These misses

@@ -82,8 +82,8 @@ figure that touches an SRAM rests on typical-only macro views.
 | Mutants caught, tag / bank / top | 85% of 30 | 90% / 93.3% / 100% | run 016 |
 | Placed WNS, top (func, SS) | no worse than -45 ps | -18.1 ps | run 014 |
 | Routed setup, bank (func, SS) | 0 ps | -34.8 ps, then -15.5 ps after two ECO rounds | runs 017, 018 |
-| Routed hold, bank (FF) | 0 ps | +0.8 ps | run 017 |
-| Static IR drop, bank | 1% (its share of 3%) | 0.30% | run 017 |
+| Routed hold, bank (worst corner) | 0 ps | +7.3 ps after the ECOs | run 018 |
+| Static IR drop, bank | 1% (its share of 3%) | 0.30% | run 018 |
 | Utilization, bank / tag | 54% / 52% | 55.7% routed / 53% placed | run 018 |
 | SLVT share, bank | at most 35% of cells | 34.6% after the ECOs | run 018 |
 | Channels between partitions | at most 12 um | 11.62 to 11.79 um | run 008 |
