@@ -62,8 +62,9 @@ passed on this layout (four chains of 684 flops) and the floorplan check too
 Tag
 ---
 
-The tag (commit 9a5f03f RTL, with the registered idle term) met setup after
-its tree (+0.018 ps, 4,137 hold buffers, setup skew 183 ps) and after global
+The tag (commit 9a5f03f RTL, with the registered idle term, 50,683 cells at
+synthesis) was placed at 53% utilization and -4.2 ps in the functional mode,
+and met setup after its tree (+0.018 ps, 4,137 hold buffers, setup skew 183 ps) and after global
 routing (+0.042 ps, no overflow, 32% of the tracks). Its detailed routing ran
 for an hour on six threads beside the top's and the bank's runs and a CI
 rehearsal, and was killed by the kernel when the machine ran out of memory

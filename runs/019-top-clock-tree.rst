@@ -1,7 +1,8 @@
 Top clock tree
 ==============
 
-The top was placed again (commit d0e9cbd RTL, variant ``base``) on the routed
+The top was placed again (commit d0e9cbd RTL, 34,154 own cells at synthesis,
+variant ``base``) on the routed
 bank's views and the tag's views from its clock tree stage, and taken through
 its own tree with the flow's hooks. Its sinks split into 22 macro sinks (the
 five partitions and 17 clock gates) and 1,937 registers on the ungated tree,

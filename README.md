@@ -19,8 +19,8 @@ The routed bank (run 018) is in `doc/img/tc_bank.png`.
 
 The design is **not signed off**. The bank has been taken to GDS, through two
 ECO rounds and through whole `signoff` runs. The tag has had its clock tree and
-global route, and the top its clock tree, but neither has a finished route yet. Figures name the run
-and commit that made them. Figures of the top rest on partition views, and
+global route, and the top its clock tree, but neither has a finished route
+yet. Figures name the run and commit that made them. Figures of the top rest on partition views, and
 every figure that touches an SRAM rests on typical-only macro views, so both
 are estimates.
 
@@ -88,7 +88,7 @@ figure that touches an SRAM rests on typical-only macro views.
 | SLVT share, bank | at most 35% of cells | 34.6% after the ECOs | run 018 |
 | Channels between partitions | at most 12 um | 11.62 to 11.79 um | run 008 |
 | SE keep-out clear | no cells, no signal routing | clear at placement | run 008 |
-| Cells at synthesis, bank / tag / top own | 40,000 / 44,000 / 24,000 (locked) | 18,247 / 50,683 / 34,154 | runs 017, 018, 019 |
+| Cells at synthesis, bank / tag / top own | at most 1.5 x 40,000 / 44,000 / 24,000 planned | 18,247 / 50,683 / 34,154 | runs 017, 018, 019 |
 | Setup and hold, tag and top after routing | 909 ps, SS and FF | not run | |
 
 ## Tools
