@@ -63,8 +63,9 @@ Tag
 ---
 
 The tag (commit 9a5f03f RTL, with the registered idle term, 50,683 cells at
-synthesis) was placed at 53% utilization and -4.2 ps in the functional mode,
-and met setup after its tree (+0.018 ps, 4,137 hold buffers, setup skew 183 ps) and after global
+synthesis) was placed at 53% utilization with no setup miss in the flow's own
+mode after repair (the functional mode was not reported at placement; the RTL
+of commit 0dae4b6 placed at -4.2 ps there), and met setup after its tree (+0.018 ps, 4,137 hold buffers, setup skew 183 ps) and after global
 routing (+0.042 ps, no overflow, 32% of the tracks). Its detailed routing ran
 for an hour on six threads beside the top's and the bank's runs and a CI
 rehearsal, and was killed by the kernel when the machine ran out of memory
