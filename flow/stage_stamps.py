@@ -1,12 +1,6 @@
-"""Keep a level's flow results when a fresh checkout has the same inputs.
-
-make and the flow judge stages by file dates, and a fresh checkout dates every
-source after the results kept from an earlier session. The inputs of a level
-are hashed by content when its layout is finished ('record'). Before the next
-run ('refresh'), a level whose inputs still hash the same gets its results
-dated again in stage order, so that nothing is rebuilt; any change leaves the
-dates alone and the flow rebuilds from the sources.
-"""
+# make and the flow judge stages by file dates, which a fresh checkout puts after every kept
+# result. A level whose inputs hash as they did at its last finished layout gets its results
+# dated again in stage order instead of being rebuilt.
 import glob
 import hashlib
 import json
