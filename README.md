@@ -58,6 +58,16 @@ Open:
 - top: the tree builder's balancing delayed branches by up to 690 ps (run
   019); the tree must be built again before timing repair, routing, flat
   timing and the top's sign-off run
+- flat timing has run only on trial inputs (the bank alone as a top, and the
+  whole design with estimated parasitics for the top and the tag, where the
+  banks' mean clock arrival lay 47 to 122 ps ahead of the top's). It also
+  showed two faults of the constraints that are not fixed yet: in `shift`,
+  case analysis on `test_mode` makes OpenSTA stop the rising edge at every
+  `ICGx1`, which leaves 5,568 of the tag's registers untimed in an own session
+  (`signoff` times them), and the bound on `axi_rst_n` counts the latency of
+  `axi_clk`, its input delay's clock
+- the tag's utilization grew from 53.0% at placement to 56.5% after its tree,
+  near the bound of 52% +- 5 that the floorplan check holds
 - RTL freeze is not declared, and the outlines are not yet fixed
 - the late change (ECO) of the tag partition
 - CI took 28 minutes on a clean clone beside running flows, against an aim of 20
