@@ -102,6 +102,12 @@ for mode in $modes; do
             unread) problems+=("$mode $corner: unreadable timing line: $line") ;;
             negative) problems+=("$mode $corner: negative slack") ;;
         esac
+        unclocked=$(grep -s "^unclocked $mode $corner " "$folder/result.txt" | cut -d" " -f4)
+        if ! [[ "$unclocked" =~ ^[0-9]+$ ]]; then
+            problems+=("$mode $corner: no count of unclocked registers")
+        elif [ "$unclocked" -gt 0 ]; then
+            problems+=("$mode $corner: $unclocked registers without a clock edge ($folder/unclocked.txt)")
+        fi
         annotation=$(grep -s "^annotation $mode $corner " "$folder/result.txt")
         read -r _ _ _ with_spef unannotated <<< "$annotation"
         if [ "${with_spef:-}" != 1 ]; then

@@ -108,8 +108,36 @@ report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -for
 report_check_types -max_slew -max_capacitance -violators >> $paths
 report_parasitic_annotation -report_unannotated > $out/annotation.txt
 
+# clock arrival at the registers, the macros left out
+set arrivals [::clock_arrival::latencies $macros]
+if {![dict exists $arrivals core_clk]} {
+  error "no register is clocked by core_clk"
+}
+
+# registers without a clock
+# a register that no clock edge reaches has no check at all, so it is listed and counted
+set clocked {}
+dict for {clock pins} $arrivals {
+  dict for {pin corners} $pins {
+    dict set clocked $pin 1
+  }
+}
+set unclocked {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[[[$pin instance] cell] name] in $macros || [::clock_arrival::active_edge [lindex [$pin vertices] 0]] eq ""} {
+    continue
+  }
+  if {![dict exists $clocked $pin]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+set listing [open $out/unclocked.txt w]
+puts $listing [join $unclocked \n]
+close $listing
+puts $results "unclocked $mode $corner [llength $unclocked]"
+
 # clock insertion of each level
-# a register belongs to the partition copy that holds it, and the macros are no registers here
+# a register belongs to the partition copy that holds it
 proc level_of {pin named} {
   set instance [$pin instance]
   set level top
@@ -121,10 +149,6 @@ proc level_of {pin named} {
     set level $name
   }
   return $level
-}
-set arrivals [::clock_arrival::latencies $macros]
-if {![dict exists $arrivals core_clk]} {
-  error "no register is clocked by core_clk"
 }
 set sums {}
 set counts {}
