@@ -99,8 +99,10 @@ $(foreach partition,$(PARTITIONS),$(eval $(call level,$(partition),)))
 $(eval $(call level,mardan_tc,views))
 
 # partition views for the top, one corner a session, from the routed partition.
-# VIEW_SOURCE=3_place gives early views of a placed partition, and figures that
-# rest on them are estimates.
+# VIEW_SOURCE=4_cts gives early views of a partition with its clock tree, and figures that
+# rest on them are estimates. Views of a placed partition (3_place) carry the unbuilt clock
+# net's delay as the block's insertion delay, and the top's tree then balanced against about
+# 4 ns of it with a chain of delay buffers (run 026).
 VIEW_SOURCE ?= 6_final
 CORNER_NAMES := slow typical fast
 

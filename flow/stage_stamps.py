@@ -21,7 +21,7 @@ def design_files(level):
 def inputs(level):
     names = design_files(level)
     names += ["Makefile", "constraints/%s.sdc" % level, "flow/%s/config.mk" % level]
-    for pattern in ("flow/*.tcl", "flow/*.mk", "flow/*.py", "flow/floorplan/*.py"):
+    for pattern in ("flow/*.tcl", "flow/*.mk", "flow/*.py", "flow/floorplan/*.py", "flow/%s/*.tcl" % level):
         names += [os.path.relpath(path, ROOT) for path in glob.glob(os.path.join(ROOT, pattern))]
     paths = [os.path.join(ROOT, name) for name in sorted(set(names))]
     if level == "mardan_tc":

@@ -22,6 +22,9 @@ export MAX_ROUTING_LAYER = M7
 
 export PLACE_DENSITY = 0.45
 
+# fixed buffers at the corners of the crossing return bundles' routes, ahead of placement
+export POST_PDN_TCL = $(PROJECT_FLOW)/mardan_tc/waypoints.tcl
+
 # timing-driven placement stopped in its buffering of port nets (RSZ-2008, wire
 # step options empty), so the top relies on the repair after placement
 export GPL_TIMING_DRIVEN = 0
