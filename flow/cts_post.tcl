@@ -101,7 +101,9 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_1_tree.sdc
 
 # a level whose tree is known to be off can be taken through routing unrepaired
-if { ![info exists ::env(CTS_REPAIR)] || $::env(CTS_REPAIR) } {
+if { [info exists ::env(CTS_REPAIR_HOLD)] && !$::env(CTS_REPAIR_HOLD) } {
+  repair_timing_helper -setup
+} elseif { ![info exists ::env(CTS_REPAIR)] || $::env(CTS_REPAIR) } {
   repair_timing_helper
 }
 detailed_placement

@@ -33,7 +33,22 @@ export GPL_TIMING_DRIVEN = 0
 # stock metrics report (report_checks from every input) did not end after the tree
 export SKIP_REPORT_METRICS = 1
 
+# The tree builder hangs the clock gates on the partitions' branch, about 300 ps ahead of the
+# register branch that it balances to the partitions' inner flops, and hold repair after the tree
+# gave up at -266 ps after 691 s and 23 buffers (run 026). Setup alone is repaired there until the
+# gated branches are balanced, and the hold misses stand in the sign-off record.
+export CTS_REPAIR_HOLD = 0
+
+# the waypoint buffers stay where waypoints.tcl puts them
+export SKIP_BUFFER_REMOVAL = 1
+
 # global routing sees M7 over the partitions only with M8 in its range (grt_pre.tcl)
+# Congestion that is left after the global router's iterations goes to the detailed router, whose
+# remaining violations are listed by sign-off. Repair at global route is left out, since each of
+# its incremental routes reruns the congested search (run 026).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 20
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/mardan_tc/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/mardan_tc/grt_post.tcl
 

@@ -60,6 +60,8 @@ proc slots {x0 y0 x1 y1 count} {
     set row [dict get $rows $y]
     lassign [$row getOrigin] origin_x origin_y
     set site [$row getSpacing]
+    # clear of taps for the widest buffer that repair may swap in
+    set room [expr {24 * $site}]
     set box [$row getBBox]
     set first [expr {max($origin_x, round($x0 * $dbu))}]
     set first [expr {$origin_x + (($first - $origin_x + $site - 1) / $site) * $site}]
@@ -68,7 +70,7 @@ proc slots {x0 y0 x1 y1 count} {
       if {[dict exists $taken $y]} {
         foreach span [dict get $taken $y] {
           lassign $span a b
-          if {$x < $b && $x + $width > $a} {
+          if {$x < $b && $x + $room > $a} {
             set clear 0
           }
         }

@@ -1,0 +1,101 @@
+Top: waypoints for the crossing return bundles, tree without hold repair, first routed top
+=========================================================================================
+
+Every level was rebuilt on a new machine. The bank (``make eco-tc_bank``, six
+threads) and the tag (``make layout-tc_tag``, eight threads) repeated run 025
+exactly: the bank's ECO reported -14.57 ps and -501.66 ps of TNS again.
+
+Views of a placed partition
+---------------------------
+
+The top was first placed and given its tree on views written from the
+partitions' placed databases (``VIEW_SOURCE=3_place``). The tree builder then
+put a chain of about 1,350 delay buffers ahead of the register tree, and the
+repair after the tree reported 9,759 failing endpoints at -2,429 ps::
+
+   12.8 4065.5 ^ clkbuf_regs_0_core_clk/Y (BUFx12_ASAP7_75t_L)
+   ...
+   -2429.1   slack (VIOLATED)
+
+At placement a partition's clock is one unbuffered net, and its timing model
+carries that net's delay as the block's clock insertion, so the top balanced
+its registers against about 4 ns. The views were written again from the bank's
+detailed route and the tag's tree (insertion 138 to 156 ps and 216 to 245 ps
+at the slow corner), and the top was placed again from its floorplan. The
+Makefile now names 4_cts as the earliest source of views.
+
+Where the top's global route overflowed
+---------------------------------------
+
+A 3D global route (``global_route -use_cugr``, 73 s) of the placed top was
+binned by region of the floorplan, from the router's per-layer usage in the
+database (overflow in routing resources):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Region, direction
+     - Placement 1
+     - Placement 2 (waypoints)
+     - Placement 3 (aligned)
+   * - channel between the bank rows, east, horizontal
+     - 35,711
+     - 9,066
+     - 4,066
+   * - channel between the bank rows, west, horizontal
+     - 14,654
+     - 249
+     - 121
+   * - south margin east, horizontal
+     - 9,287
+     - 1,732
+     - 1,029
+   * - south margin west, horizontal
+     - 2,105
+     - 3,944
+     - 2,486
+   * - east strip, horizontal
+     - 4,330
+     - 1,246
+     - 1,737
+   * - whole die
+     - 74,004
+     - 14,697
+     - 8,212
+
+In placement 1, 856 of the 1,129 nets that ran horizontally through the east
+channel between the bank rows were the unit 1 crossbar's own (for example
+``u_ret_xbar1/net4121``, from a wire buffer at 425.6, 122.2 um in that channel
+to four AND-OR gates at x = 491 um). Repair had strung wire buffers along the
+straight lines from the far banks, which cross the tag and the banks at
+mid-height, so the crossing bundles took the channels between the bank rows,
+the narrowest top-owned room, instead of the north strip and the south margin
+that the plan gives them. The unit 1 crossbar also stood half in the south
+margin east of the tag (1,952 gates and 520 flops), which reaches the east
+strip only through the 4.6 um gap beside the keep-out.
+
+``flow/mardan_tc/waypoints.tcl`` (``POST_PDN_TCL``) now puts a fixed buffer on
+each net of the four crossing bundles at the corners of the plan's routes
+before global placement: banks 1 and 0 through the north strip, bank 3 through
+the south margin west, and bank 2 along the south margin to the keep-out,
+straight up over bank 3 on M7 and into the east channel between the bank rows.
+The 2,304 buffers are clear of the taps by 24 sites so that repair can upsize
+them, and buffer removal is off at the top (``SKIP_BUFFER_REMOVAL``). In
+placement 2, bank 2's bundle crossed the east channel twice (234 nets from the
+corner buffers to the last ones and 301 from those to the crossbar); placement
+3 stacks each corner buffer under its last one.
+
+Clock tree of the top
+---------------------
+
+The tree builder takes the 17 clock gates and the five partitions as one group
+of macro sinks (22) and balances the register tree to the partitions' inner
+flops. The gated branches then sit about 300 ps ahead of the register branch
+(axi_clk flops at 381 to 488 ps, register flops at 845 ps in placement 1), and
+hold repair after the tree gave up at -265.9 ps after 691 s and 23 buffers
+(RSZ-0064). The top now repairs setup only after its tree
+(``CTS_REPAIR_HOLD = 0``). On placement 3 the repair met setup (+0.046 ps at
+the slow corner, 939 endpoints repaired, 4 minutes) and left hold at
+-363.6 ps; those misses are listed in ``signoff/pending`` until the gated
+branches are balanced.
