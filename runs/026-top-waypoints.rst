@@ -99,3 +99,34 @@ hold repair after the tree gave up at -265.9 ps after 691 s and 23 buffers
 the slow corner, 939 endpoints repaired, 4 minutes) and left hold at
 -363.6 ps; those misses are listed in ``signoff/pending`` until the gated
 branches are balanced.
+
+Global route of the top
+-----------------------
+
+The flow's global route (30 iterations, congestion allowed, four threads) ended
+in 42.5 minutes with 822 overflowed resources, against 8,550 after 40
+iterations on the placement of run 025::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1363699        500867           36.73%             1 /  0 /  12
+   M5             1294307        261949           20.24%             0 /  3 / 211
+   M6              836734        173246           20.71%             2 /  0 / 520
+   Total          8042019       2072759           25.77%             4 /  6 / 822
+
+The stage then stopped in the incremental route that follows power recovery,
+which refuses congestion whatever the main route allowed::
+
+   global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+and it wrote no database. ``flow/mardan_tc/global_route.tcl`` now runs the
+top's stage without that step (``make layout-mardan_tc`` calls it between the
+tree and the detailed route). It repeated the 822 in 46.5 minutes on six
+threads. With the global route's parasitics and no repair at that stage, the
+flow reported setup at -1,306.58 ps (TNS -2,306,790 ps) and hold at -871.35 ps.
+With placement parasitics on the same database the worst setup path is
+``u_bank0/rd1_credit`` into ``u_ret_xbar1/held[2]`` at -183.1 ps, a crossing
+net whose last wire buffer drives 302 ps.
+
+The detailed route (ten threads, at most 20 iterations) started from this
+database.

@@ -11,23 +11,26 @@ the tag partition `tc_tag` (placed once) and the bank partition `tc_bank`
 
 ![Placed top level](doc/img/mardan_tc.png)
 
-The picture shows the placed top of run 025, on early partition views:
-banks 0 and 2 on the west, banks 1 and 3 on the east, the tag partition in the
-middle with the corridors above and below it, the channels between the
-partitions left to the pin bundles, and the south-east keep-out. The tag's
-placement of run 025 is in `doc/img/tc_tag.png`; the bank's picture
-(`doc/img/tc_bank.png`) is of its routed layout of run 018.
+The picture shows the placed top of run 026: banks 0 and 2 on the west, banks
+1 and 3 on the east, the tag partition in the middle with the corridors above
+and below it, the unit crossbars in the west and east strips and the south
+margin, the fill buffer in the north strip, and the south-east keep-out. The
+fixed buffers that carry the crossing return bundles sit at the corners of the
+north strip and the south margin. The tag's placement of run 025 is in
+`doc/img/tc_tag.png`; the bank's picture (`doc/img/tc_bank.png`) is of its
+routed layout of run 018.
 
 ## Status
 
-The design is **not signed off**. On the build of run 025 (commits d6eb040 to
-150779d), whole `signoff` runs of the bank (after its ECO) and of the tag
-(before its ECO) gave SIGNOFF FAIL with their misses listed in
-`signoff/pending`; the top has no routed layout and no sign-off run (see
-Open). On the earlier build the bank passed every check (run 021). Figures name the run and
-commit that made them. Figures of the top rest on partition views, and every
-figure that touches an SRAM rests on typical-only macro views, so both are
-estimates.
+The design is **not signed off**. On the build of run 026 (commits 41f553a
+to the commit that records run 026), whole `signoff` runs of the bank (after
+its ECO) and of the tag (before its ECO) give SIGNOFF FAIL with their misses
+listed in `signoff/pending`; both partitions repeated run 025 to the
+picosecond. The top is placed, has its clock tree and global route, and its
+detailed route is the next step (see Open). On the earlier build the bank
+passed every check (run 021). Figures name the run and commit that made them.
+Figures of the top rest on partition views, and every figure that touches an
+SRAM rests on typical-only macro views, so both are estimates.
 
 Closed:
 - specification, interface, review table and integration notes (`doc/`)
@@ -67,7 +70,7 @@ Open:
   stage's settings). Its whole `signoff` run gave SIGNOFF FAIL: setup
   -11.7 ps at 52 endpoints on the `rq1_pop` select net, two clock pins at
   101.65 ps of slew (limit 60) and 16 pins at 335 ps (limit 320); hold
-  +8.9 ps, DRC, LVS and IR passed (run 025). The bank's whole `signoff` PASS of run 021 belongs to the
+  +8.9 ps, DRC, LVS and IR passed (run 025). Run 026 rebuilt the bank on another machine and its whole run gave the same figures. The two clock pins hang on a leaf net (`clknet_leaf_96_clk`) whose buffer sits 38 um from them. The bank's whole `signoff` PASS of run 021 belongs to the
   earlier build and has not been repeated on this one
 - tag: reshaped to keep the plan's corridors (126.954 x 159.030 um) and
   routed to GDS with no router violation (run 025); its final report misses
@@ -76,11 +79,14 @@ Open:
   gate simulation, clocks among them), and slack (setup -25.4 ps, hold
   -6.7 ps), slew (55 pins, worst 384 ps), IR (1.23%) and record failed; each
   is a row of `signoff/pending` (run 025)
-- top: placed on early views with the new tag; global-route trials reached
-  33,822 overflowed resources at ten iterations, 16,145 with the buffers beside
-  the tag moved into its corridors (now part of `grt_pre.tcl`) and 8,550 at
-  forty iterations (run 025). The channels beside the tag and the bank
-  columns still lack room, so the top has no detailed route, GDS or sign-off run
+- top: placed with fixed buffers at the corners of the four crossing return
+  bundles' routes (`flow/mardan_tc/waypoints.tcl`), which took a quick 3D
+  global route from 74,004 overflowed resources to 8,212; after its tree setup
+  is met (+0.046 ps, flow, slow corner) and hold is not repaired (-363.6 ps),
+  because the clock gates hang on the partitions' branch about 300 ps ahead of
+  the register branch; the global route ends with 822 overflowed resources after
+  30 iterations (run 026). The top has no detailed route, GDS or sign-off run
+  at this commit
 - flat timing, the IR split and the layout check at the top need the routed
   tag and top, so they have not run on a routed set
 - the late change (ECO) of the tag partition, after RTL freeze
@@ -121,8 +127,8 @@ figure that touches an SRAM rests on typical-only macro views.
 | Cells at synthesis, bank / tag / top own | at most 1.5 x 40,000 / 44,000 / 24,000 planned | 12,179 / 50,619 / 33,998 (floorplan count) | run 025 |
 | Setup after global route, tag (flow, SS) | 0 ps | +0.08 ps, no overflow | run 025 |
 | Routed setup, tag (flow final report, SS) | 0 ps | -25.42 ps, no router violation | run 025 |
-| Setup and hold after the tree, top (flow, two corners) | 0 ps | -73.3 ps / -279.5 ps | run 022 |
-| Global route overflow, top | 0 | 8,550 (forty iterations, early views) | run 025 |
+| Setup and hold after the tree, top (flow, slow corner) | 0 ps | +0.046 ps / -363.6 ps, hold not repaired | run 026 |
+| Global route overflow, top | 0 | 822 (thirty iterations, waypoints) | run 026 |
 | Setup and hold, tag after routing (every mode and corner) | 0 ps | -25.4 ps / -6.7 ps, before its ECO | signoff, run 025 |
 | Static IR drop, tag | 1% | 1.23% (VDD), at the FIFO macros | signoff, run 025 |
 | Setup and hold, top after routing | 0 ps | not run | |
