@@ -891,6 +891,32 @@ check when global routing reports overflow. Each of the four bundles runs 400
 to 450 um from its bank to the far edge, and together they set the cycle 9
 path.
 
+Placement alone does not keep the bundles to these routes, because the placer
+and the repair of long wires follow the straight line from each far bank, which
+crosses the tag and the banks at mid-height. Each net of the four bundles
+therefore carries fixed buffers at the corners of its route, placed before
+global placement (``flow/mardan_tc/waypoints.tcl``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Bundle
+     - Fixed buffers
+   * - bank 1 to unit 0
+     - north strip above the channel east of the tag, and the west end of the
+       north strip
+   * - bank 0 to unit 1
+     - north strip above the channel west of the tag, and the east end of the
+       north strip
+   * - bank 3 to unit 0
+     - south margin below the channel east of the tag, and the west end of the
+       south margin
+   * - bank 2 to unit 1
+     - south margin below the channel west of the tag, south margin beside the
+       keep-out, and straight above those in the east channel between the bank
+       rows
+
 Pins
 ----
 
