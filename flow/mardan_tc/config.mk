@@ -48,7 +48,11 @@ export SKIP_BUFFER_REMOVAL = 1
 # its incremental routes reruns the congested search (run 026).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 20
+# The first pass of the detailed route took about 40 minutes on ten threads. The route stops
+# after three passes and without antenna repair, so that a GDS and a sign-off run follow within
+# one working session; the violations left are listed by sign-off (run 026).
+export DETAILED_ROUTE_END_ITERATION = 3
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/mardan_tc/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/mardan_tc/grt_post.tcl
 
