@@ -128,5 +128,7 @@ With placement parasitics on the same database the worst setup path is
 ``u_bank0/rd1_credit`` into ``u_ret_xbar1/held[2]`` at -183.1 ps, a crossing
 net whose last wire buffer drives 302 ps.
 
-The detailed route (ten threads, at most 20 iterations) started from this
-database.
+The detailed route started from this database on ten threads with at most 20
+passes; its first pass was half done after 20 minutes, so it was stopped and
+started again with three passes and no antenna repair on twelve threads, to
+leave time for the GDS and a sign-off run.
