@@ -113,7 +113,7 @@ proc place_stage {nets name box {by_x 0}} {
   foreach net $nets {
     lassign [lindex $spots $index] x y orient
     set inst [odb::dbInst_create $block $master "${name}_$index"]
-    set out [odb::dbNet_create $block "${name}_$index"]
+    set out [odb::dbNet_create $block "${name}_${index}_out"]
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} {
         $iterm disconnect
