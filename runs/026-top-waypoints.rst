@@ -132,3 +132,46 @@ The detailed route started from this database on ten threads with at most 20
 passes; its first pass was half done after 20 minutes, so it was stopped and
 started again with three passes and no antenna repair on twelve threads, to
 leave time for the GDS and a sign-off run.
+
+Detailed route and GDS of the top
+---------------------------------
+
+The detailed route (12 threads, ``do-5_2_route``) took about 80 minutes and
+peaked at 22.6 GB:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30
+
+   * - Pass
+     - Violations after it
+   * - 0
+     - 28,108
+   * - 1
+     - 6,490
+   * - 2
+     - 5,023
+   * - 3
+     - 1,194
+
+Of the 1,194 left, 897 are shorts, 174 end-of-line keep-outs, 49 metal
+spacings and 44 cut spacings; 722 lie over the partitions' outlines or in the
+corridors (360 on M6, 141 on M4, 135 on M5), and the rest in the strips and the
+channels beside the tag. Fill, the final report and the GDS merge with the
+partitions' GDS followed (``do-6_1_fill`` to ``do-gds``).
+
+The first sign-off run on this GDS stopped in every netlist check: each
+waypoint buffer drove a net of its own instance name, which a netlist cannot
+hold::
+
+   ERROR: Cannot add cell `\waypoint_bank0_a_0' because a signal with the same name was already created
+
+and 2,304 nets read no parasitics. ``waypoints.tcl`` now names the nets with
+``_out``, and ``rename_waypoint_nets.tcl`` renamed the 2,304 nets on the filled
+database of this run, with no change of geometry, before the final report and
+the GDS were written again.
+
+The layout check (``make check-layout``) passes every target at the top but
+one: a signal net crosses the south-east keep-out
+(``FAIL keep-out signal wires 1 nets cross it``), although its routing
+blockage stands on every signal layer.
