@@ -175,3 +175,84 @@ The layout check (``make check-layout``) passes every target at the top but
 one: a signal net crosses the south-east keep-out
 (``FAIL keep-out signal wires 1 nets cross it``), although its routing
 blockage stands on every signal layer.
+
+Sign-off runs and flat timing
+-----------------------------
+
+The partitions' whole runs gave their figures of run 025 again. The bank's
+(three cores) passed 24 checks and failed ``record``, with slack, clocks and
+electrical open. The tag's run failed ``gatesim`` and ``power`` as well,
+because their bench builds were stopped by hand in mid-run (an empty build
+log at the minute of the stop); ``--only gatesim,power,ir`` passed gatesim
+(24 of 24) and power (3 of 3) and left ir open.
+
+The top's whole run (13 cores) had reported these checks when this record was
+written; the rest had not ended:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Check
+     - Result
+     - Figure
+   * - slack
+     - FAIL
+     - setup -998 ps at 2,937 of 16,777 endpoints, hold -618 ps at 4,014 (func, SS)
+   * - electrical
+     - FAIL
+     - 2,370 pins over 320 ps of slew (worst 1.878 ns), 238 over capacitance
+   * - structure
+     - FAIL
+     - 26 constant outputs and 37 unread inputs not listed
+   * - crossings
+     - FAIL
+     - rst_n and axi_rst_n in shift match no remaining entry
+   * - grid
+     - FAIL
+     - VDD and VSS have no block pin and no listed source
+   * - lock, size, design, placement, equiv, parasitics, corners, bench
+     - PASS
+     -
+
+``make flat-timing`` on the routed set (each level's final netlist and SPEF):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Failing endpoints
+     - Hold WNS (ps)
+     - Failing endpoints
+   * - func, slow
+     - -1,008.1
+     - 8,430
+     - -733.7
+     - 7,337
+   * - func, typical
+     - -845.3
+     - 6,057
+     - -714.7
+     - 8,677
+   * - func, fast
+     - -710.0
+     - 4,149
+     - -701.8
+     - 9,477
+   * - shift, slow
+     - -36.7
+     - 1
+     - -733.7
+     - 7,672
+
+Registers of u_bank1 are clocked 561 ps after the top's at the slow corner,
+against 43 to 56 ps for the other banks and 133 ps for the tag: the top's tree
+reaches bank 1's clock pin late, and that alone exceeds the hold budget of
+every path between bank 1 and the top.
+
+Next for the top: balance the clock gates and bank 1's clock pin with the
+register tree, repair at global route (or an ECO on the routed top), list the
+tied and unread ports under ``[[allow]]`` with their reasons, give the grid its
+sources, and route with more passes.

@@ -11,26 +11,25 @@ the tag partition `tc_tag` (placed once) and the bank partition `tc_bank`
 
 ![Placed top level](doc/img/mardan_tc.png)
 
-The picture shows the placed top of run 026: banks 0 and 2 on the west, banks
+The picture shows the routed top of run 026: banks 0 and 2 on the west, banks
 1 and 3 on the east, the tag partition in the middle with the corridors above
 and below it, the unit crossbars in the west and east strips and the south
 margin, the fill buffer in the north strip, and the south-east keep-out. The
-fixed buffers that carry the crossing return bundles sit at the corners of the
-north strip and the south margin. The tag's placement of run 025 is in
-`doc/img/tc_tag.png`; the bank's picture (`doc/img/tc_bank.png`) is of its
-routed layout of run 018.
+tag's placement of run 025 is in `doc/img/tc_tag.png`; the bank's picture
+(`doc/img/tc_bank.png`) is of its routed layout of run 018.
 
 ## Status
 
 The design is **not signed off**. On the build of run 026 (commits 41f553a
-to the commit that records run 026), whole `signoff` runs of the bank (after
-its ECO) and of the tag (before its ECO) give SIGNOFF FAIL with their misses
-listed in `signoff/pending`; both partitions repeated run 025 to the
-picosecond. The top is placed, has its clock tree and global route, and its
-detailed route is the next step (see Open). On the earlier build the bank
-passed every check (run 021). Figures name the run and commit that made them.
-Figures of the top rest on partition views, and every figure that touches an
-SRAM rests on typical-only macro views, so both are estimates.
+to the commit that records run 026), every level has a routed GDS and a
+`signoff` run with SIGNOFF FAIL, each miss listed in `signoff/pending`. The
+partitions repeated run 025 to the picosecond. The top was routed with 1,194
+router violations left after a detailed route bounded to four passes, and its
+sign-off run misses setup by 998 ps, hold, slew, its supply feed and more (see
+Open and run 026). On the earlier build the bank passed every check (run 021).
+Figures name the run and commit that made them. Figures of the top rest on
+partition views, and every figure that touches an SRAM rests on typical-only
+macro views, so both are estimates.
 
 Closed:
 - specification, interface, review table and integration notes (`doc/`)
@@ -85,8 +84,12 @@ Open:
   is met (+0.046 ps, flow, slow corner) and hold is not repaired (-363.6 ps),
   because the clock gates hang on the partitions' branch about 300 ps ahead of
   the register branch; the global route ends with 822 overflowed resources after
-  30 iterations (run 026). The top has no detailed route, GDS or sign-off run
-  at this commit
+  30 iterations, and the detailed route, bounded to four passes, leaves 1,194
+  violations (897 shorts). No repair ran after the global route. Its `signoff`
+  run misses setup (-998 ps at 2,937 endpoints), hold, slew (2,370 pins),
+  capacitance, structure (constant outputs and unread inputs not listed),
+  crossings, and the supply feed (no pins or sources on VDD and VSS); the
+  layout check finds one signal net across the keep-out (run 026)
 - flat timing, the IR split and the layout check at the top need the routed
   tag and top, so they have not run on a routed set
 - the late change (ECO) of the tag partition, after RTL freeze
@@ -131,7 +134,8 @@ figure that touches an SRAM rests on typical-only macro views.
 | Global route overflow, top | 0 | 822 (thirty iterations, waypoints) | run 026 |
 | Setup and hold, tag after routing (every mode and corner) | 0 ps | -25.4 ps / -6.7 ps, before its ECO | signoff, run 025 |
 | Static IR drop, tag | 1% | 1.23% (VDD), at the FIFO macros | signoff, run 025 |
-| Setup and hold, top after routing | 0 ps | not run | |
+| Setup, top after routing (func, SS) | 0 ps | -998 ps at 2,937 of 16,777 endpoints | signoff, run 026 |
+| Router violations, top | 0 | 1,194 after four passes | run 026 |
 
 ## Tools
 
