@@ -28,3 +28,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 025,mardan_tc,global route trials on early views,,,,8550,,,33998,025-rebuild-tag-corridors.rst
 026,tc_bank,ECO (closed) and whole signoff (FAIL: record; slack clocks electrical open),-11.7,-501.66,8.9,0,0,7817,,026-top-waypoints.rst
 026,mardan_tc,clock tree (setup only) and global route (30 iterations; flow's stage stopped at GRT-0116),-1306.58,-2306790.75,-871.35,822,,,42350,026-top-waypoints.rst
+026,mardan_tc,detailed route (4 passes) and GDS; sign-off run (FAIL: slack electrical structure crossings grid; not ended),-998.23,-970300,-618.04,822,1194,,42350,026-top-waypoints.rst

@@ -90,8 +90,10 @@ Open:
   capacitance, structure (constant outputs and unread inputs not listed),
   crossings, and the supply feed (no pins or sources on VDD and VSS); the
   layout check finds one signal net across the keep-out (run 026)
-- flat timing, the IR split and the layout check at the top need the routed
-  tag and top, so they have not run on a routed set
+- flat timing ran on the routed set (setup -1,008 ps, hold -733.7 ps at func
+  SS, bank 1 clocked 561 ps after the top) and the layout check at every level
+  (the top fails only on one net across the keep-out); the IR split waits for
+  the top's sign-off report (run 026)
 - the late change (ECO) of the tag partition, after RTL freeze
 - CI took 13.7 minutes on a clean clone with an empty HOME at commit d6eb040,
   beside the partitions' synthesis and placement (run 025); the earlier
