@@ -211,7 +211,15 @@ written; the rest had not ended:
    * - grid
      - FAIL
      - VDD and VSS have no block pin and no listed source
-   * - lock, size, design, placement, equiv, parasitics, corners, bench
+   * - clocks
+     - FAIL
+     - port skew 388 ps (limit 45 ps), 15 clock pins over 60 ps of slew at TT
+   * - ir
+     - ERROR
+     - VDD and VSS have no block pin and no listed source
+   * - lock, size, design, placement, equiv, parasitics, corners, bench,
+       coverage, gatesim, macros, power, mutants, rtl, exceptions,
+       constrained, sdc
      - PASS
      -
 

@@ -88,7 +88,8 @@ Open:
   violations (897 shorts). No repair ran after the global route. Its `signoff`
   run misses setup (-998 ps at 2,937 endpoints), hold, slew (2,370 pins),
   capacitance, structure (constant outputs and unread inputs not listed),
-  crossings, and the supply feed (no pins or sources on VDD and VSS); the
+  crossings, clock port skew (388 ps) and the supply feed (no pins or sources on VDD
+  and VSS, so no IR figure); the
   layout check finds one signal net across the keep-out (run 026)
 - flat timing ran on the routed set (setup -1,008 ps, hold -733.7 ps at func
   SS, bank 1 clocked 561 ps after the top) and the layout check at every level
