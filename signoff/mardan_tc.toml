@@ -1,4 +1,5 @@
-include = "signoff/mardan_tc.limits.toml"
+# the supply feed points are generated from the routed database by flow/power_sources.tcl
+include = ["signoff/mardan_tc.limits.toml", "signoff/mardan_tc.sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -46,13 +47,8 @@ from = ["axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous AXI4-Lite reset from the chip, taken only by its two-flop synchroniser on axi_clk"
 
-# In shift the synchroniser stages are scan flops that take their scan input (scan_en = 1),
-# so the raw resets are not captured; the reset scheme would fail on the scan path.
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchroniser flops shift scan data and do not capture the raw resets"
+# Shift is not searched for crossings (sign-off's note: the mode only shifts the chains), so the
+# resets need no entry of their own there.
 
 # clk_div_phase has no budget in the locked limits. 450 ps: launched by the clock controller
 # from a core-clock register; it must reach the phase gate's enable before the gate's clock pin,
@@ -95,6 +91,23 @@ name = "axi_*"
 modes = ["shift"]
 input_ns = [0.0, 0.9]
 output_ns = [0.0, 0.9]
+
+# Ports that the interface leaves without function (the interface document, sections
+# "L2 miss request" and "AXI4-Lite registers").
+[[allow]]
+what = "constant_output"
+names = ["l2_miss_data[38]", "l2_miss_data[39]", "l2_miss_data[40]", "l2_miss_data[41]", "l2_miss_data[42]", "l2_miss_data[43]", "l2_miss_data[44]", "l2_miss_data[45]", "l2_miss_data[46]", "l2_miss_data[47]", "l2_miss_data[48]", "l2_miss_data[49]", "l2_miss_data[50]", "l2_miss_data[51]", "l2_miss_data[52]", "l2_miss_data[53]", "l2_miss_data[54]", "l2_miss_data[55]", "l2_miss_data[56]", "l2_miss_data[57]", "l2_miss_data[58]", "l2_miss_data[59]", "l2_miss_data[60]", "l2_miss_data[61]", "l2_miss_data[62]", "l2_miss_data[63]"]
+reason = "bits 63:38 of the L2 miss request are zero by the interface's format; only line, fill id and way are sent"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "registers are 32-bit words, so the byte offset of an AXI4-Lite address is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[2]", "axi_wdata[3]", "axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "the only writable register, CTRL, holds bits 0 (invalidate) and 1 (clear counters) in its low byte; other write data bits and byte strobes are ignored as the register map states"
 
 [[macro]]
 name = "fakeram_256x128"
