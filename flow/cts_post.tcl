@@ -97,6 +97,11 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# a level may balance its gated branches by hand (the top: mardan_tc/clock_gate_balance.tcl)
+if {[info exists ::env(CTS_BALANCE_TCL)] && $::env(CTS_BALANCE_TCL) ne ""} {
+  source $::env(CTS_BALANCE_TCL)
+  estimate_parasitics -placement
+}
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_1_tree.sdc
 

@@ -74,28 +74,158 @@ foreach bterm [$block getBTerms] {
   puts "eco: buffer for port [$bterm getName]"
 }
 
-# a register clock pin far from its leaf buffer: the leaf driver is upsized, which sharpens
-# the edge and brings the pin earlier. A pin of 67.7 ps at the slow corner read 60.4 ps at the
-# typical one (limit 60), while the next worst read 47.4 ps.
+# a register clock pin whose slew is over the limit: sinks far from their leaf buffer get a
+# buffer of their own beside them, taken from the same leaf net, and a near one gets the leaf
+# driver upsized, which sharpens the edge. Upsizing alone left two pins 38 um from their leaf
+# buffer at 101.65 ps at the typical corner (limit 60 ps, run 025).
 set clock_slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW_PS)] ? $::env(ECO_CLOCK_SLEW_PS) : 55}]
+set clock_split_um 20.0
 set strong_leaf [$db findMaster BUFx16f_ASAP7_75t_L]
+set split_master [$db findMaster BUFx12_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
 set upsized {}
+set split_nets {}
+set split_count 0
 foreach pin [get_pins -hierarchical */CLK] {
   set slew [get_property $pin slew_max]
   if {$slew eq "" || $slew <= $clock_slew_limit} {
     continue
   }
   set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  if {[lsearch $split_nets [$net getName]] >= 0} {
+    continue
+  }
+  set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
-      if {[string match BUFx12_* [[$driver getMaster] getName]] && [lsearch $upsized [$driver getName]] < 0} {
-        $driver swapMaster $strong_leaf
-        lappend upsized [$driver getName]
-        puts [format "eco: clock leaf %s upsized for %s at %.1f ps" [$driver getName] [get_full_name $pin] $slew]
-      }
     }
   }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getLocation] dx dy
+  set far {}
+  foreach iterm [$net getITerms] {
+    # an SRAM stays on its leaf, where cts_post.tcl hung it
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) > $clock_split_um} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] > 0} {
+    set sx 0
+    set sy 0
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sx $x
+      incr sy $y
+    }
+    set buffer [odb::dbInst_create $block $split_master "eco_clock_split_$split_count"]
+    set split_net [odb::dbNet_create $block "eco_clock_split_net_$split_count"]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $split_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    $buffer setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    lappend split_nets [$net getName]
+    incr split_count
+    puts [format "eco: clock leaf %s split, %d sinks over %.0f um away get %s, for %s at %.1f ps" \
+      [$net getName] [llength $far] $clock_split_um [$buffer getName] [get_full_name $pin] $slew]
+  } elseif {[string match BUFx12_* [[$driver getMaster] getName]] && [lsearch $upsized [$driver getName]] < 0} {
+    $driver swapMaster $strong_leaf
+    lappend upsized [$driver getName]
+    puts [format "eco: clock leaf %s upsized for %s at %.1f ps" [$driver getName] [get_full_name $pin] $slew]
+  }
+}
+
+# A buffer on a failing path that drives many loads gets a twin: the loads are split in two by
+# position, and each half is driven from beside it. The bank's return queue kept a select net of
+# 85 loads behind one buffer, and setup repair left 11.7 ps there (run 025).
+# times are in ps, the Liberty unit of the kit
+set clone_fanout [expr {[info exists ::env(ECO_CLONE_FANOUT)] ? $::env(ECO_CLONE_FANOUT) : 40}]
+set clone_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match {BUF*} [$master getName]] || [$inst isFixed]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set input [$inst findITerm A]
+  if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] < $clone_fanout} {
+    continue
+  }
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} [$inst getName]]/Y]
+  if {$pin eq ""} {
+    continue
+  }
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || $slack > 5.0} {
+    continue
+  }
+  # split along the wider spread of the loads, at the median
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs_sorted [lsort -integer $xs]
+  set ys_sorted [lsort -integer $ys]
+  set axis [expr {([lindex $xs_sorted end] - [lindex $xs_sorted 0]) >= ([lindex $ys_sorted end] - [lindex $ys_sorted 0]) ? 0 : 1}]
+  set coords [expr {$axis == 0 ? $xs : $ys}]
+  set median [lindex [lsort -integer $coords] [expr {[llength $coords] / 2}]]
+  set twin [odb::dbInst_create $block $master "eco_clone_$clone_count"]
+  set twin_net [odb::dbNet_create $block "eco_clone_net_$clone_count"]
+  [$twin findITerm A] connect [$input getNet]
+  [$twin findITerm Y] connect $twin_net
+  set ax 0
+  set ay 0
+  set bx 0
+  set by 0
+  set moved 0
+  foreach iterm $loads c $coords x $xs y $ys {
+    if {$c >= $median} {
+      $iterm disconnect
+      $iterm connect $twin_net
+      incr moved
+      incr bx $x
+      incr by $y
+    } else {
+      incr ax $x
+      incr ay $y
+    }
+  }
+  set kept [expr {[llength $loads] - $moved}]
+  $twin setLocation [expr {$bx / $moved}] [expr {$by / $moved}]
+  $twin setPlacementStatus PLACED
+  if {$kept > 0} {
+    $inst setLocation [expr {$ax / $kept}] [expr {$ay / $kept}]
+  }
+  incr clone_count
+  puts [format "eco: %s (%s, %d loads, slack %.1f ps) cloned as %s with %d of its loads" \
+    [$inst getName] [$master getName] [llength $loads] $slack [$twin getName] $moved]
 }
 
 # the routed database holds no guides, and repair builds the changed nets' parasitics from them
@@ -104,7 +234,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -congestion_iterations 30
 global_route -start_incremental
-repair_design -verbose
+# sign-off's slew at the slow corner read up to 335 ps where the flow's read under 320 ps, on
+# the scan enable's placement buffers (run 025): the repair keeps 8% below the limits
+repair_design -slew_margin 8 -cap_margin 8 -verbose
 # On the routed bank of this flow the setup repair crashed six times (signal 11 deep in a
 # recursion, about 90 iterations in, at margins of 20 ps with and without buffering); at a
 # margin of 5 ps and with the stack raised by the Makefile it ran through

@@ -33,10 +33,13 @@ export GPL_TIMING_DRIVEN = 0
 # stock metrics report (report_checks from every input) did not end after the tree
 export SKIP_REPORT_METRICS = 1
 
-# The tree builder hangs the clock gates on the partitions' branch, about 300 ps ahead of the
-# register branch that it balances to the partitions' inner flops, and hold repair after the tree
-# gave up at -266 ps after 691 s and 23 buffers (run 026). Setup alone is repaired there until the
-# gated branches are balanced, and the hold misses stand in the sign-off record.
+# The tree builder hangs the clock gates on the partitions' branch and balances the register
+# branch to the partitions' inner flops; several gated branches came out 60 to 140 ps ahead
+# (run 026), and clock_gate_balance.tcl delays each gate by whole buffers until its registers
+# are less than one buffer's delay ahead of the ungated mean (at most 37 ps after the tree, run 027). Hold is not repaired after the tree: with both corners loaded, the flow reads
+# axi_clk's latency with mixed corners (-349 ps between axi_clk and core_clk registers, where
+# sign-off read +26 ps), and hold is repaired after the global route instead.
+export CTS_BALANCE_TCL = $(PROJECT_FLOW)/mardan_tc/clock_gate_balance.tcl
 export CTS_REPAIR_HOLD = 0
 
 # the waypoint buffers stay where waypoints.tcl puts them
@@ -44,8 +47,9 @@ export SKIP_BUFFER_REMOVAL = 1
 
 # global routing sees M7 over the partitions only with M8 in its range (grt_pre.tcl)
 # Congestion that is left after the global router's iterations goes to the detailed router, whose
-# remaining violations are listed by sign-off. Repair at global route is left out, since each of
-# its incremental routes reruns the congested search (run 026).
+# remaining violations are listed by sign-off. The flow's own repair at global route is left out,
+# since its last incremental route refuses congestion; global_route.tcl repairs on the global
+# route's parasitics and lets its incremental route end congested.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 # The first pass of the detailed route took about 40 minutes on ten threads. The route stops

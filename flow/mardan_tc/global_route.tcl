@@ -1,20 +1,81 @@
 # The top's global route, in place of the flow's stage. The flow's stage ends with an incremental
 # route for power recovery that refuses congestion (GRT-0116) even when the main route is allowed
 # to end congested, and it stopped there after 42 minutes with 822 overflowed resources left
-# (run 026). This stage keeps the flow's order without that step, and the detailed router takes
-# the congestion that is left.
+# (run 026). This stage keeps the flow's order without that step: the route, then a repair of
+# slew, capacitance, setup and hold on the global route's parasitics, whose incremental route may
+# end congested; the detailed router takes the congestion that is left. Run 026 went to the
+# detailed route unrepaired and its sign-off run read 2,370 pins over the slew limit and setup
+# missed by 998 ps on long nets.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+# an input port that meets logic directly gets a buffer of its own beside the port: scan_in[0]
+# reached a scan flop's SI pin with none (sign-off, run 026)
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {!$direct} {
+    continue
+  }
+  set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block $port_buffer "grt_port_buffer_$name"]
+  set inner [odb::dbNet_create $block "grt_port_net_$name"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  lassign [$bterm getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "global_route: buffer for input port [$bterm getName]"
+}
+detailed_placement
 
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+puts "global_route: before repair"
 report_tns
 report_wns
 report_worst_slack -min
+puts "global_route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+
+if {![info exists ::env(TOP_GRT_REPAIR)] || $::env(TOP_GRT_REPAIR)} {
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+  global_route -start_incremental
+  # keep below the limits by a margin, since sign-off's extraction reads the long nets slower
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -skip_buffer_removal -verbose
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+  estimate_parasitics -global_routing
+  puts "global_route: after repair"
+  report_tns
+  report_wns
+  report_worst_slack -min
+  puts "global_route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+}
 
 write_guides $::env(RESULTS_DIR)/route.guide
 source $::env(POST_GLOBAL_ROUTE_TCL)

@@ -4,7 +4,10 @@
 # overflowed resources after two iterations, run 022). M8 joins the global router's range with no
 # capacity of its own, which leaves M7 open over the partitions; grt_post.tcl restores M7 as the
 # top layer before detailed routing.
-set_routing_layers -signal M2-M8 -clock M2-M8
+# Clock nets keep to M5 and above, where the tree was estimated (cts_pre.tcl): on M2 to M8 the
+# router took the root nets 300 um along M2 and M3, which gave single wires 300 to 520 ps of
+# delay and a partition's clock pin 1.7 ns of slew (run 026).
+set_routing_layers -signal M2-M8 -clock M5-M8
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M8 1.0
 puts "grt_pre: global routing over M2 to M8, M8 without capacity"
