@@ -21,7 +21,9 @@ add_pdn_connect -grid {top} -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid {top} -layers {M7 M8}
 add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# the M7 straps land on the partitions' M6 supply pins
+# the M7 straps land on the partitions' M6 supply pins. With a halo of 1.08 um the M5 straps
+# ended too close to the VDD rail of the row under each partition for a via, and that rail was
+# fed only from its ends (151 mV of drop on it, run 027); at 0.54 um it gets its vias.
 define_pdn_grid -name {partitions} -voltage_domains {CORE} -macro -cells {tc_bank tc_tag} \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid {partitions} -layers {M6 M7} -cut_pitch {0.078 0.078}
