@@ -8,15 +8,15 @@ tc_bank,bench_quads_per_cycle,1.613
 tc_bank,bench_u0_hit_pct,97.33
 tc_bank,bench_u1_hit_pct,96.87
 tc_bank,bench_u1_quads_per_cycle_u0_stalled,0.364
-tc_bank,cell_area_um2,2603.92
-tc_bank,core_area_um2,14920.6
-tc_bank,die_area_um2,15480.5
+tc_bank,cell_area_um2,2126.45
+tc_bank,core_area_um2,13868.5
+tc_bank,die_area_um2,14402.7
 tc_bank,excepted_endpoints,0
 tc_bank,exceptions,2
-tc_bank,hold_slack_ns,0.007128
+tc_bank,hold_slack_ns,0.00885
 tc_bank,period_ns,0.909
-tc_bank,power_mw,36.8706
-tc_bank,setup_slack_ns,0.006819
-tc_bank,synth_cells,18247
+tc_bank,power_mw,34.9542
+tc_bank,setup_slack_ns,0.000474
+tc_bank,synth_cells,12179
 tc_bank,timed_endpoints,13102
-tc_bank,wire_length_um,164389
+tc_bank,wire_length_um,144256
