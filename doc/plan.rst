@@ -945,7 +945,11 @@ The partitions carry M1 and M2 rails and M5 and M6 straps, with straps over the
 macros, and their power pins are on M6. The top carries M8 and M9 straps and
 joins the partitions from above. The feed points stand for the chip's bumps,
 with one VDD and one VSS point in each 50 um square on M9, which gives 50 of
-each over the 500 by 250 um die.
+each over the 500 by 250 um die. Each point lies on the M9 strap of its net
+nearest the square's centre (``flow/power_sources.tcl`` writes them from the
+routed database). The top's M5 and M6 straps stop 0.54 um short of a
+partition. At 1.08 um they ended too close to the VDD rail of the row under a
+partition for a via, and that rail was fed only from its ends.
 
 The static drop limit of 3% per rail is shared between the levels, because
 their drops add. A partition may drop 1% (7 mV at the typical 0.7 V) between

@@ -29,3 +29,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 026,tc_bank,ECO (closed) and whole signoff (FAIL: record; slack clocks electrical open),-11.7,-501.66,8.9,0,0,7817,,026-top-waypoints.rst
 026,mardan_tc,clock tree (setup only) and global route (30 iterations; flow's stage stopped at GRT-0116),-1306.58,-2306790.75,-871.35,822,,,42350,026-top-waypoints.rst
 026,mardan_tc,detailed route (4 passes) and GDS; sign-off run (FAIL: slack electrical structure crossings grid; not ended),-998.23,-970300,-618.04,822,1194,,42350,026-top-waypoints.rst
+027,tc_bank,ECO (closed; leaf split; buffer twins; 8% slew margin) and whole signoff (PASS),0.47,0,8.85,0,0,7829.9,17843,027-bank-pass-top-signoff.rst
+027,tc_tag,ECO (1688 nets changed; stopped in the detailed route's second pass at 5652 violations),,,,,5652,,,027-bank-pass-top-signoff.rst
+027,mardan_tc,whole signoff on run 026's layout (FAIL: slack electrical clocks ir routing drc lvs levels record),-998.23,-970300,-627.0,822,1208,,42350,027-bank-pass-top-signoff.rst
+027,mardan_tc,clock tree (gate balance) and global route (30 iterations; clocks on M5 to M7; repair stopped),-1774.70,-2121405.00,-746.06,920,,,,027-bank-pass-top-signoff.rst
+027,mardan_tc,global route trial (3 iterations) and setup repair on its parasitics,-24.36,,-357.00,9276,,,,027-bank-pass-top-signoff.rst

@@ -50,7 +50,9 @@ export SKIP_BUFFER_REMOVAL = 1
 # remaining violations are listed by sign-off. The flow's own repair at global route is left out,
 # since its last incremental route refuses congestion; global_route.tcl repairs on the global
 # route's parasitics and lets its incremental route end congested.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+# Thirty iterations left 920 overflowed resources in 64 minutes and cost 750 ps of setup in
+# detours against three iterations (9,276 left); ten are tried next (run 027).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 # The first pass of the detailed route took about 40 minutes on ten threads. The route stops
 # after three passes and without antenna repair, so that a GDS and a sign-off run follow within

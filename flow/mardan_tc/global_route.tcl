@@ -2,7 +2,7 @@
 # route for power recovery that refuses congestion (GRT-0116) even when the main route is allowed
 # to end congested, and it stopped there after 42 minutes with 822 overflowed resources left
 # (run 026). This stage keeps the flow's order without that step: the route, then a repair of
-# slew, capacitance, setup and hold on the global route's parasitics, whose incremental route may
+# slew, capacitance and setup on the global route's parasitics, whose incremental route may
 # end congested; the detailed router takes the congestion that is left. Run 026 went to the
 # detailed route unrepaired and its sign-off run read 2,370 pins over the slew limit and setup
 # missed by 998 ps on long nets.
@@ -54,21 +54,34 @@ report_tns
 report_wns
 report_worst_slack -min
 puts "global_route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
 
+# Each repair runs outside an incremental route and is followed by one, as in the flow's own
+# stage: inside one, every repeater rerouted its nets through the congested search, and
+# repair_design had passed 1,000 of 45,439 nets after 14 minutes (run 027).
 if {![info exists ::env(TOP_GRT_REPAIR)] || $::env(TOP_GRT_REPAIR)} {
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
-  global_route -start_incremental
+
   # keep below the limits by a margin, since sign-off's extraction reads the long nets slower
   repair_design -slew_margin 10 -cap_margin 10 -verbose
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -skip_buffer_removal -verbose
+  global_route -start_incremental
   detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
+
+  # Hold is not repaired here: with both corners loaded the flow mixes them in axi_clk's latency,
+  # and a trial's hold repair spent its buffers on AXI paths at -331 ps (run 027).
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
   check_placement -verbose
   global_connect
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+
   estimate_parasitics -global_routing
   puts "global_route: after repair"
   report_tns

@@ -16,20 +16,17 @@ The picture shows the routed top of run 026: banks 0 and 2 on the west, banks
 and below it, the unit crossbars in the west and east strips and the south
 margin, the fill buffer in the north strip, and the south-east keep-out. The
 tag's placement of run 025 is in `doc/img/tc_tag.png`; the bank's picture
-(`doc/img/tc_bank.png`) is of its routed layout of run 018.
+(`doc/img/tc_bank.png`) is of its routed layout of run 027 (the ECO).
 
 ## Status
 
-The design is **not signed off**. On the build of run 026 (commits 41f553a
-to the commit that records run 026), every level has a routed GDS and a
-`signoff` run with SIGNOFF FAIL, each miss listed in `signoff/pending`. The
-partitions repeated run 025 to the picosecond. The top was routed with 1,194
-router violations left after a detailed route bounded to four passes, and its
-sign-off run misses setup by 998 ps, hold, slew, its supply feed and more (see
-Open and run 026). On the earlier build the bank passed every check (run 021).
-Figures name the run and commit that made them. Figures of the top rest on
-partition views, and every figure that touches an SRAM rests on typical-only
-macro views, so both are estimates.
+The design is **not signed off**. The bank partition is: its whole `signoff`
+run on the ECO of run 027 (commit f8f742b and the commit that records run 027)
+ends with SIGNOFF PASS in every mode and corner. The tag partition and the top
+are not. Every level has a routed GDS and a whole `signoff` run, and each miss
+is a row of `signoff/pending`. Figures name the run and commit that made them.
+Figures of the top rest on partition views, and every figure that touches an
+SRAM rests on typical-only macro views, so both are estimates.
 
 Closed:
 - specification, interface, review table and integration notes (`doc/`)
@@ -50,56 +47,44 @@ Closed:
   clocks left out of the build, the SDC sourced again before repair),
   routing, fill and GDS, the routed-level ECO (`make eco-LEVEL`), hand-off
   views (`make handoff-LEVEL`) and `make signoff`
-- on the earlier build (run 021), the bank partition passed every check of a
-  whole `signoff` run in every mode and corner (setup +6.8 ps, hold +7.1 ps,
-  36.9 mW, IR 0.30%); `runs/signoff.csv` holds its figures. The rebuild of
-  run 025 does not pass (see Open)
+- the bank partition: SIGNOFF PASS in a whole run (28 checks passed; setup
+  +0.47 ps at SS, hold +8.85 ps at FF, clock slew 41.2 ps, IR 0.35%,
+  34.95 mW), with its figures in `runs/signoff.csv` (run 027)
+- a whole `signoff` run at every level on routed GDS: the bank's of run 027
+  (SIGNOFF PASS), the tag's of run 027 (SIGNOFF OPEN, the same misses as in
+  run 025), and the top's of run 027 on the routed
+  layout of run 026
 - own checks, each seen to fail on a bad input: the scan shift simulation
   through every chain, the four-state simulation after each reset, the IR
-  split between the levels, flat timing on a trial netlist without a partition, and
-  the floorplan and scan targets on any database
+  split between the levels, flat timing, and the floorplan and scan targets
+  on any database; each has run on the routed set (runs 026 and 027)
+- CI passed on a clean clone with an empty HOME in 24.5 minutes at commit
+  f8f742b (run 027)
 
 Open:
-- every result was rebuilt on a new machine in run 025 (commit d6eb040 and
-  the changes of the commit that records run 025). The bank's routed base
-  misses setup by 13.69 ps in the flow's final report, and its ECO stage
-  crashed six times in the setup repair at a margin of 20 ps; at 5 ps, with a
-  stack limit of 1 GB, it ran through its repair, and with its incremental
-  global route allowed to end congested it routed clean (both now the ECO
-  stage's settings). Its whole `signoff` run gave SIGNOFF FAIL: setup
-  -11.7 ps at 52 endpoints on the `rq1_pop` select net, two clock pins at
-  101.65 ps of slew (limit 60) and 16 pins at 335 ps (limit 320); hold
-  +8.9 ps, DRC, LVS and IR passed (run 025). Run 026 rebuilt the bank on another machine and its whole run gave the same figures. The two clock pins hang on a leaf net (`clknet_leaf_96_clk`) whose buffer sits 38 um from them. The bank's whole `signoff` PASS of run 021 belongs to the
-  earlier build and has not been repeated on this one
-- tag: reshaped to keep the plan's corridors (126.954 x 159.030 um) and
-  routed to GDS with no router violation (run 025); its final report misses
-  setup by 25.42 ps at the slow corner, and it has no ECO yet. Its whole
-  `signoff` run gave SIGNOFF FAIL: 24 checks passed (DRC, LVS, equivalence,
-  gate simulation, clocks among them), and slack (setup -25.4 ps, hold
-  -6.7 ps), slew (55 pins, worst 384 ps), IR (1.23%) and record failed; each
-  is a row of `signoff/pending` (run 025)
-- top: placed with fixed buffers at the corners of the four crossing return
-  bundles' routes (`flow/mardan_tc/waypoints.tcl`), which took a quick 3D
-  global route from 74,004 overflowed resources to 8,212; after its tree setup
-  is met (+0.046 ps, flow, slow corner) and hold is not repaired (-363.6 ps),
-  because the clock gates hang on the partitions' branch about 300 ps ahead of
-  the register branch; the global route ends with 822 overflowed resources after
-  30 iterations, and the detailed route, bounded to four passes, leaves 1,194
-  violations (897 shorts). No repair ran after the global route. Its `signoff`
-  run misses setup (-998 ps at 2,937 endpoints), hold, slew (2,370 pins),
-  capacitance, structure (constant outputs and unread inputs not listed),
-  crossings, clock port skew (388 ps) and the supply feed (no pins or sources on VDD
-  and VSS, so no IR figure); the
-  layout check finds one signal net across the keep-out (run 026)
-- flat timing ran on the routed set (setup -1,008 ps, hold -733.7 ps at func
-  SS, bank 1 clocked 561 ps after the top) and the layout check at every level
-  (the top fails only on one net across the keep-out); the IR split waits for
-  the top's sign-off report (run 026)
+- tag: routed to GDS with no router violation (run 025). Its whole `signoff`
+  run misses setup (-25.4 ps), hold (-6.7 ps), slew (55 pins, worst 384 ps),
+  IR (1.23% against 1%) and record. The routed-level ECO of run 027 changed
+  1,688 nets, and its detailed route left 5,652 violations after a first pass
+  of an hour, so it was stopped in its second pass. The IR miss
+  needs a denser grid over the FIFO macros, which means a new layout
+- top: its whole `signoff` run (run 027, on run 026's layout) passes 18
+  checks and misses setup (-998.2 ps), hold (-627 ps), slew, clock port skew
+  (388 ps), IR (21.58%), routing (1,208 router violations), DRC, LVS
+  (37 shorts), levels and record. The IR miss lay mostly on two rows' rails
+  that had no via to the straps; the grid's fix (a 0.54 um partition halo) is
+  committed and checked on a floorplan. Clock nets are now routed on M5 to M7,
+  the clock gates are balanced after the tree, and a trial repair after a
+  short global route took setup from -1,043.6 ps to -24.4 ps on the global
+  route's parasitics (run 027); no detailed route has been made with these
+  changes yet
+- the IR split: the top's drop is over its 2% share and the tag's over its
+  1%; the bank's 0.35% is within its 1% (run 027)
+- flat timing on the routed set of run 027 (the bank's ECO, the tag and top
+  of run 026): setup -1,008.9 ps and hold -733.5 ps at func SS, bank 1
+  clocked 560.5 ps after the top's registers
+- the layout check finds one signal net across the keep-out of run 026's top
 - the late change (ECO) of the tag partition, after RTL freeze
-- CI took 13.7 minutes on a clean clone with an empty HOME at commit d6eb040,
-  beside the partitions' synthesis and placement (run 025); the earlier
-  rehearsal reached about 35.7 GB of memory, so no detailed route may run
-  beside it
 
 ## Targets and results
 
@@ -107,7 +92,8 @@ Bench figures come from `signoff run signoff/mardan_tc.toml --only
 lock,design,bench` on the RTL of commit 73e3750 (the bank's whole run of run
 021 gave the same figures), coverage and mutants from CI's runs at commit
 6a84054 (run 016). Layout figures name their run in `runs/`. Run 025 rebuilt every level on a new
-machine, so figures of runs 021 and earlier belong to the earlier build.
+machine, so figures of runs 021 and earlier belong to the earlier build. Run 027's sign-off run of
+the top read run 026's routed layout.
 Figures of the top rest on the partitions' views and are estimates, and every
 figure that touches an SRAM rests on typical-only macro views.
 
@@ -122,23 +108,26 @@ figure that touches an SRAM rests on typical-only macro views.
 | Line and branch coverage | at least 90% | 100% and 100% | signoff coverage, top |
 | Mutants caught, tag / bank / top | 85% of 30 | 90% / 93.3% / 100% | run 016 |
 | Placed WNS, top (func, SS) | no worse than -45 ps | -18.1 ps | run 014 |
-| Routed setup, bank (every mode and corner) | 0 ps | -11.7 ps after the ECO (earlier build: +6.8 ps, run 021) | signoff, run 025 |
-| Routed hold, bank (every mode and corner) | 0 ps | +8.9 ps (earlier build: +7.1 ps) | signoff, run 025 |
-| Static IR drop, bank | 1% (its share of 3%) | 0.31% | run 021 |
-| Power, bank / tag, workload at TT | | 34.97 / 40.61 mW | signoff, run 025 |
-| Utilization, bank / tag | 54% / 52% | 55.7% routed (run 021) / 56% routed (run 025) | runs 021, 025 |
-| SLVT share, bank | at most 35% of cells | 35.0% (6,740 of 19,282) | run 021 |
+| Routed setup, bank (every mode and corner) | 0 ps | +0.47 ps after the ECO | signoff, run 027 |
+| Routed hold, bank (every mode and corner) | 0 ps | +8.85 ps after the ECO | signoff, run 027 |
+| Clock pin slew and port skew, bank | 60 ps / 45.45 ps | 41.2 ps / 29.1 ps | signoff, run 027 |
+| Static IR drop, bank | 1% (its share of 3%) | 0.35% | signoff, run 027 |
+| Power, bank / tag, workload at TT | | 34.95 / 40.61 mW | signoff, runs 027 and 025 |
+| Utilization, bank / tag | 54% / 52% | 56.5% routed (run 027) / 56% routed (run 025) | runs 027, 025 |
+| SLVT share, bank | at most 35% of cells | 3.0% (454 of 14,907) | run 027 |
 | Channels between partitions | at most 12 um | 11.8 um planned; corridors 16.74 and 17.28 um | run 025 floorplan |
 | SE keep-out clear | no cells, no signal routing | clear at placement | run 022 |
 | Cells at synthesis, bank / tag / top own | at most 1.5 x 40,000 / 44,000 / 24,000 planned | 12,179 / 50,619 / 33,998 (floorplan count) | run 025 |
 | Setup after global route, tag (flow, SS) | 0 ps | +0.08 ps, no overflow | run 025 |
 | Routed setup, tag (flow final report, SS) | 0 ps | -25.42 ps, no router violation | run 025 |
-| Setup and hold after the tree, top (flow, slow corner) | 0 ps | +0.046 ps / -363.6 ps, hold not repaired | run 026 |
-| Global route overflow, top | 0 | 822 (thirty iterations, waypoints) | run 026 |
+| Setup and hold after the tree, top (flow, slow corner) | 0 ps | 0 ps / -344.9 ps, hold not repaired (the flow mixes corners in axi_clk's latency) | run 027 |
+| Global route overflow, top | 0 | 822 (thirty iterations, run 026); 920 (thirty, clocks on M5 to M7, run 027) | runs 026, 027 |
+| Setup after global route and repair, top (flow, SS) | 0 ps | -24.4 ps after a three-iteration trial (9,276 overflowed resources), from -1,043.6 ps | run 027 |
 | Setup and hold, tag after routing (every mode and corner) | 0 ps | -25.4 ps / -6.7 ps, before its ECO | signoff, run 025 |
 | Static IR drop, tag | 1% | 1.23% (VDD), at the FIFO macros | signoff, run 025 |
-| Setup, top after routing (func, SS) | 0 ps | -998 ps at 2,937 of 16,777 endpoints | signoff, run 026 |
-| Router violations, top | 0 | 1,194 after four passes | run 026 |
+| Setup, top after routing (func, SS) | 0 ps | -998.2 ps at 2,937 of 16,777 endpoints, on run 026's layout | signoff, run 027 |
+| Static IR drop, top | 2% (its share of 3%) | 21.58% on VDD, 11.41% on VSS, on run 026's layout | signoff, run 027 |
+| Router violations, top | 0 | 1,208 after four passes (sign-off's count) | signoff, run 027 |
 
 ## Tools
 
