@@ -15,7 +15,11 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 read_spef $source_dir/6_final.spef
 
-# pins of every net before the repair, to find the nets whose wires must go
+# pins of every net before the repair, to find the nets whose wires must go. With
+# ECO_PIN_GEOMETRY a net counts as changed only where its pins' shapes moved, so that a
+# threshold-voltage swap keeps its wires: the tag's ECO of run 027 rerouted 1,688 nets, among
+# them every net of 97 swapped cells.
+set ::eco_pin_geometry [expr {[info exists ::env(ECO_PIN_GEOMETRY)] && $::env(ECO_PIN_GEOMETRY)}]
 proc net_pins { block } {
   set pins [dict create]
   foreach net [$block getNets] {
@@ -25,8 +29,13 @@ proc net_pins { block } {
     set terms {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lassign [$inst getLocation] x y
-      lappend terms "[$inst getName]/[[$iterm getMTerm] getName]@$x,$y,[$inst getOrient],[[$inst getMaster] getName]"
+      if { $::eco_pin_geometry } {
+        set box [$iterm getBBox]
+        lappend terms "[$inst getName]/[[$iterm getMTerm] getName]@[$box xMin],[$box yMin],[$box xMax],[$box yMax]"
+      } else {
+        lassign [$inst getLocation] x y
+        lappend terms "[$inst getName]/[[$iterm getMTerm] getName]@$x,$y,[$inst getOrient],[[$inst getMaster] getName]"
+      }
     }
     dict set pins [$net getName] [lsort $terms]
   }
@@ -236,12 +245,14 @@ global_route -congestion_iterations 30
 global_route -start_incremental
 # sign-off's slew at the slow corner read up to 335 ps where the flow's read under 320 ps, on
 # the scan enable's placement buffers (run 025): the repair keeps 8% below the limits
-repair_design -slew_margin 8 -cap_margin 8 -verbose
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 8}]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
 # On the routed bank of this flow the setup repair crashed six times (signal 11 deep in a
 # recursion, about 90 iterations in, at margins of 20 ps with and without buffering); at a
 # margin of 5 ps and with the stack raised by the Makefile it ran through
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
+repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement -verbose
 global_connect

@@ -34,3 +34,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 027,mardan_tc,whole signoff on run 026's layout (FAIL: slack electrical clocks ir routing drc lvs levels record),-998.23,-970300,-627.0,822,1208,,42350,027-bank-pass-top-signoff.rst
 027,mardan_tc,clock tree (gate balance) and global route (30 iterations; clocks on M5 to M7; repair stopped),-1774.70,-2121405.00,-746.06,920,,,,027-bank-pass-top-signoff.rst
 027,mardan_tc,global route trial (3 iterations) and setup repair on its parasitics,-24.36,,-357.00,9276,,,,027-bank-pass-top-signoff.rst
+027,mardan_tc,rebuilt grid (halo 0.54 um); placement; tree; global route (10 iterations) and repair of slew and setup,-625.36,-589840.94,-637.58,2635,,,41261,027-bank-pass-top-signoff.rst
+027,tc_tag,second ECO (pin geometry; hold margin 3 ps; 322 nets); stopped in the detailed route's third pass at 1976 violations,,,,,1976,,,027-bank-pass-top-signoff.rst

@@ -15,3 +15,8 @@ export PDN_TCL = $(PROJECT_FLOW)/pdn_partition.tcl
 export MAX_ROUTING_LAYER = M6
 
 export PLACE_DENSITY = 0.60
+
+# the routed-level ECO: wires of resized cells stay where the pins did not move, and hold is
+# repaired to 3 ps, since at 10 ps the ECO added 268 hold buffers for 4 missing pins (run 027)
+export ECO_PIN_GEOMETRY = 1
+export ECO_HOLD_MARGIN = 3

@@ -64,20 +64,22 @@ Closed:
 Open:
 - tag: routed to GDS with no router violation (run 025). Its whole `signoff`
   run misses setup (-25.4 ps), hold (-6.7 ps), slew (55 pins, worst 384 ps),
-  IR (1.23% against 1%) and record. The routed-level ECO of run 027 changed
-  1,688 nets, and its detailed route left 5,652 violations after a first pass
-  of an hour, so it was stopped in its second pass. The IR miss
+  IR (1.23% against 1%) and record. Two routed-level ECOs were tried in run 027
+  (1,688 and 322 changed nets); their detailed routes left 5,652 and 1,976
+  violations after one and two passes and were stopped. The IR miss
   needs a denser grid over the FIFO macros, which means a new layout
 - top: its whole `signoff` run (run 027, on run 026's layout) passes 18
   checks and misses setup (-998.2 ps), hold (-627 ps), slew, clock port skew
   (388 ps), IR (21.58%), routing (1,208 router violations), DRC, LVS
   (37 shorts), levels and record. The IR miss lay mostly on two rows' rails
   that had no via to the straps; the grid's fix (a 0.54 um partition halo) is
-  committed and checked on a floorplan. Clock nets are now routed on M5 to M7,
-  the clock gates are balanced after the tree, and a trial repair after a
-  short global route took setup from -1,043.6 ps to -24.4 ps on the global
-  route's parasitics (run 027); no detailed route has been made with these
-  changes yet
+  committed and checked on a floorplan. The top was rebuilt with it, with
+  clock nets on M5 to M7 and its clock gates balanced after the tree: a global
+  route of ten iterations leaves 2,635 overflowed resources, and the repair on
+  its parasitics took setup from -1,062.6 ps to -625.4 ps and slew violations
+  from 1,412 to 60 (flow, SS; hold not repaired, -637.6 ps). No detailed route
+  of it has been made yet. Congestion sets both the detours and the repair's
+  runtime (run 027)
 - the IR split: the top's drop is over its 2% share and the tag's over its
   1%; the bank's 0.35% is within its 1% (run 027)
 - flat timing on the routed set of run 027 (the bank's ECO, the tag and top
@@ -122,7 +124,7 @@ figure that touches an SRAM rests on typical-only macro views.
 | Routed setup, tag (flow final report, SS) | 0 ps | -25.42 ps, no router violation | run 025 |
 | Setup and hold after the tree, top (flow, slow corner) | 0 ps | 0 ps / -344.9 ps, hold not repaired (the flow mixes corners in axi_clk's latency) | run 027 |
 | Global route overflow, top | 0 | 822 (thirty iterations, run 026); 920 (thirty, clocks on M5 to M7, run 027) | runs 026, 027 |
-| Setup after global route and repair, top (flow, SS) | 0 ps | -24.4 ps after a three-iteration trial (9,276 overflowed resources), from -1,043.6 ps | run 027 |
+| Setup after global route and repair, top (flow, SS) | 0 ps | -625.4 ps after ten iterations (2,635 overflowed resources), from -1,062.6 ps; -24.4 ps after a three-iteration trial (9,276) | run 027 |
 | Setup and hold, tag after routing (every mode and corner) | 0 ps | -25.4 ps / -6.7 ps, before its ECO | signoff, run 025 |
 | Static IR drop, tag | 1% | 1.23% (VDD), at the FIFO macros | signoff, run 025 |
 | Setup, top after routing (func, SS) | 0 ps | -998.2 ps at 2,937 of 16,777 endpoints, on run 026's layout | signoff, run 027 |
@@ -153,6 +155,9 @@ with `read_slang`, Verilator, Icarus Verilog, Python 3 and, outside CI, Rumur
 | `make scan-LEVEL`, `make scan-bad` | scan shift simulation of every chain, and its failure on a broken chain |
 | `make xprop`, `make xprop-bad` | four-state simulation after each reset, and its failure on a lost reset |
 | `make check-floorplan-LEVEL` | floorplan, utilization, SLVT, keep-out and scan targets on a database |
+| `make check-layout` | the same targets on every level's routed database |
+| `make flat-timing`, `make flat-timing-bad` | flat timing across the hierarchy with every level's netlist and SPEF, and its failure on a netlist without a partition |
+| `make ir-split`, `make ir-split-bad` | the IR drop of each level against its share, from the sign-off reports, and its failure on bad reports |
 | `make early` | `signoff --early` at every level |
 | `make model` | both Rumur models, outside CI |
 | `make unit` | unit benches of the partitions and the top |
