@@ -59,7 +59,7 @@ Closed:
   split between the levels, flat timing, and the floorplan and scan targets
   on any database; each has run on the routed set (runs 026 and 027)
 - CI passed on a clean clone with an empty HOME in 24.5 minutes at commit
-  f8f742b (run 027)
+  f8f742b and in 24.2 minutes at commit 7e6e987 (run 027)
 
 Open:
 - tag: routed to GDS with no router violation (run 025). Its whole `signoff`
