@@ -22,6 +22,12 @@ export MAX_ROUTING_LAYER = M7
 
 export PLACE_DENSITY = 0.45
 
+# the scan chains, then buffer trees for the test controls, after global placement: left to
+# repair_design, scan_en became a daisy chain of 47 buffers (2.68 ns) whose loads read
+# -1,050.6 ps at the global route (run 028)
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/mardan_tc/global_place_post.tcl
+export CONTROL_TREE_NETS = scan_en
+
 # fixed buffers at the corners of the crossing return bundles' routes, ahead of placement
 export POST_PDN_TCL = $(PROJECT_FLOW)/mardan_tc/waypoints.tcl
 

@@ -8,7 +8,12 @@
 # router took the root nets 300 um along M2 and M3, which gave single wires 300 to 520 ps of
 # delay and a partition's clock pin 1.7 ns of slew (run 026).
 set_routing_layers -signal M2-M8 -clock M5-M8
-set_global_routing_layer_adjustment M2-M7 0.25
+# M2 and M3 keep a quarter of their tracks for the cells' pins; M4 to M7 carry the long bundles,
+# which have no pins between their buffers, and keep a tenth. At 0.25 throughout, the east half
+# of the channel between the bank rows, planned at 79% of its M4 and M6 tracks, had 75% of them
+# to offer (run 029).
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
 set_global_routing_layer_adjustment M8 1.0
 puts "grt_pre: global routing over M2 to M8, M8 without capacity"
 
@@ -28,4 +33,6 @@ puts "grt_pre: non-default rules taken off $cleared clock nets"
 # (corridor_buffers.tcl): at ten iterations this halved the overflow, 33,822 to 16,145 (run 025)
 source $::env(PROJECT_FLOW)/mardan_tc/corridor_buffers.tcl
 corridor_buffers
+source $::env(PROJECT_FLOW)/mardan_tc/tag_crossings.tcl
+tag_crossings
 detailed_placement

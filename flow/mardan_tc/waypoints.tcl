@@ -176,15 +176,33 @@ place_stage $nets waypoint_bank3_b [list $bank2_x0 [lindex $south 0] [expr {$ban
 # only the last leg crosses that channel (the first placement of run 026 crossed it twice)
 set nets [bundle u_bank2 rq1_data]
 set nets [place_stage $nets waypoint_bank2_a [list $bank2_x1 [lindex $south 0] $tag_x0 [lindex $south 1]]]
-set upper [slots [expr {$keep_out_x0 - 2.0 - 2.5 * $side}] [expr {$bank3_y1 + 0.54}] [expr {$keep_out_x0 - 2.0}] \
+# The leg over bank 3 has only M7. Filled column by column, the 256 slots took 12 um of the channel's
+# width, and the global route sent the rest east through the keep-out and the east strip (664
+# overflowed resources there, run 029); dealt out over 60 um, 1,094 remained there, and no gcell
+# column over bank 3 carried more than three of the bundle's wires. The slots are dealt out over
+# 96 um, one column at a time.
+set band [expr {8.0 * $side}]
+set free [slots [expr {$keep_out_x0 - 2.0 - $band}] [expr {$bank3_y1 + 0.54}] [expr {$keep_out_x0 - 2.0}] \
   [expr {$bank1_y0 - 0.54}] 256]
-set upper [lrange [lsort -integer -index 0 $upper] 0 255]
+set columns [dict create]
+foreach spot [lsort -integer -index 1 $free] {
+  dict lappend columns [lindex $spot 0] $spot
+}
+set upper {}
+for {set level 0} {[llength $upper] < 256} {incr level} {
+  foreach x [lsort -integer [dict keys $columns]] {
+    set spot [lindex [dict get $columns $x] $level]
+    if {$spot ne "" && [llength $upper] < 256} {
+      lappend upper $spot
+    }
+  }
+}
 set per_column [dict create]
 foreach spot $upper {
   dict incr per_column [lindex $spot 0]
 }
 set lower {}
-foreach spot [slots [expr {$keep_out_x0 - 2.0 - 2.5 * $side}] [lindex $south 0] [expr {$keep_out_x0 - 2.0}] \
+foreach spot [slots [expr {$keep_out_x0 - 2.0 - $band}] [lindex $south 0] [expr {$keep_out_x0 - 2.0}] \
     [lindex $south 1] 256] {
   set x [lindex $spot 0]
   if {[dict exists $per_column $x] && [dict get $per_column $x] > 0} {
