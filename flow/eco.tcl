@@ -200,8 +200,10 @@ foreach inst [$block getInsts] {
   if {[llength $loads] < $clone_fanout} {
     continue
   }
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} [$inst getName]]/Y]
-  if {$pin eq ""} {
+  # the database keeps the netlist's escapes in a name (g_unit\[0\].u_lookup/...), which a
+  # get_pins pattern did not match, so that no buffer under a generate block was ever looked at
+  set pin [sta::find_pin "[$inst getName]/Y"]
+  if {$pin eq "" || $pin eq "NULL"} {
     continue
   }
   set slack [get_property $pin slack_max]
