@@ -176,6 +176,23 @@ foreach pin [get_pins -hierarchical */CLK] {
 set clone_fanout [expr {[info exists ::env(ECO_CLONE_FANOUT)] ? $::env(ECO_CLONE_FANOUT) : 40}]
 # only buffers whose output slack is at most ECO_CLONE_SLACK ps get a twin
 set clone_slack [expr {[info exists ::env(ECO_CLONE_SLACK)] ? $::env(ECO_CLONE_SLACK) : 5.0}]
+# With ECO_CLONE_SNAPSHOT the slacks are read once, before the first twin; otherwise each buffer's
+# slack is read as the step reaches it, after the twins before it. On the tag, reading as it went
+# left out the buffer that carried the misses (g_unit[0].u_lookup/place9304, -8.9 ps before the
+# step), once its driver's net had been split, and the route then read -39.7 ps on it (run 029).
+set clone_snapshot [expr {[info exists ::env(ECO_CLONE_SNAPSHOT)] && $::env(ECO_CLONE_SNAPSHOT)}]
+set clone_slacks [dict create]
+if {$clone_snapshot} {
+  foreach inst [$block getInsts] {
+    if {![string match {BUF*} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/Y"]
+    if {$pin ne "" && $pin ne "NULL"} {
+      dict set clone_slacks [$inst getName] [get_property $pin slack_max]
+    }
+  }
+}
 set clone_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -206,7 +223,11 @@ foreach inst [$block getInsts] {
   if {$pin eq "" || $pin eq "NULL"} {
     continue
   }
-  set slack [get_property $pin slack_max]
+  if {$clone_snapshot} {
+    set slack [expr {[dict exists $clone_slacks [$inst getName]] ? [dict get $clone_slacks [$inst getName]] : ""}]
+  } else {
+    set slack [get_property $pin slack_max]
+  }
   if {$slack eq "" || $slack > $clone_slack} {
     continue
   }

@@ -34,7 +34,9 @@ export ECO_CLOCK_SLEW_PS = 100
 # The ECO of run 028 left setup (-20.4 ps) and slew (334 ps) on the 28 loads of one buffer
 # under a generate block (g_unit[0].u_lookup/place9304), which the twin step had never looked at
 # (see eco.tcl). On the routed layout it reads -8.9 ps with 26 loads, so buffers of 24 loads
-# or more on paths failing by 5 ps get a twin (17 on that layout, run 029).
+# or more on paths failing by 5 ps get a twin, by the slacks read before the first twin (17 on
+# that layout; read as the step went, it took 11 and left place9304 out, run 029).
 export ECO_CLONE_SLACK = -5
 export ECO_CLONE_FANOUT = 24
+export ECO_CLONE_SNAPSHOT = 1
 export ECO_REPAIR_DESIGN = 0
