@@ -592,7 +592,11 @@ period their trees took the top's placement repair (-177 ps on scan enables
 alone). The ``shift`` mode times them at the 10 ns shift period with a 3 ns
 budget. A multicycle of four (hold moved back by three) tried first left
 6,637 hold misses of up to -2,694 ps on the scan enables in the flow's repair
-after the tree, so it was dropped.
+after the tree, so it was dropped. Left to the placement repair, ``scan_en``
+became a chain of 47 buffers (2.68 ns) whose last loads read -1,050.6 ps at the
+global route (run 028); the top now builds its tree after global placement
+(``flow/mardan_tc/control_trees.tcl``): 7,731 loads under 526 buffers at 25 um
+bins, those under 43 at 80 um and those under 5 at 240 um (run 029).
 
 
 Clock trees
@@ -913,9 +917,11 @@ global placement (``flow/mardan_tc/waypoints.tcl``):
      - south margin below the channel east of the tag, and the west end of the
        south margin
    * - bank 2 to unit 1
-     - south margin below the channel west of the tag, south margin beside the
+     - south margin below the channel west of the tag, south margin west of the
        keep-out, and straight above those in the east channel between the bank
-       rows
+       rows, dealt out one column at a time over 96 um, since the global
+       router put no more than three of the bundle's wires on M7 in a gcell
+       column over bank 3 (run 029)
 
 Pins
 ----

@@ -179,7 +179,7 @@ set clone_slack [expr {[info exists ::env(ECO_CLONE_SLACK)] ? $::env(ECO_CLONE_S
 # With ECO_CLONE_SNAPSHOT the slacks are read once, before the first twin; otherwise each buffer's
 # slack is read as the step reaches it, after the twins before it. On the tag, reading as it went
 # left out the buffer that carried the misses (g_unit[0].u_lookup/place9304, -8.9 ps before the
-# step), once its driver's net had been split, and the route then read -39.7 ps on it (run 029).
+# step, above -5 ps after the twins before it), and the route then read -39.7 ps on it (run 029).
 set clone_snapshot [expr {[info exists ::env(ECO_CLONE_SNAPSHOT)] && $::env(ECO_CLONE_SNAPSHOT)}]
 set clone_slacks [dict create]
 if {$clone_snapshot} {

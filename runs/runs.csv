@@ -38,3 +38,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 027,tc_tag,second ECO (pin geometry; hold margin 3 ps; 322 nets); stopped in the detailed route's third pass at 1976 violations,,,,,1976,,,027-bank-pass-top-signoff.rst
 028,tc_tag,routed-level ECO (FIFO-macro grid; 311 nets routed again) to GDS; sign-off setup and hold,-20.37,-257.46,5.12,,0,7365.4,57660,028-tag-fifo-grid-eco.rst
 028,mardan_tc,global route trial on run 027's tree (clocks on M5 to M7; 10 iterations; no repair),-1050.58,-1459753.50,,2783,,,,028-tag-fifo-grid-eco.rst
+029,tc_bank,rebuild on a new machine: layout (4 threads) and ECO (6 threads); whole signoff (PASS; every figure as in run 027),0.47,0,8.85,0,0,7829.9,17843,029-rebuild-eco-twins-top-routes.rst
+029,tc_tag,rebuild on a new machine to GDS (8 threads; the figures of run 025),-25.42,-732.46,,0,0,,,029-rebuild-eco-twins-top-routes.rst
+029,tc_tag,ECO with twins read as the step went (11 twins; 771 nets routed again; flow final report),-39.70,-837.03,-1.16,,0,,,029-rebuild-eco-twins-top-routes.rst
+029,mardan_tc,global route on early views: scan-enable tree (before repair; repair not run),-827.95,-800054.00,,2643,,,,029-rebuild-eco-twins-top-routes.rst
+029,mardan_tc,global route on early views: tag crossings; bank 2 bundle over 60 um; M4-M7 adjustment 0.10 (after repair),-268.13,-5217.04,-541.05,1465,,,,029-rebuild-eco-twins-top-routes.rst
+029,mardan_tc,global route on early views: bank 2 bundle over 96 um (after repair); detailed route stopped at an 18 GB cap,-147.14,-30149.14,-452.08,762,,,,029-rebuild-eco-twins-top-routes.rst

@@ -51,7 +51,10 @@ Closed:
   views (`make handoff-LEVEL`) and `make signoff`
 - the bank partition: SIGNOFF PASS in a whole run (28 checks passed; setup
   +0.47 ps at SS, hold +8.85 ps at FF, clock slew 41.2 ps, IR 0.35%,
-  34.95 mW), with its figures in `runs/signoff.csv` (run 027)
+  34.95 mW), with its figures in `runs/signoff.csv` (run 027); rebuilt from
+  scratch on a new machine at commit 8242ac7, its layout, ECO and whole run
+  gave SIGNOFF PASS again with every figure the same (27 checks passed, the
+  record check not applicable, run 029)
 - a whole `signoff` run at every level on routed GDS: the bank's of run 027
   (SIGNOFF PASS), the tag's of run 028 on its ECO (setup and slew on one net
   left), and the top's of run 027 on the routed layout of run 026
@@ -64,7 +67,15 @@ Closed:
   commit e26b816 (run 028)
 
 Open:
-- tag: its layout is now the ECO of run 028 (`make eco-tc_tag`), routed with
+- tag: rebuilt on a new machine, its layout repeats run 025 exactly (setup
+  -25.42 ps, flow final report). The ECO's twin step had never looked at a
+  buffer under a generate block, among them `place9304`; with that fixed and
+  buffers of 24 loads on paths failing by 5 ps twinned, the ECO read -39.7 ps
+  (eleven twins, `place9304` not among them, since its slack was read after
+  the others), and an ECO that reads the slacks first (seventeen twins) was
+  being routed at commit 583afe3 (run 029). The figures below are those of
+  run 028.
+- tag (run 028): its layout was the ECO of run 028 (`make eco-tc_tag`), routed with
   no router violation. That ECO adds a macro grid with M5 straps every 1.08 um
   over the two FIFO macros (`flow/tc_tag/fifo_grid.tcl`), gives three slow
   buffers twins and repairs setup and hold. Its whole `signoff` run (run 028)
@@ -84,7 +95,15 @@ Open:
   its parasitics took setup from -1,062.6 ps to -625.4 ps and slew violations
   from 1,412 to 60 (flow, SS; hold not repaired, -637.6 ps). No detailed route
   of it has been made yet. Congestion sets both the detours and the repair's
-  runtime (run 027)
+  runtime (run 027). On views of the partitions' clock-tree databases (run
+  029, estimates), a buffer tree for the scan enable, buffers for the nets
+  that cross the tag, bank 2's bundle spread over 96 um of M7 over bank 3 and
+  a tenth of M4 to M7 kept for the detailed router took the global route to
+  762 overflowed resources (470 of them in the slot between the keep-out and
+  bank 3) and setup after repair to -147.1 ps (TNS -30.1 ns; hold not
+  repaired, -452.1 ps). Its detailed route needs more than 18 GB at five
+  threads and was not made beside the tag's ECO; the worst endpoint left is
+  `u_bank0/rq1_pop`, a wire of about 450 um across the die
 - the IR split: the top's drop is over its 2% share; the tag's 0.68% (run 028)
   and the bank's 0.35% (run 027) are within their 1%
 - flat timing on the routed set of run 027 (the bank's ECO, the tag and top
@@ -128,8 +147,8 @@ figure that touches an SRAM rests on typical-only macro views.
 | Setup after global route, tag (flow, SS) | 0 ps | +0.08 ps, no overflow | run 025 |
 | Routed setup, tag (flow final report, SS) | 0 ps | -25.42 ps, no router violation | run 025 |
 | Setup and hold after the tree, top (flow, slow corner) | 0 ps | 0 ps / -344.9 ps, hold not repaired (the flow mixes corners in axi_clk's latency) | run 027 |
-| Global route overflow, top | 0 | 822 (thirty iterations, run 026); 920 (thirty, clocks on M5 to M7, run 027) | runs 026, 027 |
-| Setup after global route and repair, top (flow, SS) | 0 ps | -625.4 ps after ten iterations (2,635 overflowed resources), from -1,062.6 ps; -24.4 ps after a three-iteration trial (9,276) | run 027 |
+| Global route overflow, top | 0 | 822 (thirty iterations, run 026); 920 (thirty, clocks on M5 to M7, run 027); 762 (ten, early views, run 029) | runs 026, 027, 029 |
+| Setup after global route and repair, top (flow, SS) | 0 ps | -625.4 ps after ten iterations (2,635 overflowed resources), from -1,062.6 ps; -24.4 ps after a three-iteration trial (9,276); -147.1 ps on early views (762), from -212.6 ps | runs 027, 029 |
 | Setup and hold, tag after routing (every mode and corner) | 0 ps | -25.4 ps / -6.7 ps before its ECO (run 025); -20.4 ps / +5.1 ps after the ECO of run 028 | signoff, runs 027 and 028 |
 | Static IR drop, tag | 1% | 0.68% (VDD), 0.63% (VSS) with the FIFO-macro grid; 1.23% before it | signoff, run 028 (run 027 before) |
 | Setup, top after routing (func, SS) | 0 ps | -998.2 ps at 2,937 of 16,777 endpoints, on run 026's layout | signoff, run 027 |
