@@ -12,8 +12,12 @@ set_routing_layers -signal M2-M8 -clock M5-M8
 # which have no pins between their buffers, and keep a tenth. At 0.25 throughout, the east half
 # of the channel between the bank rows, planned at 79% of its M4 and M6 tracks, had 75% of them
 # to offer (run 029).
+# M7 keeps none: it holds no cell pins, and its wires over the partitions end only on vias. On
+# early views a trial global route with a tenth kept on M7 left 1,785 overflowed resources, and
+# none with M7 whole (run 029).
 set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.10
+set_global_routing_layer_adjustment M4-M6 0.10
+set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
 puts "grt_pre: global routing over M2 to M8, M8 without capacity"
 
