@@ -150,7 +150,18 @@ gone in the same run, whose other two changes do not touch those nets.
      - -541.1 ps
      - -452.1 ps
 
-Of the 762 overflowed resources left, 470 lie in the south-east slot between
+*M7 whole.* Two trial global routes of the last variant's tree database (the
+same script without the flow's pin access and repair, three threads) differ
+only in M7's adjustment: with a tenth of M7 kept they left 1,785 overflowed
+resources, with none kept they left none. M7 holds no cell pins, and its wires
+over the partitions end only on vias, so ``grt_pre.tcl`` now keeps none of it.
+The flow's global route with it (same database) left 359 overflowed resources,
+all on M6 and at most one over on any edge, against 762; setup before repair
+read -199.5 ps (TNS -28.3 ns, 342 slew violations) against -212.6 ps
+(-85.7 ns, 836), and hold -412.8 ps (not repaired). After the repair on the global route's parasitics: setup -147.8 ps, TNS
+-3.1 ns, 11 slew violations (run 027 on final views: -625.4 ps, -589.8 ns, 60).
+
+Of the 762 overflowed resources left before that change, 470 lay in the south-east slot between
 the keep-out and bank 3, most of them still on bank 2's bundle, and a few on
 the east strip's edge. After repair the worst endpoint is ``u_bank0/rq1_pop``
 (-146 ps), unit 1's pop to the north-west bank, a wire of about 450 um across

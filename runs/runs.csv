@@ -44,3 +44,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 029,mardan_tc,global route on early views: scan-enable tree (before repair; repair not run),-827.95,-800054.00,,2643,,,,029-rebuild-eco-twins-top-routes.rst
 029,mardan_tc,global route on early views: tag crossings; bank 2 bundle over 60 um; M4-M7 adjustment 0.10 (after repair),-268.13,-5217.04,-541.05,1465,,,,029-rebuild-eco-twins-top-routes.rst
 029,mardan_tc,global route on early views: bank 2 bundle over 96 um (after repair); detailed route stopped at an 18 GB cap,-147.14,-30149.14,-452.08,762,,,,029-rebuild-eco-twins-top-routes.rst
+029,mardan_tc,global route on early views: M7 kept whole (after repair),-147.81,-3127.39,-412.98,359,,,,029-rebuild-eco-twins-top-routes.rst

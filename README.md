@@ -25,7 +25,11 @@ run on the ECO of run 027 (commit f8f742b and the commit that records run 027)
 ends with SIGNOFF PASS in every mode and corner. The tag partition and the top
 are not. The tag's figures of run 028 come from its ECO at commit e0a315c and
 the commit that records run 028. The tag's views were written again from its
-ECO after that run; the top's figures still rest on the views of run 025's layout. Every level has a routed GDS and a whole `signoff` run, and each miss
+ECO after that run; the top's sign-off figures still rest on the views of run 025's layout.
+Run 029 rebuilt every level on a new machine from commit 8242ac7 on: the
+bank's whole run repeats run 027 figure for figure, the tag's layout repeats
+run 025, and the top's global-route figures of run 029 rest on early views
+of the partitions (their clock-tree databases). Every level has a routed GDS and a whole `signoff` run, and each miss
 is a row of `signoff/pending`. Figures name the run and commit that made them.
 Figures of the top rest on partition views, and every figure that touches an
 SRAM rests on typical-only macro views, so both are estimates.
@@ -98,10 +102,10 @@ Open:
   runtime (run 027). On views of the partitions' clock-tree databases (run
   029, estimates), a buffer tree for the scan enable, buffers for the nets
   that cross the tag, bank 2's bundle spread over 96 um of M7 over bank 3 and
-  a tenth of M4 to M7 kept for the detailed router took the global route to
-  762 overflowed resources (470 of them in the slot between the keep-out and
-  bank 3) and setup after repair to -147.1 ps (TNS -30.1 ns; hold not
-  repaired, -452.1 ps). Its detailed route needs more than 18 GB at five
+  a tenth of M4 to M6 kept for the detailed router and M7 kept whole took the
+  global route to 359 overflowed resources (all on M6, at most one over on
+  any edge) and setup after repair to -147.8 ps (TNS -3.1 ns, 11 slew
+  violations; hold not repaired, -413 ps). Its detailed route needs more than 18 GB at five
   threads and was not made beside the tag's ECO; the worst endpoint left is
   `u_bank0/rq1_pop`, a wire of about 450 um across the die
 - the IR split: the top's drop is over its 2% share; the tag's 0.68% (run 028)
@@ -147,8 +151,8 @@ figure that touches an SRAM rests on typical-only macro views.
 | Setup after global route, tag (flow, SS) | 0 ps | +0.08 ps, no overflow | run 025 |
 | Routed setup, tag (flow final report, SS) | 0 ps | -25.42 ps, no router violation | run 025 |
 | Setup and hold after the tree, top (flow, slow corner) | 0 ps | 0 ps / -344.9 ps, hold not repaired (the flow mixes corners in axi_clk's latency) | run 027 |
-| Global route overflow, top | 0 | 822 (thirty iterations, run 026); 920 (thirty, clocks on M5 to M7, run 027); 762 (ten, early views, run 029) | runs 026, 027, 029 |
-| Setup after global route and repair, top (flow, SS) | 0 ps | -625.4 ps after ten iterations (2,635 overflowed resources), from -1,062.6 ps; -24.4 ps after a three-iteration trial (9,276); -147.1 ps on early views (762), from -212.6 ps | runs 027, 029 |
+| Global route overflow, top | 0 | 822 (thirty iterations, run 026); 920 (thirty, clocks on M5 to M7, run 027); 359 (ten, early views, at most one over on any edge, run 029) | runs 026, 027, 029 |
+| Setup after global route and repair, top (flow, SS) | 0 ps | -625.4 ps after ten iterations (2,635 overflowed resources), from -1,062.6 ps; -24.4 ps after a three-iteration trial (9,276); -147.8 ps (TNS -3.1 ns) on early views (359), from -199.5 ps | runs 027, 029 |
 | Setup and hold, tag after routing (every mode and corner) | 0 ps | -25.4 ps / -6.7 ps before its ECO (run 025); -20.4 ps / +5.1 ps after the ECO of run 028 | signoff, runs 027 and 028 |
 | Static IR drop, tag | 1% | 0.68% (VDD), 0.63% (VSS) with the FIFO-macro grid; 1.23% before it | signoff, run 028 (run 027 before) |
 | Setup, top after routing (func, SS) | 0 ps | -998.2 ps at 2,937 of 16,777 endpoints, on run 026's layout | signoff, run 027 |
