@@ -160,6 +160,12 @@ all on M6 and at most one over on any edge, against 762; setup before repair
 read -199.5 ps (TNS -28.3 ns, 342 slew violations) against -212.6 ps
 (-85.7 ns, 836), and hold -412.8 ps (not repaired). After the repair on the global route's parasitics: setup -147.8 ps, TNS
 -3.1 ns, 11 slew violations (run 027 on final views: -625.4 ps, -589.8 ns, 60).
+Hold, read on the repaired database with the global route's parasitics at the
+fast corner, misses by 395.6 ps on scan shift paths into the counters of
+``u_regs`` (``core_clk``, data arriving at 320 ps against a required time of
+716 ps) and by 150.9 ps on the AXI read data (``axi_clk``, whose latency the
+flow's two-corner session takes from the slow corner up to the phase gate).
+Hold is not repaired in the top's flow yet.
 
 Of the 762 overflowed resources left before that change, 470 lay in the south-east slot between
 the keep-out and bank 3, most of them still on bank 2's bundle, and a few on
