@@ -65,9 +65,51 @@ With ``ECO_CLONE_SNAPSHOT`` 1 the step reads every slack once, before its first
 twin, and took the seventeen buffers of the listing, ``place9304`` among them;
 900 nets were routed again.
 
-At this record's first writing that ECO was in its detailed route (3,877
-violations after the first pass, on a machine shared with a CI rehearsal), and
-its results, views and sign-off run are not yet part of it.
+That ECO (commit 583afe3) again found no setup violation to repair before its
+route and inserted 120 hold buffers (65 endpoints, as in the first). Its
+detailed route went 3,877, 1,903, 1,857, 32, 6, 6 and 0 over seven passes
+(about 80 minutes for the whole ECO, on a machine shared with a CI rehearsal
+for its first 20). The flow's final report read setup -26.17 ps (TNS
+-271.9 ps): the path through ``place9304`` is gone, and the worst path now
+runs in ``u_table`` from ``entry_held[14]`` to ``rmw_tag[22]`` through
+``place8233`` (36 loads, -1.4 ps before the ECO, so no twin). In both runs the
+ECO's repair on the global route's parasitics saw no setup miss that the
+detailed route then showed, so its view before routing is too hopeful by
+30 to 45 ps on these paths.
+
+The tag's views were written again from this ECO (one corner a session), and
+its whole ``signoff`` run (``-j 12``, ``--record``, 21 minutes) ended SIGNOFF
+OPEN with 25 checks passed and ``slack`` and ``electrical`` open on their
+pending rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Tag, sign-off
+     - Run 028 (ECO, three twins)
+     - Run 029 (ECO, seventeen twins)
+   * - setup, func SS
+     - -20.4 ps at 20 endpoints (257.5 ps in all)
+     - -26.2 ps at 30 endpoints (260.8 ps in all)
+   * - hold
+     - +5.1 ps
+     - +1.8 ps
+   * - slew over 320 ps, SS
+     - 20 pins, worst 334 ps
+     - 16 pins, worst 328.5 ps, on scan-enable loads in unit 0's queue
+   * - clock pin slew (limit 60 ps)
+     - pass
+     - 55.9 ps
+   * - static drop, power (TT)
+     - 0.68%, 40.62 mW
+     - 0.67%, 40.61 mW
+   * - checks passed
+     - 24
+     - 25 (``bench`` and ``mutants`` among them)
+
+The tag's rows of ``runs/signoff.csv`` now hold run 029's figures, and the
+pending rows ``tc_tag:slack`` and ``tc_tag:electrical`` carry them.
 
 A CI rehearsal on a clean clone ran in a control group capped at 20 GB beside
 the ECO: the compiler of the partitions' mutant benches was killed at the cap,
@@ -75,8 +117,8 @@ so ``bench-tc_bank`` and ``bench-tc_tag`` failed for memory alone, and every
 other step passed (``bench-mardan_tc`` with coverage and mutants, the tag's
 placement, the floorplan check's bad input, the scan flush and its bad chain,
 the early runs, the unit benches and the four-state simulation). The bank's
-whole run of this record passed ``bench`` and ``mutants`` with the same
-``signoff`` (1.6d).
+whole run and the tag's of this record passed ``bench`` and ``mutants`` with
+the same ``signoff`` (1.6d).
 
 Top: early views and the global route
 -------------------------------------

@@ -23,9 +23,9 @@ tag's placement of run 025 is in `doc/img/tc_tag.png`; the bank's picture
 The design is **not signed off**. The bank partition is: its whole `signoff`
 run on the ECO of run 027 (commit f8f742b and the commit that records run 027)
 ends with SIGNOFF PASS in every mode and corner. The tag partition and the top
-are not. The tag's figures of run 028 come from its ECO at commit e0a315c and
-the commit that records run 028. The tag's views were written again from its
-ECO after that run; the top's sign-off figures still rest on the views of run 025's layout.
+are not. The tag's figures of run 029 come from its ECO at commit 583afe3 and
+the commit that records run 029. The tag's views were written again from its
+ECO after that run, and again from its ECO of run 029; the top's sign-off figures still rest on the views of run 025's layout.
 Run 029 rebuilt every level on a new machine from commit 8242ac7 on: the
 bank's whole run repeats run 027 figure for figure, the tag's layout repeats
 run 025, and the top's global-route figures of run 029 rest on early views
@@ -60,7 +60,7 @@ Closed:
   gave SIGNOFF PASS again with every figure the same (27 checks passed, the
   record check not applicable, run 029)
 - a whole `signoff` run at every level on routed GDS: the bank's of run 027
-  (SIGNOFF PASS), the tag's of run 028 on its ECO (setup and slew on one net
+  (SIGNOFF PASS, again in run 029), the tag's of run 029 on its ECO (setup and slew
   left), and the top's of run 027 on the routed layout of run 026
 - own checks, each seen to fail on a bad input: the scan shift simulation
   through every chain, the four-state simulation after each reset, the IR
@@ -72,22 +72,17 @@ Closed:
 
 Open:
 - tag: rebuilt on a new machine, its layout repeats run 025 exactly (setup
-  -25.42 ps, flow final report). The ECO's twin step had never looked at a
-  buffer under a generate block, among them `place9304`; with that fixed and
-  buffers of 24 loads on paths failing by 5 ps twinned, the ECO read -39.7 ps
-  (eleven twins, `place9304` not among them, since its slack was read after
-  the others), and an ECO that reads the slacks first (seventeen twins) was
-  being routed at commit 583afe3 (run 029). The figures below are those of
-  run 028.
-- tag (run 028): its layout was the ECO of run 028 (`make eco-tc_tag`), routed with
-  no router violation. That ECO adds a macro grid with M5 straps every 1.08 um
-  over the two FIFO macros (`flow/tc_tag/fifo_grid.tcl`), gives three slow
-  buffers twins and repairs setup and hold. Its whole `signoff` run (run 028)
-  passes IR (0.68% on VDD, 0.63% on VSS, from 1.23% and 1.08%), hold (+5.1 ps,
-  from -6.7 ps), DRC, LVS and 24 checks in all, and writes the tag's rows of
-  `runs/signoff.csv`; it still misses setup (-20.4 ps at 20 endpoints, from
-  -25.4 ps at 66) and slew (20 pins, worst 334 ps, from 55 at 384 ps), both on
-  the loads of one 28-load buffer in unit 0's lookup (`place9304`)
+  -25.42 ps, flow final report). Its ECO (`make eco-tc_tag`, run 029) adds the
+  FIFO-macro grid of run 028 (M5 straps every 1.08 um over the two FIFO
+  macros), gives seventeen slow buffers twins (the twin step had never looked
+  at a buffer under a generate block before) and repairs hold. Its whole
+  `signoff` run (run 029, commit 583afe3) passes 25 checks, among them IR
+  (0.67%), hold (+1.8 ps), clock slew (55.9 ps), DRC, LVS, bench and mutants,
+  and writes the tag's rows of `runs/signoff.csv`; it misses setup (-26.2 ps
+  at 30 endpoints, in `u_table`) and slew (16 pins, worst 328.5 ps, on
+  scan-enable loads). Run 028's ECO had -20.4 ps and 20 pins at 334 ps. The
+  ECO's repair before routing sees none of these setup misses, which appear
+  only after the detailed route
 - top: its whole `signoff` run (run 027, on run 026's layout) passes 18
   checks and misses setup (-998.2 ps), hold (-627 ps), slew, clock port skew
   (388 ps), IR (21.58%), routing (1,208 router violations), DRC, LVS
@@ -108,7 +103,7 @@ Open:
   violations; hold not repaired, -413 ps). Its detailed route needs more than 18 GB at five
   threads and was not made beside the tag's ECO; the worst endpoint left is
   `u_bank0/rq1_pop`, a wire of about 450 um across the die
-- the IR split: the top's drop is over its 2% share; the tag's 0.68% (run 028)
+- the IR split: the top's drop is over its 2% share; the tag's 0.67% (run 029)
   and the bank's 0.35% (run 027) are within their 1%
 - flat timing on the routed set of run 027 (the bank's ECO, the tag and top
   of run 026): setup -1,008.9 ps and hold -733.5 ps at func SS, bank 1
@@ -142,7 +137,7 @@ figure that touches an SRAM rests on typical-only macro views.
 | Routed hold, bank (every mode and corner) | 0 ps | +8.85 ps after the ECO | signoff, run 027 |
 | Clock pin slew and port skew, bank | 60 ps / 45.45 ps | 41.2 ps / 29.1 ps | signoff, run 027 |
 | Static IR drop, bank | 1% (its share of 3%) | 0.35% | signoff, run 027 |
-| Power, bank / tag, workload at TT | | 34.95 / 40.62 mW | signoff, runs 027 and 028 |
+| Power, bank / tag, workload at TT | | 34.95 / 40.61 mW | signoff, runs 027 (029) and 029 |
 | Utilization, bank / tag | 54% / 52% | 56.5% routed (run 027) / 56% routed (run 025) | runs 027, 025 |
 | SLVT share, bank | at most 35% of cells | 3.0% (454 of 14,907) | run 027 |
 | Channels between partitions | at most 12 um | 11.8 um planned; corridors 16.74 and 17.28 um | run 025 floorplan |
@@ -153,8 +148,8 @@ figure that touches an SRAM rests on typical-only macro views.
 | Setup and hold after the tree, top (flow, slow corner) | 0 ps | 0 ps / -344.9 ps, hold not repaired (the flow mixes corners in axi_clk's latency) | run 027 |
 | Global route overflow, top | 0 | 822 (thirty iterations, run 026); 920 (thirty, clocks on M5 to M7, run 027); 359 (ten, early views, at most one over on any edge, run 029) | runs 026, 027, 029 |
 | Setup after global route and repair, top (flow, SS) | 0 ps | -625.4 ps after ten iterations (2,635 overflowed resources), from -1,062.6 ps; -24.4 ps after a three-iteration trial (9,276); -147.8 ps (TNS -3.1 ns) on early views (359), from -199.5 ps | runs 027, 029 |
-| Setup and hold, tag after routing (every mode and corner) | 0 ps | -25.4 ps / -6.7 ps before its ECO (run 025); -20.4 ps / +5.1 ps after the ECO of run 028 | signoff, runs 027 and 028 |
-| Static IR drop, tag | 1% | 0.68% (VDD), 0.63% (VSS) with the FIFO-macro grid; 1.23% before it | signoff, run 028 (run 027 before) |
+| Setup and hold, tag after routing (every mode and corner) | 0 ps | -25.4 ps / -6.7 ps before its ECO (run 025); -20.4 ps / +5.1 ps after the ECO of run 028; -26.2 ps / +1.8 ps after the ECO of run 029 | signoff, runs 027, 028 and 029 |
+| Static IR drop, tag | 1% | 0.68% (VDD), 0.63% (VSS) with the FIFO-macro grid (0.67% in run 029); 1.23% before it | signoff, runs 028 and 029 (run 027 before) |
 | Setup, top after routing (func, SS) | 0 ps | -998.2 ps at 2,937 of 16,777 endpoints, on run 026's layout | signoff, run 027 |
 | Static IR drop, top | 2% (its share of 3%) | 21.58% on VDD, 11.41% on VSS, on run 026's layout | signoff, run 027 |
 | Router violations, top | 0 | 1,208 after four passes (sign-off's count) | signoff, run 027 |
