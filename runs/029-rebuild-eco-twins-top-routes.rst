@@ -118,7 +118,8 @@ other step passed (``bench-mardan_tc`` with coverage and mutants, the tag's
 placement, the floorplan check's bad input, the scan flush and its bad chain,
 the early runs, the unit benches and the four-state simulation). The bank's
 whole run and the tag's of this record passed ``bench`` and ``mutants`` with
-the same ``signoff`` (1.6d).
+the same ``signoff`` (1.6d). A second rehearsal at commit cdfaeb9, with no cap and only the
+top's placement beside it, passed every step (CI PASS, 11.8 minutes).
 
 Top: early views and the global route
 -------------------------------------

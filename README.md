@@ -67,8 +67,8 @@ Closed:
   split between the levels, flat timing, and the floorplan and scan targets
   on any database; each has run on the routed set (runs 026 and 027)
 - CI passed on a clean clone with an empty HOME in 24.5 minutes at commit
-  f8f742b, in 24.2 minutes at commit 7e6e987 (run 027) and in 21.8 minutes at
-  commit e26b816 (run 028)
+  f8f742b, in 24.2 minutes at commit 7e6e987 (run 027), in 21.8 minutes at
+  commit e26b816 (run 028) and in 11.8 minutes at commit cdfaeb9 (run 029)
 
 Open:
 - tag: rebuilt on a new machine, its layout repeats run 025 exactly (setup
