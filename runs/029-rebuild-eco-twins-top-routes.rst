@@ -216,7 +216,38 @@ the east strip's edge. After repair the worst endpoint is ``u_bank0/rq1_pop``
 (-146 ps), unit 1's pop to the north-west bank, a wire of about 450 um across
 the die that repair did not improve in 4,000 iterations.
 
-A detailed route of the last variant was started beside the tag's ECO, five
+*Final views.* Once both partitions' ECOs of this run were done and their
+views written, the top's own flow (``make place-mardan_tc``, then the tree and
+``global_route.tcl``, six threads, commit cdfaeb9) was run on them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Top, global route (10 iterations, flow, SS)
+     - Run 027 (final views of run 025)
+     - Run 029 (final views of run 029)
+   * - overflowed resources
+     - 2,635
+     - 1,088 (642 on M6, at most 7 over on an edge)
+   * - setup before repair, WNS / TNS
+     - -1,062.6 ps
+     - -250.8 ps / -29.8 ns (420 slew violations)
+   * - setup after repair, WNS / TNS
+     - -625.4 ps / -589.8 ns (60 slew violations)
+     - -184.7 ps / -0.33 ns (17 slew violations)
+   * - hold (not repaired)
+     - -637.6 ps
+     - -391.5 ps
+
+The overflow left lies in the south-east slot between the keep-out and bank 3
+(953 of the congestion report's resources in the 20 um bin at x 480 to 500 um,
+y 20 to 40 um), now mostly on nets of unit 1's return crossbar
+(``u_ret_xbar1``) whose cells the placer put on both sides of the slot, with a
+few of bank 2's bundle. Keeping that crossbar out of the south margin's east
+end is the next change; the detailed route follows it.
+
+A detailed route of the early variant was started beside the tag's ECO, five
 threads, in a control group capped at 18 GB so that it could not take the
 ECO's memory. It reached the cap in its first pass after 22 minutes (13,796
 violations at 70% of that pass) and stopped. The top's detailed route needs

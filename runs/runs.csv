@@ -46,3 +46,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 029,mardan_tc,global route on early views: bank 2 bundle over 96 um (after repair); detailed route stopped at an 18 GB cap,-147.14,-30149.14,-452.08,762,,,,029-rebuild-eco-twins-top-routes.rst
 029,mardan_tc,global route on early views: M7 kept whole (after repair),-147.81,-3127.39,-412.98,359,,,,029-rebuild-eco-twins-top-routes.rst
 029,tc_tag,ECO with twins from slacks read first (17 twins; 900 nets routed again) to GDS; whole signoff (OPEN: slack electrical),-26.17,-271.90,1.83,,0,7373.5,57770,029-rebuild-eco-twins-top-routes.rst
+029,mardan_tc,global route on the final views of run 029 (commit cdfaeb9; after repair; hold not repaired),-184.65,-327.87,-391.53,1088,,,,029-rebuild-eco-twins-top-routes.rst

@@ -102,7 +102,11 @@ Open:
   any edge) and setup after repair to -147.8 ps (TNS -3.1 ns, 11 slew
   violations; hold not repaired, -413 ps). Its detailed route needs more than 18 GB at five
   threads and was not made beside the tag's ECO; the worst endpoint left is
-  `u_bank0/rq1_pop`, a wire of about 450 um across the die
+  `u_bank0/rq1_pop`, a wire of about 450 um across the die. On the final
+  views of run 029 the same flow (commit cdfaeb9) leaves 1,088 overflowed
+  resources, nearly all in that slot on unit 1's return crossbar, and setup
+  after repair -184.7 ps (TNS -0.33 ns, 17 slew violations; hold not
+  repaired, -391.5 ps); no detailed route of it has been made
 - the IR split: the top's drop is over its 2% share; the tag's 0.67% (run 029)
   and the bank's 0.35% (run 027) are within their 1%
 - flat timing on the routed set of run 027 (the bank's ECO, the tag and top
@@ -146,8 +150,8 @@ figure that touches an SRAM rests on typical-only macro views.
 | Setup after global route, tag (flow, SS) | 0 ps | +0.08 ps, no overflow | run 025 |
 | Routed setup, tag (flow final report, SS) | 0 ps | -25.42 ps, no router violation | run 025 |
 | Setup and hold after the tree, top (flow, slow corner) | 0 ps | 0 ps / -344.9 ps, hold not repaired (the flow mixes corners in axi_clk's latency) | run 027 |
-| Global route overflow, top | 0 | 822 (thirty iterations, run 026); 920 (thirty, clocks on M5 to M7, run 027); 359 (ten, early views, at most one over on any edge, run 029) | runs 026, 027, 029 |
-| Setup after global route and repair, top (flow, SS) | 0 ps | -625.4 ps after ten iterations (2,635 overflowed resources), from -1,062.6 ps; -24.4 ps after a three-iteration trial (9,276); -147.8 ps (TNS -3.1 ns) on early views (359), from -199.5 ps | runs 027, 029 |
+| Global route overflow, top | 0 | 822 (thirty iterations, run 026); 920 (thirty, clocks on M5 to M7, run 027); 359 (ten, early views, run 029); 1,088 (ten, final views of run 029) | runs 026, 027, 029 |
+| Setup after global route and repair, top (flow, SS) | 0 ps | -625.4 ps after ten iterations (2,635 overflowed resources), from -1,062.6 ps; -24.4 ps after a three-iteration trial (9,276); -147.8 ps (TNS -3.1 ns) on early views (359), from -199.5 ps; -184.7 ps (TNS -0.33 ns) on final views (1,088), from -250.8 ps | runs 027, 029 |
 | Setup and hold, tag after routing (every mode and corner) | 0 ps | -25.4 ps / -6.7 ps before its ECO (run 025); -20.4 ps / +5.1 ps after the ECO of run 028; -26.2 ps / +1.8 ps after the ECO of run 029 | signoff, runs 027, 028 and 029 |
 | Static IR drop, tag | 1% | 0.68% (VDD), 0.63% (VSS) with the FIFO-macro grid (0.67% in run 029); 1.23% before it | signoff, runs 028 and 029 (run 027 before) |
 | Setup, top after routing (func, SS) | 0 ps | -998.2 ps at 2,937 of 16,777 endpoints, on run 026's layout | signoff, run 027 |
