@@ -22,17 +22,18 @@ tag's placement of run 025 is in `doc/img/tc_tag.png`; the bank's picture
 
 The design is **not signed off**. The bank partition is: its whole `signoff`
 run on the ECO of run 027 (commit f8f742b and the commit that records run 027)
-ends with SIGNOFF PASS in every mode and corner. The tag partition and the top
-are not. The tag's figures of run 029 come from its ECO at commit 583afe3 and
-the commit that records run 029. The tag's views were written again from its
-ECO after that run, and again from its ECO of run 029; the top's sign-off figures still rest on the views of run 025's layout.
-Run 029 rebuilt every level on a new machine from commit 8242ac7 on: the
-bank's whole run repeats run 027 figure for figure, the tag's layout repeats
-run 025, and the top's global-route figures of run 029 rest on early views
-of the partitions (their clock-tree databases). Every level has a routed GDS and a whole `signoff` run, and each miss
-is a row of `signoff/pending`. Figures name the run and commit that made them.
-Figures of the top rest on partition views, and every figure that touches an
-SRAM rests on typical-only macro views, so both are estimates.
+ends with SIGNOFF PASS in every mode and corner, and run 029 repeated it figure
+for figure on a new machine from commit 8242ac7. The tag partition and the
+top are not. The tag's figures come from its ECO and whole run of run 029
+(commit 583afe3 and the commits that record run 029), and its views were
+written from that ECO. The top's sign-off figures still rest on run 026's
+layout and run 025's views; its global-route figures of run 029 rest on early
+views of the partitions (their clock-tree databases) and on their final views
+of run 029 (commit cdfaeb9). Every level has a routed GDS and a whole `signoff`
+run, and each miss is a row of `signoff/pending`. Figures name the run and
+commit that made them. Figures of the top rest on partition views, and every
+figure that touches an SRAM rests on typical-only macro views, so both are
+estimates.
 
 Closed:
 - specification, interface, review table and integration notes (`doc/`)
@@ -104,7 +105,8 @@ Open:
   threads and was not made beside the tag's ECO; the worst endpoint left is
   `u_bank0/rq1_pop`, a wire of about 450 um across the die. On the final
   views of run 029 the same flow (commit cdfaeb9) leaves 1,088 overflowed
-  resources, nearly all in that slot on unit 1's return crossbar, and setup
+  resources, nearly all in the slot between the keep-out and bank 3, on unit
+  1's return crossbar, and setup
   after repair -184.7 ps (TNS -0.33 ns, 17 slew violations; hold not
   repaired, -391.5 ps); no detailed route of it has been made
 - the IR split: the top's drop is over its 2% share; the tag's 0.67% (run 029)
