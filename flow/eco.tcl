@@ -181,7 +181,34 @@ set clone_slack [expr {[info exists ::env(ECO_CLONE_SLACK)] ? $::env(ECO_CLONE_S
 # left out the buffer that carried the misses (g_unit[0].u_lookup/place9304, -8.9 ps before the
 # step, above -5 ps after the twins before it), and the route then read -39.7 ps on it (run 029).
 set clone_snapshot [expr {[info exists ::env(ECO_CLONE_SNAPSHOT)] && $::env(ECO_CLONE_SNAPSHOT)}]
+# With ECO_CLONE_SLEW_PS a buffer whose loads see more than that many ps of slew gets a twin
+# whatever its slack: on the tag, a scan-enable buffer (place10685, 80 loads) left 16 pins at up
+# to 328.5 ps against the 320 ps limit at sign-off, where no repair looked at it (run 029). Its
+# own output read 130 ps; the slew grew along the net's wires, so the loads' slew is the one read.
+set clone_slew [expr {[info exists ::env(ECO_CLONE_SLEW_PS)] ? $::env(ECO_CLONE_SLEW_PS) : ""}]
+proc eco_load_slew {inst} {
+  set worst ""
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return ""
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "" || $pin eq "NULL"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && ($worst eq "" || $slew > $worst)} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
 set clone_slacks [dict create]
+set clone_slews [dict create]
 if {$clone_snapshot} {
   foreach inst [$block getInsts] {
     if {![string match {BUF*} [[$inst getMaster] getName]]} {
@@ -190,6 +217,7 @@ if {$clone_snapshot} {
     set pin [sta::find_pin "[$inst getName]/Y"]
     if {$pin ne "" && $pin ne "NULL"} {
       dict set clone_slacks [$inst getName] [get_property $pin slack_max]
+      dict set clone_slews [$inst getName] [eco_load_slew $inst]
     }
   }
 }
@@ -225,10 +253,13 @@ foreach inst [$block getInsts] {
   }
   if {$clone_snapshot} {
     set slack [expr {[dict exists $clone_slacks [$inst getName]] ? [dict get $clone_slacks [$inst getName]] : ""}]
+    set slew [expr {[dict exists $clone_slews [$inst getName]] ? [dict get $clone_slews [$inst getName]] : ""}]
   } else {
     set slack [get_property $pin slack_max]
+    set slew [eco_load_slew $inst]
   }
-  if {$slack eq "" || $slack > $clone_slack} {
+  set slow_edge [expr {$clone_slew ne "" && $slew ne "" && $slew > $clone_slew}]
+  if {!$slow_edge && ($slack eq "" || $slack > $clone_slack)} {
     continue
   }
   # split along the wider spread of the loads, at the median
@@ -272,8 +303,8 @@ foreach inst [$block getInsts] {
     $inst setLocation [expr {$ax / $kept}] [expr {$ay / $kept}]
   }
   incr clone_count
-  puts [format "eco: %s (%s, %d loads, slack %.1f ps) cloned as %s with %d of its loads" \
-    [$inst getName] [$master getName] [llength $loads] $slack [$twin getName] $moved]
+  puts [format "eco: %s (%s, %d loads, slack %s ps, slew %s ps) cloned as %s with %d of its loads" \
+    [$inst getName] [$master getName] [llength $loads] $slack $slew [$twin getName] $moved]
 }
 
 # the routed database holds no guides, and repair builds the changed nets' parasitics from them

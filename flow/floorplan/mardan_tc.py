@@ -64,6 +64,28 @@ script.macro_line("set keep_out {%.3f %.3f %.3f %.3f}" % keep_out)
 script.macro_line("set keep_out_layers {%s}" % " ".join(SIGNAL_LAYERS))
 script.macro_line("source $::env(PROJECT_FLOW)/keep_out.tcl")
 
+# The south margin east of bank 3's bottom-edge pins reaches the east strip only through the
+# 2.27 um gap between the keep-out and bank 3, since the bank takes every horizontal layer.
+# Global placement put 952 of the unit 1 crossbar's cells there, wired to its cells in the east
+# strip, and the global route left 1,088 overflowed resources in and beside that gap (run 029).
+# A soft placement blockage keeps global placement out of that end of the margin; repair may
+# still put wire buffers there, on the few nets that must pass the gap anyway (a hard one left
+# 23 of the crossbar's wire buffers that legalization could not move out).
+bank3 = banks[3]
+bank3_pins_x = max(
+    box.xMax()
+    for mterm in bank3.getMaster().getMTerms()
+    for mpin in mterm.getMPins()
+    for box in mpin.getGeometry()
+    if box.yMin() == 0
+)
+corner_x0 = snap(east_x + design.microns(bank3_pins_x) + 5.0, SITE_WIDTH)
+corner_block = (corner_x0, 0.0, keep_out[0], south_y)
+script.macro_comment("south margin's east end, beside the keep-out, kept clear of global placement")
+script.macro_line("set corner_block {%.3f %.3f %.3f %.3f}" % corner_block)
+script.macro_line("[odb::dbBlockage_create [ord::get_db_block] {*}[lmap value $corner_block "
+                  "{ expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }]] setSoft")
+
 # channels kept for the pin bundles: beside the tag, between the bank rows, and the
 # corridors above and below the tag
 bank_top = north_y + bank_height
@@ -93,8 +115,8 @@ script.pins("top", EDGE, die_width - EDGE, north, "L2 miss and fill ports, AXI4-
 clock_x = tag_x + tag_width / 2
 script.pins("bottom", clock_x - 1.0, clock_x + 1.0, ["clk"],
             "clock under the tag's middle, the nearest edge point to the tree's root at the die's centre")
-script.pins("bottom", EDGE, keep_out[0] - EDGE, [name for name in test if name != "clk"],
-            "resets and scan, west of the keep-out")
+script.pins("bottom", EDGE, corner_block[0] - EDGE, [name for name in test if name != "clk"],
+            "resets and scan, west of the keep-out and of the blocked end of the south margin")
 leftover = design.unassigned_ports(unit0 + unit1 + north + test)
 if leftover:
     raise SystemExit("ports without a side: " + " ".join(leftover))
@@ -109,6 +131,7 @@ script.write([
     ("tag um", "%.3f x %.3f" % (tag_width, tag_height)),
     ("west and east strips um", "%.3f" % side_strip),
     ("south margin um", "%.3f" % south_y),
+    ("south margin blocked east of um", "%.3f" % corner_block[0]),
     ("north strip um", "%.3f" % (die_height - north_y - bank_height)),
     ("corridors above and below tag um", "%.3f %.3f" % (north_y + bank_height - tag_y - tag_height, tag_y - south_y)),
 ])

@@ -10,6 +10,13 @@
 # only adds whole buffers. The tree builder ignores clock latency set on pins, so the chain is
 # built by hand. Times are in ps, the kit's Liberty unit.
 
+# The register tree's root net crosses the tag, which no layer of the top can carry: its driver
+# moves to the corridor below the tag first, and the tree is rebalanced for the detour
+# (tag_crossings.tcl), so that the gates below are balanced against the tree as it will be routed.
+source $::env(PROJECT_FLOW)/mardan_tc/tag_crossings.tcl
+tag_crossings clock
+estimate_parasitics -placement
+
 set cgb_block [ord::get_db_block]
 set cgb_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set cgb_tolerance [expr {[info exists ::env(CGB_TOLERANCE_PS)] ? $::env(CGB_TOLERANCE_PS) : 12.0}]

@@ -60,10 +60,12 @@ export SKIP_BUFFER_REMOVAL = 1
 # detours against three iterations (9,276 left); ten are tried next (run 027).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
-# The first pass of the detailed route took about 40 minutes on ten threads. The route stops
-# after three passes and without antenna repair, so that a GDS and a sign-off run follow within
-# one working session; the violations left are listed by sign-off (run 026).
-export DETAILED_ROUTE_END_ITERATION = 3
+# The first pass of the detailed route took about 40 minutes on ten threads (run 026), and 17 on
+# eight (run 030). After three passes, 1,923 of the 2,156 violations left lay in the gap between
+# the keep-out and bank 3 (run 030), which the floorplan now keeps clear of cells; the route
+# stops after ten passes and without antenna repair, so that a GDS and a sign-off run follow
+# within one working session, and the violations left are listed by sign-off.
+export DETAILED_ROUTE_END_ITERATION = 10
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # The flow's own drop analysis stops on the M8 and M9 straps, which the platform gives no

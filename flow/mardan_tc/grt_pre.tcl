@@ -38,5 +38,5 @@ puts "grt_pre: non-default rules taken off $cleared clock nets"
 source $::env(PROJECT_FLOW)/mardan_tc/corridor_buffers.tcl
 corridor_buffers
 source $::env(PROJECT_FLOW)/mardan_tc/tag_crossings.tcl
-tag_crossings
+tag_crossings signal
 detailed_placement

@@ -9,7 +9,11 @@
 #   so that both branches run through the corridor;
 # - a net driven by a partition's pin beside the tag gets a buffer in the nearer corridor, at
 #   the tag's far corner, which takes the loads on the far side.
-proc tag_crossings {} {
+# kinds names what is handled: "clock" after the tree is built (clock_gate_balance.tcl, with
+# placement parasitics estimated, so that the rebalancing below can time the tree), "signal" before
+# the global route (grt_pre.tcl). Timed there, the clock move left the resizer's parasitics
+# inconsistent for the repair after the global route (EST-0104, run 030).
+proc tag_crossings {{kinds {clock signal}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set tag ""
@@ -79,6 +83,9 @@ proc tag_crossings {} {
     if {$type eq "CLOCK" && !$inside} {
       continue
     }
+    if {[lsearch $kinds [string tolower $type]] < 0} {
+      continue
+    }
     if {$type eq "CLOCK"} {
       if {[$inst isFixed] || ![string match BUF* [[$inst getMaster] getName]]} {
         continue
@@ -91,9 +98,11 @@ proc tag_crossings {} {
       }
       set box [$inst getBBox]
       set x [expr {$sum / $count - [$box getDX] / 2}]
+      set before [tag_crossings_load_arrival $net]
       $inst setLocation $x [expr {$y0 - 2 * $row - [$box getDY]}]
       incr moved
       puts "tag_crossings: clock driver [$inst getName] to the corridor below the tag"
+      tag_crossings_rebalance $inst $net $before
     } elseif {$type eq "SIGNAL" && [[$inst getMaster] isBlock]} {
       set below [expr {$dy - $y0 < $y1 - $dy}]
       set y [expr {$below ? $y0 - 2 * $row - [$master getHeight] : $y1 + 2 * $row}]
@@ -115,4 +124,163 @@ proc tag_crossings {} {
     }
   }
   puts "tag_crossings: $moved clock drivers moved, $added buffers added"
+}
+
+# Mean slow-corner clock arrival at a clock net's loads, on placement parasitics.
+proc tag_crossings_load_arrival {net} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set sum 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival < 1e6} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "tag_crossings: no clock arrival at the loads of [$net getName]"
+  }
+  return [expr {$sum / $count}]
+}
+
+# The tree builder timed the moved net as a straight wire over the tag, which no layer of the
+# top can carry, and balanced the register tree against the partitions and the clock gates on
+# that estimate. The detour through the corridor put the register tree's loads about 210 ps
+# later at the fast corner (run 029's global route), so that gated registers and the partitions
+# ran that far ahead of the ungated registers: hold read -242 ps inside u_edge1 and setup
+# -184.7 ps into the partitions. The tree's own delay buffers ahead of the moved driver are
+# taken out, nearest first, while the arrival at its loads stays later than before the move by
+# more than half a buffer's delay; what a buffer cannot correct stays and is printed.
+proc tag_crossings_rebalance {inst net before} {
+  set block [ord::get_db_block]
+  set after [tag_crossings_load_arrival $net]
+  puts [format "tag_crossings: loads of %s at %.1f ps (slow) before the move, %.1f ps after" [$net getName] $before $after]
+  set removed 0
+  while {1} {
+    # up the single-load chain of buffers that feeds the moved driver, to the nearest of the
+    # tree's delay buffers (clkbuf_regs_0_core_clk stands between them and the driver)
+    set stage $inst
+    set driver ""
+    while {$driver eq ""} {
+      set input [[$stage findITerm A] getNet]
+      set upper ""
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set upper [$iterm getInst]
+        }
+      }
+      if {$upper eq "" || ![string match "BUF*" [[$upper getMaster] getName]] || [llength [$input getITerms]] != 2} {
+        break
+      }
+      # the first delay buffer, which the clock port drives through its long wire, stays: taken
+      # out, it left the port's wire on the next stage and the loads 47 ps later (trial on run
+      # 029's tree)
+      set upper_input [[$upper findITerm A] getNet]
+      if {[string match "delaybuf_*" [$upper getName]] && [llength [$upper_input getBTerms]] == 0} {
+        set driver $upper
+      }
+      set stage $upper
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set excess [expr {$after - $before}]
+    set a [get_property [sta::find_pin "[$driver getName]/A"] arrival_max_rise]
+    set y [get_property [sta::find_pin "[$driver getName]/Y"] arrival_max_rise]
+    set gain [expr {$y - $a}]
+    if {$excess < $gain / 2.0} {
+      break
+    }
+    # the delay buffer's loads go back on its input net, and the buffer and its output net go
+    set upstream [[$driver findITerm A] getNet]
+    set downstream [[$driver findITerm Y] getNet]
+    foreach iterm [$downstream getITerms] {
+      if {[$iterm getInst] ne $driver} {
+        $iterm disconnect
+        $iterm connect $upstream
+      }
+    }
+    set name [$driver getName]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $downstream
+    incr removed
+    set after [tag_crossings_load_arrival $net]
+    puts [format "tag_crossings: delay buffer %s (%.1f ps) taken out, loads of %s at %.1f ps" $name $gain [$net getName] $after]
+  }
+  puts [format "tag_crossings: %d delay buffers taken out ahead of %s, %.1f ps left over the arrival before the move" \
+    $removed [$inst getName] [expr {$after - $before}]]
+
+  # What is left is added ahead of the port's other branch, the partitions' and the clock gates'
+  # tree, one buffer at a time while the lag left is over half a buffer's delay there (one such
+  # buffer added 67 to 78 ps in trials, so nothing is added for a lag under 35 ps).
+  if {$after - $before < 35.0} {
+    return
+  }
+  set stage $inst
+  set port_net ""
+  while {$port_net eq ""} {
+    set input [[$stage findITerm A] getNet]
+    if {[llength [$input getBTerms]] > 0} {
+      set port_net $input
+      break
+    }
+    set upper ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set upper [$iterm getInst]
+      }
+    }
+    if {$upper eq "" || ![string match "BUF*" [[$upper getMaster] getName]]} {
+      puts "tag_crossings: no clock port found ahead of [$inst getName]"
+      return
+    }
+    set stage $upper
+  }
+  set others {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm getInst] ne $stage} {
+      lappend others $iterm
+    }
+  }
+  if {[llength $others] == 0} {
+    return
+  }
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set anchor [lindex $others 0]
+  set feed $port_net
+  set added 0
+  while {1} {
+    set lag [expr {$after - $before}]
+    set load_pin [sta::find_pin "[[$anchor getInst] getName]/[[$anchor getMTerm] getName]"]
+    set start [get_property $load_pin arrival_max_rise]
+    set buffer [odb::dbInst_create $block $master "tag_crossing_clock_delay_$added"]
+    set out [odb::dbNet_create $block "tag_crossing_clock_delay_${added}_net"]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $out
+    foreach iterm $others {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    lassign [[$anchor getInst] getLocation] ax ay
+    $buffer setLocation $ax $ay
+    $buffer setPlacementStatus PLACED
+    set feed $out
+    tag_crossings_load_arrival $net
+    set load_pin [sta::find_pin "[[$anchor getInst] getName]/[[$anchor getMTerm] getName]"]
+    set step [expr {[get_property $load_pin arrival_max_rise] - $start}]
+    set before [expr {$before + $step}]
+    incr added
+    puts [format "tag_crossings: %s ahead of the port's other branch adds %.1f ps; lag %.1f ps" \
+      [$buffer getName] $step [expr {$after - $before}]]
+    if {$after - $before < $step / 2.0 || $added >= 8} {
+      break
+    }
+  }
 }

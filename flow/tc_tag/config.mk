@@ -36,7 +36,15 @@ export ECO_CLOCK_SLEW_PS = 100
 # (see eco.tcl). On the routed layout it reads -8.9 ps with 26 loads, so buffers of 24 loads
 # or more on paths failing by 5 ps get a twin, by the slacks read before the first twin (17 on
 # that layout; read as the step went, it took 11 and left place9304 out, run 029).
-export ECO_CLONE_SLACK = -5
+# Sign-off then read -26.2 ps through u_table/place8233 (36 loads), which the ECO's pre-route
+# view had at -1.4 ps (run 029). With twins for every buffer of 24 loads or more within 5 ps of
+# failing (40 twins), sign-off read -32.0 ps through u_table/place7381 (58 loads, 110.6 ps),
+# which the step had not taken (run 030): the pre-route view reads 25 to 45 ps kinder than
+# sign-off's extraction, so the step takes every such buffer within 30 ps of failing. The
+# scan-enable buffer place10685 (80 loads) left 16 pins at up to 328.5 ps of slew (runs 029 and
+# 030), and a buffer whose loads see over 260 ps gets a twin as well.
+export ECO_CLONE_SLACK = 30
 export ECO_CLONE_FANOUT = 24
 export ECO_CLONE_SNAPSHOT = 1
+export ECO_CLONE_SLEW_PS = 260
 export ECO_REPAIR_DESIGN = 0
