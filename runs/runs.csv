@@ -47,3 +47,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 029,mardan_tc,global route on early views: M7 kept whole (after repair),-147.81,-3127.39,-412.98,359,,,,029-rebuild-eco-twins-top-routes.rst
 029,tc_tag,ECO with twins from slacks read first (17 twins; 900 nets routed again) to GDS; whole signoff (OPEN: slack electrical),-26.17,-271.90,1.83,,0,7373.5,57770,029-rebuild-eco-twins-top-routes.rst
 029,mardan_tc,global route on the final views of run 029 (commit cdfaeb9; after repair; hold not repaired),-184.65,-327.87,-391.53,1088,,,,029-rebuild-eco-twins-top-routes.rst
+030,mardan_tc,detailed route of run 029's final-view global route (3 passes; 8 threads) to GDS; signoff --only placement grid parasitics timing ir routing layout (no verdict),-131.7,,-177.5,1088,2156,,,030-top-corner-clock-root-tag-twins.rst
+030,tc_tag,ECO with twins within 5 ps (40 twins; 1218 nets routed again) to GDS; whole signoff (OPEN: slack electrical),-32.0,,,,0,,,030-top-corner-clock-root-tag-twins.rst
+030,mardan_tc,se variant: soft blockage at the south margin's east end; register-tree rebalance; global route (10 iterations) and repair (hold not repaired); detailed route cut off in its second pass,-84.24,-178.36,-413.7,262,,,,030-top-corner-clock-root-tag-twins.rst
+030,tc_tag,ECO with twins within 30 ps (120 twins; 2148 nets); cut off in the detailed route's third pass at 2259 violations,,,,,2259,,,030-top-corner-clock-root-tag-twins.rst

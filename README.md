@@ -29,7 +29,12 @@ top are not. The tag's figures come from its ECO and whole run of run 029
 written from that ECO. The top's sign-off figures still rest on run 026's
 layout and run 025's views; its global-route figures of run 029 rest on early
 views of the partitions (their clock-tree databases) and on their final views
-of run 029 (commit cdfaeb9). Every level has a routed GDS and a whole `signoff`
+of run 029 (commit cdfaeb9). Run 030 routed that global route in detail (three
+passes, 2,156 router violations) and read it with `signoff run --only` (no
+verdict): setup -131.7 ps, hold -177.5 ps, port skew 97.7 ps, IR 6.55%; the
+tag's ECO with 40 twins read setup -32.0 ps in a whole run (commit 9941ea0
+and its parent); the runs of the settings committed at 9941ea0 were cut off
+with the machine. Every level has a routed GDS and a whole `signoff`
 run, and each miss is a row of `signoff/pending`. Figures name the run and
 commit that made them. Figures of the top rest on partition views, and every
 figure that touches an SRAM rests on typical-only macro views, so both are
