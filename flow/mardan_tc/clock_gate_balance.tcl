@@ -17,6 +17,12 @@ source $::env(PROJECT_FLOW)/mardan_tc/tag_crossings.tcl
 tag_crossings clock
 estimate_parasitics -placement
 
+# late groups of leaves get a branch of their own before the gates are balanced against the
+# registers' mean (late_leaves.tcl)
+source $::env(PROJECT_FLOW)/mardan_tc/late_leaves.tcl
+late_leaves
+estimate_parasitics -placement
+
 set cgb_block [ord::get_db_block]
 set cgb_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set cgb_tolerance [expr {[info exists ::env(CGB_TOLERANCE_PS)] ? $::env(CGB_TOLERANCE_PS) : 12.0}]
