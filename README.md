@@ -34,7 +34,13 @@ passes, 2,156 router violations) and read it with `signoff run --only` (no
 verdict): setup -131.7 ps, hold -177.5 ps, port skew 97.7 ps, IR 6.55%; the
 tag's ECO with 40 twins read setup -32.0 ps in a whole run (commit 9941ea0
 and its parent); the runs of the settings committed at 9941ea0 were cut off
-with the machine. Every level has a routed GDS and a whole `signoff`
+with the machine. Run 031 rebuilt every level on a new machine from commit
+d463ab7: the bank's whole run gave SIGNOFF PASS with every figure of run 027,
+the tag's layout repeated run 025 (setup -25.42 ps before its ECO), and the
+top, with the register tree's late leaves on a branch of their own (commit
+8f89316), reached its global route (setup -54.78 ps after repair, 823
+overflowed resources, hold not repaired); its detailed route and the tag's
+ECO were cut off when the session ended. Every level has a routed GDS and a whole `signoff`
 run, and each miss is a row of `signoff/pending`. Figures name the run and
 commit that made them. Figures of the top rest on partition views, and every
 figure that touches an SRAM rests on typical-only macro views, so both are
@@ -64,7 +70,7 @@ Closed:
   34.95 mW), with its figures in `runs/signoff.csv` (run 027); rebuilt from
   scratch on a new machine at commit 8242ac7, its layout, ECO and whole run
   gave SIGNOFF PASS again with every figure the same (27 checks passed, the
-  record check not applicable, run 029)
+  record check not applicable, run 029), and once more in run 031
 - a whole `signoff` run at every level on routed GDS: the bank's of run 027
   (SIGNOFF PASS, again in run 029), the tag's of run 029 on its ECO (setup and slew
   left), and the top's of run 027 on the routed layout of run 026
@@ -114,6 +120,13 @@ Open:
   1's return crossbar, and setup
   after repair -184.7 ps (TNS -0.33 ns, 17 slew violations; hold not
   repaired, -391.5 ps); no detailed route of it has been made
+- top clock tree and hold (run 031): the top's flow repairs no hold, and a
+  hold repair at the global route (5,638 endpoints) was far too slow to keep.
+  Most misses at the fast corner are input ports into the fill buffer's gated
+  entries and scan connections between registers on different gated trees,
+  which call for chains ordered by clock group after the tree. The register
+  tree's root net and one repair net still cross the tag (446 congested
+  edges of the global route of run 031)
 - the IR split: the top's drop is over its 2% share; the tag's 0.67% (run 029)
   and the bank's 0.35% (run 027) are within their 1%
 - flat timing on the routed set of run 027 (the bank's ECO, the tag and top
@@ -157,8 +170,8 @@ figure that touches an SRAM rests on typical-only macro views.
 | Setup after global route, tag (flow, SS) | 0 ps | +0.08 ps, no overflow | run 025 |
 | Routed setup, tag (flow final report, SS) | 0 ps | -25.42 ps, no router violation | run 025 |
 | Setup and hold after the tree, top (flow, slow corner) | 0 ps | 0 ps / -344.9 ps, hold not repaired (the flow mixes corners in axi_clk's latency) | run 027 |
-| Global route overflow, top | 0 | 822 (thirty iterations, run 026); 920 (thirty, clocks on M5 to M7, run 027); 359 (ten, early views, run 029); 1,088 (ten, final views of run 029) | runs 026, 027, 029 |
-| Setup after global route and repair, top (flow, SS) | 0 ps | -625.4 ps after ten iterations (2,635 overflowed resources), from -1,062.6 ps; -24.4 ps after a three-iteration trial (9,276); -147.8 ps (TNS -3.1 ns) on early views (359), from -199.5 ps; -184.7 ps (TNS -0.33 ns) on final views (1,088), from -250.8 ps | runs 027, 029 |
+| Global route overflow, top | 0 | 822 (thirty iterations, run 026); 920 (thirty, clocks on M5 to M7, run 027); 359 (ten, early views, run 029); 1,088 (ten, final views of run 029); 262 (ten, soft blockage in the south margin, run 030); 823 (ten, late leaves, the tag's early views, run 031) | runs 026, 027, 029, 030, 031 |
+| Setup after global route and repair, top (flow, SS) | 0 ps | -625.4 ps after ten iterations (2,635 overflowed resources), from -1,062.6 ps; -24.4 ps after a three-iteration trial (9,276); -147.8 ps (TNS -3.1 ns) on early views (359), from -199.5 ps; -184.7 ps (TNS -0.33 ns) on final views (1,088), from -250.8 ps; -84.24 ps (TNS -0.18 ns, 262) in run 030; -54.78 ps (TNS -0.37 ns, 823), from -120.0 ps, in run 031 | runs 027, 029, 030, 031 |
 | Setup and hold, tag after routing (every mode and corner) | 0 ps | -25.4 ps / -6.7 ps before its ECO (run 025); -20.4 ps / +5.1 ps after the ECO of run 028; -26.2 ps / +1.8 ps after the ECO of run 029 | signoff, runs 027, 028 and 029 |
 | Static IR drop, tag | 1% | 0.68% (VDD), 0.63% (VSS) with the FIFO-macro grid (0.67% in run 029); 1.23% before it | signoff, runs 028 and 029 (run 027 before) |
 | Setup, top after routing (func, SS) | 0 ps | -998.2 ps at 2,937 of 16,777 endpoints, on run 026's layout | signoff, run 027 |
