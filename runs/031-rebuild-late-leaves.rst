@@ -148,9 +148,12 @@ routed views were written once it had. Its figures are estimates.
   (TNS -371.4 ps, 8 slew violations) after it, against -84.24 ps in run 030;
   hold is not repaired (-303.2 ps, both corners loaded).
 
-The detailed route started on that global route, in a memory group capped at
-23 GB, and was cut off in its first pass when the session ended; the tag's
-ECO with twins within 30 ps was not started. Both, and the fix of the two
+The detailed route started on that global route (six threads, in a memory
+group capped at 23 GB). Halfway through its first pass (7,932 violations,
+18.6 GB) the kernel's out-of-memory killer stopped it, while a CI rehearsal ran
+beside it (CI PASS in 24.8 min at commit 344b7ca); the machine as a whole had
+run out, not the group. The tag's ECO with twins within 30 ps was not
+started. Both, and the fix of the two
 crossing nets (a buffer at each corridor corner of the root net, and the
 crossing step run again after the repair), come first in the next run.
 

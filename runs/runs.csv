@@ -53,4 +53,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 030,tc_tag,ECO with twins within 30 ps (120 twins; 2148 nets); cut off in the detailed route's third pass at 2259 violations,,,,,2259,,,030-top-corner-clock-root-tag-twins.rst
 031,tc_bank,rebuild on a new machine: layout (4 threads) and ECO (6 threads); whole signoff (PASS; every figure as in runs 027 and 029),0.47,0,8.85,0,0,7829.9,17843,031-rebuild-late-leaves.rst
 031,tc_tag,rebuild on a new machine to GDS (8 threads; the figures of runs 025 and 029),-25.42,-732.46,,0,0,,,031-rebuild-late-leaves.rst
-031,mardan_tc,late leaves' branch; global route (10 iterations) and repair on the bank's routed views and the tag's early views (hold not repaired),-54.78,-371.40,-303.15,823,,,,031-rebuild-late-leaves.rst
+031,mardan_tc,late leaves' branch; global route (10 iterations) and repair on the bank's routed views and the tag's early views (hold not repaired); detailed route stopped by the out-of-memory killer in its first pass at 7932 violations,-54.78,-371.40,-303.15,823,,,,031-rebuild-late-leaves.rst

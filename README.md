@@ -39,8 +39,9 @@ d463ab7: the bank's whole run gave SIGNOFF PASS with every figure of run 027,
 the tag's layout repeated run 025 (setup -25.42 ps before its ECO), and the
 top, with the register tree's late leaves on a branch of their own (commit
 8f89316), reached its global route (setup -54.78 ps after repair, 823
-overflowed resources, hold not repaired); its detailed route and the tag's
-ECO were cut off when the session ended. Every level has a routed GDS and a whole `signoff`
+overflowed resources, hold not repaired); its detailed route was stopped
+by the kernel's out-of-memory killer beside a CI rehearsal, and the tag's ECO
+was not started. Every level has a routed GDS and a whole `signoff`
 run, and each miss is a row of `signoff/pending`. Figures name the run and
 commit that made them. Figures of the top rest on partition views, and every
 figure that touches an SRAM rests on typical-only macro views, so both are
