@@ -76,6 +76,11 @@ if {![info exists ::env(TOP_GRT_REPAIR)] || $::env(TOP_GRT_REPAIR)} {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
   global_route -start_incremental
+  # the repairs' buffers beside the tag, and their nets across it, get the treatment that
+  # grt_pre.tcl gave the others: a long-wire buffer 49 um east of the tag drove a bank's pin west
+  # of it, and that net alone held 223 of the congested edges over the tag (run 031)
+  corridor_buffers
+  tag_crossings signal
   detailed_placement
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt

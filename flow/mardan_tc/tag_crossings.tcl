@@ -1,18 +1,25 @@
 # Nets whose pins lie on both sides of the tag and within its height have no horizontal layer
-# over it, yet the global router left two of them straight across the tag on M8, which it holds
-# at no capacity (446 overflowed resources, run 029): the register tree's root net, whose root
-# buffer the tree put in the channel east of the tag and one of whose two loads in the channel
-# west of it, and a dispatch row that the tag drives from its east edge to the banks on both
-# sides. The Steiner points of such nets fall inside the tag, where the router cannot move
-# them. Here
-# - a clock net's buffer driver moves to the corridor below the tag, midway between its loads,
-#   so that both branches run through the corridor;
-# - a net driven by a partition's pin beside the tag gets a buffer in the nearer corridor, at
-#   the tag's far corner, which takes the loads on the far side.
+# over it, yet the global router left such nets straight across the tag on M8, which it holds at
+# no capacity (446 overflowed resources, run 029; 446 again in run 031): the router searches a
+# net's own bounding box, widened a little, and the detour through a corridor above or below
+# the tag leaves that box, while the Steiner points of a net with three pins or more fall inside
+# the tag, where the router cannot move them. Here
+# - a clock net whose buffer driver lies beside the tag moves its driver to the corridor below
+#   the tag, midway between its loads;
+# - a clock net whose driver lies in a corridor (as after that move) and whose loads lie beside
+#   the tag on both sides within its height moves those loads, the tree's buffers, to the
+#   corridor's corners: the Steiner trunk that joined them over the tag in run 031 then runs
+#   along the corridor, and each branch goes up the channel on its own side;
+# - a signal net whose driver lies beside the tag within its height gets a buffer at the far
+#   corner of the nearer corridor, which takes the loads across the tag;
+# - a signal net whose driver lies in a corridor gets a buffer at each of that corridor's
+#   corners, for the loads on each side, where loads lie beside the tag on both sides.
 # kinds names what is handled: "clock" after the tree is built (clock_gate_balance.tcl, with
-# placement parasitics estimated, so that the rebalancing below can time the tree), "signal" before
-# the global route (grt_pre.tcl). Timed there, the clock move left the resizer's parasitics
-# inconsistent for the repair after the global route (EST-0104, run 030).
+# placement parasitics estimated, so that the rebalancing below can time the tree), "signal"
+# before the global route (grt_pre.tcl) and again after the repair at the global route
+# (global_route.tcl), whose long-wire buffers made a new crossing net in run 031. Timed there,
+# the clock move left the resizer's parasitics inconsistent for the repair after the global
+# route (EST-0104, run 030).
 proc tag_crossings {{kinds {clock signal}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -33,97 +40,164 @@ proc tag_crossings {{kinds {clock signal}}} {
   set reach [expr {round(12.0 * $dbu)}]
   set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
   set moved 0
+  set corners 0
   set added 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [llength [$net getBTerms]] > 0} {
       continue
     }
-    set driver ""
-    set west {}
-    set east {}
-    set inside 1
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] ok x y
-      if {!$ok} {
-        set box [$iterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
-      if {$y <= $y0 || $y >= $y1} {
-        set inside 0
-      }
-      if {[$iterm isOutputSignal]} {
-        set driver [list $iterm $x $y]
-      } elseif {$x < $x0} {
-        lappend west [list $iterm $x $y]
-      } elseif {$x > $x1} {
-        lappend east [list $iterm $x $y]
-      }
+    set type [$net getSigType]
+    if {[lsearch $kinds [string tolower $type]] < 0} {
+      continue
     }
+    lassign [tag_crossings_pins $net $x0 $x1 $y0 $y1] driver west east inside
     if {$driver eq ""} {
       continue
     }
     lassign $driver iterm dx dy
     set inst [$iterm getInst]
-    set type [$net getSigType]
-    # a driver beside the tag (a partition's pin may lie on the tag's own edge) and within its
-    # height, and the loads across the tag from it
-    if {$dy <= $y0 || $dy >= $y1 || $dx < $x0 - $reach || $dx > $x1 + $reach} {
-      continue
-    }
+    set in_height [expr {$dy > $y0 && $dy < $y1}]
+    set west_high [tag_crossings_in_height $west $y0 $y1]
+    set east_high [tag_crossings_in_height $east $y0 $y1]
     if {2 * $dx > $x0 + $x1} {
       set far $west
+      set far_high $west_high
     } else {
       set far $east
+      set far_high $east_high
     }
-    if {[llength $far] == 0} {
-      continue
-    }
-    # a clock net moves only where every pin lies within the tag's height
-    if {$type eq "CLOCK" && !$inside} {
-      continue
-    }
-    if {[lsearch $kinds [string tolower $type]] < 0} {
-      continue
-    }
+
     if {$type eq "CLOCK"} {
-      if {[$inst isFixed] || ![string match BUF* [[$inst getMaster] getName]]} {
-        continue
+      set before ""
+      # a driver beside the tag (within reach of its edge) and within its height, with every pin
+      # within that height
+      if {$in_height && $dx >= $x0 - $reach && $dx <= $x1 + $reach && [llength $far] > 0 && $inside \
+          && ![$inst isFixed] && [string match BUF* [[$inst getMaster] getName]]} {
+        set sum 0
+        set count 0
+        foreach load [concat $west $east] {
+          incr sum [lindex $load 1]
+          incr count
+        }
+        set box [$inst getBBox]
+        set x [expr {$sum / $count - [$box getDX] / 2}]
+        set before [tag_crossings_load_arrival $net]
+        $inst setLocation $x [expr {$y0 - 2 * $row - [$box getDY]}]
+        incr moved
+        puts "tag_crossings: clock driver [$inst getName] to the corridor below the tag"
+        lassign [tag_crossings_pins $net $x0 $x1 $y0 $y1] driver west east inside
+        lassign $driver iterm dx dy
+        set in_height 0
+        set west_high [tag_crossings_in_height $west $y0 $y1]
+        set east_high [tag_crossings_in_height $east $y0 $y1]
       }
-      set sum 0
-      set count 0
-      foreach load [concat $west $east] {
-        incr sum [lindex $load 1]
-        incr count
+      # a driver in a corridor, within the tag's width, and loads beside the tag on both sides
+      # within its height: the loads that are the tree's buffers go to the corridor's corners
+      if {!$in_height && $dx >= $x0 && $dx <= $x1 && [llength $west_high] > 0 && [llength $east_high] > 0} {
+        set below [expr {$dy <= $y0}]
+        foreach side {west east} {
+          foreach load [set ${side}_high] {
+            set load_inst [[lindex $load 0] getInst]
+            set name [[$load_inst getMaster] getName]
+            if {[$load_inst isFixed] || ![string match BUF* $name]} {
+              puts "tag_crossings: clock load [$load_inst getName] ($name) beside the tag stays"
+              continue
+            }
+            set box [$load_inst getBBox]
+            set x [expr {$side eq "west" ? $x0 + $row : $x1 - $row - [$box getDX]}]
+            set y [expr {$below ? $y0 - 2 * $row - [$box getDY] : $y1 + 2 * $row}]
+            $load_inst setLocation $x $y
+            incr corners
+            puts "tag_crossings: clock load [$load_inst getName] of [$net getName] to the corridor's $side corner"
+          }
+        }
       }
-      set box [$inst getBBox]
-      set x [expr {$sum / $count - [$box getDX] / 2}]
-      set before [tag_crossings_load_arrival $net]
-      $inst setLocation $x [expr {$y0 - 2 * $row - [$box getDY]}]
-      incr moved
-      puts "tag_crossings: clock driver [$inst getName] to the corridor below the tag"
-      tag_crossings_rebalance $inst $net $before
-    } elseif {$type eq "SIGNAL" && [[$inst getMaster] isBlock]} {
-      set below [expr {$dy - $y0 < $y1 - $dy}]
-      set y [expr {$below ? $y0 - 2 * $row - [$master getHeight] : $y1 + 2 * $row}]
-      set x [expr {2 * $dx > $x0 + $x1 ? $x0 + $row : $x1 - $row - [$master getWidth]}]
-      set name [regsub -all {[^A-Za-z0-9_]} [$net getName] _]
-      set buffer [odb::dbInst_create $block $master "tag_crossing_$name"]
-      set out [odb::dbNet_create $block "tag_crossing_${name}_net"]
-      foreach load $far {
-        set load_iterm [lindex $load 0]
-        $load_iterm disconnect
-        $load_iterm connect $out
+      if {$before ne ""} {
+        tag_crossings_rebalance $inst $net $before
       }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $out
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      incr added
-      puts "tag_crossings: [$net getName] takes [$buffer getName] for [llength $far] loads across the tag"
+    } elseif {$type eq "SIGNAL"} {
+      if {$in_height && [llength $far_high] > 0} {
+        # a driver beside the tag: one buffer at the far corner of the nearer corridor
+        set below [expr {$dy - $y0 < $y1 - $dy}]
+        set side [expr {2 * $dx > $x0 + $x1 ? "west" : "east"}]
+        tag_crossings_buffer $net $far $side $below $master $x0 $x1 $y0 $y1 $row
+        incr added
+      } elseif {!$in_height && $dx >= $x0 - $reach && $dx <= $x1 + $reach && [llength $west_high] > 0 \
+          && [llength $east_high] > 0} {
+        # a driver in a corridor: a buffer at each of the corridor's corners
+        set below [expr {$dy <= $y0}]
+        tag_crossings_buffer $net $west west $below $master $x0 $x1 $y0 $y1 $row
+        tag_crossings_buffer $net $east east $below $master $x0 $x1 $y0 $y1 $row
+        incr added 2
+      }
     }
   }
-  puts "tag_crossings: $moved clock drivers moved, $added buffers added"
+  puts "tag_crossings: $moved clock drivers moved, $corners clock loads moved to corners, $added buffers added"
+}
+
+# The driver (iterm, x, y) of a net, its loads west and east of the tag (each iterm, x, y), and
+# whether every pin lies within the tag's height.
+proc tag_crossings_pins {net x0 x1 y0 y1} {
+  set driver ""
+  set west {}
+  set east {}
+  set inside 1
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {$y <= $y0 || $y >= $y1} {
+      set inside 0
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver [list $iterm $x $y]
+    } elseif {$x < $x0} {
+      lappend west [list $iterm $x $y]
+    } elseif {$x > $x1} {
+      lappend east [list $iterm $x $y]
+    }
+  }
+  return [list $driver $west $east $inside]
+}
+
+proc tag_crossings_in_height {pins y0 y1} {
+  set high {}
+  foreach pin $pins {
+    set y [lindex $pin 2]
+    if {$y > $y0 && $y < $y1} {
+      lappend high $pin
+    }
+  }
+  return $high
+}
+
+# A buffer at the corridor's corner on the given side (below or above the tag) takes the loads.
+proc tag_crossings_buffer {net loads side below master x0 x1 y0 y1 row} {
+  set block [ord::get_db_block]
+  set y [expr {$below ? $y0 - 2 * $row - [$master getHeight] : $y1 + 2 * $row}]
+  set x [expr {$side eq "west" ? $x0 + $row : $x1 - $row - [$master getWidth]}]
+  set base "tag_crossing_[regsub -all {[^A-Za-z0-9_]} [$net getName] _]"
+  set name $base
+  set count 0
+  while {[$block findInst $name] ne "NULL" || [$block findNet "${name}_net"] ne "NULL"} {
+    incr count
+    set name "${base}_$count"
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  set out [odb::dbNet_create $block "${name}_net"]
+  foreach load $loads {
+    set load_iterm [lindex $load 0]
+    $load_iterm disconnect
+    $load_iterm connect $out
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "tag_crossings: [$net getName] takes [$buffer getName] at the $side corner for [llength $loads] loads across the tag"
 }
 
 # Mean slow-corner clock arrival at a clock net's loads, on placement parasitics.
