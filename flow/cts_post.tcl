@@ -92,6 +92,12 @@ foreach iterm $::macro_clock_pins {
     [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
+# scan chains in the order of the tree's leaves (scan_reorder.tcl)
+if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER)} {
+  source $::env(PROJECT_FLOW)/scan_reorder.tcl
+  scan_reorder
+}
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)

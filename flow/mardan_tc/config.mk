@@ -44,7 +44,11 @@ export SKIP_REPORT_METRICS = 1
 # (run 026), and clock_gate_balance.tcl delays each gate by whole buffers until its registers
 # are less than one buffer's delay ahead of the ungated mean (at most 37 ps after the tree, run 027). Hold is not repaired after the tree: with both corners loaded, the flow reads
 # axi_clk's latency with mixed corners (-349 ps between axi_clk and core_clk registers, where
-# sign-off read +26 ps), and hold is repaired after the global route instead.
+# sign-off read +26 ps); the top's flow does not yet repair hold at all (signoff/pending).
+# Shift paths between flops on different leaf nets missed hold at the fast corner after the tree
+# (about 1,640 of them in a trial on run 031's early views): the chains are ordered by leaf after the
+# tree (scan_reorder.tcl)
+export SCAN_REORDER = 1
 export CTS_BALANCE_TCL = $(PROJECT_FLOW)/mardan_tc/clock_gate_balance.tcl
 export CTS_REPAIR_HOLD = 0
 
