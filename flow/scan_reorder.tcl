@@ -16,13 +16,16 @@
 # On the tag's tree of run 031 (trial, not part of the tag's flow), 4,912 of its 6,203 links
 # joined two leaf nets before and 1,011 after, for 43% more chain wire (19,091 to 27,232 um of
 # distance between the linked flops), and the project's shift simulation flushed all four chains.
+# On the top's global route of run 032 (trial at the fast corner alone, placement parasitics), its
+# four own chains went from 6,057 of 7,722 links between leaf nets to 779, and the hold misses
+# at SI pins from 2,501 to 186; the partitions' chains pass through the top untouched.
 
 proc scan_reorder_trace_next {net} {
   # the flop whose SI this net reaches, directly or through buffers that drive nothing else,
   # and those buffers
   set buffers {}
   set seen 0
-  while {$seen < 32} {
+  while {$seen < 64} {
     incr seen
     set next ""
     foreach iterm [$net getITerms] {
@@ -42,7 +45,7 @@ proc scan_reorder_trace_next {net} {
       set inst [$iterm getInst]
       if {[string match BUF* [[$inst getMaster] getName]]} {
         set out [[$inst findITerm Y] getNet]
-        if {$out ne "NULL" && [scan_reorder_reaches_si $out 8]} {
+        if {$out ne "NULL" && [scan_reorder_reaches_si $out 64]} {
           set next $inst
           break
         }
@@ -84,7 +87,7 @@ proc scan_reorder_reaches_si {net depth} {
 proc scan_reorder_tail_load {port} {
   set net [$port getNet]
   set seen 0
-  while {$net ne "NULL" && $seen < 32} {
+  while {$net ne "NULL" && $seen < 64} {
     incr seen
     set driver ""
     foreach iterm [$net getITerms] {
@@ -105,6 +108,29 @@ proc scan_reorder_tail_load {port} {
     set net $upper
   }
   return ""
+}
+
+# 1 where the net reaches a hardened block's pin, directly or through buffers
+proc scan_reorder_reaches_block {net depth} {
+  if {$depth <= 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return 1
+    }
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL" && [scan_reorder_reaches_block $out [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 proc scan_reorder_loads {net} {
@@ -139,6 +165,7 @@ proc scan_reorder {} {
   set total_cross 0
   set total_cross_before 0
   set removed 0
+  set own 0
   for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
     set in_port [$block findBTerm "scan_in\[$chain\]"]
     set out_port [$block findBTerm "scan_out\[$chain\]"]
@@ -146,9 +173,15 @@ proc scan_reorder {} {
     set flops {}
     set link_buffers {}
     lassign [scan_reorder_trace_next [$in_port getNet]] si head_buffers
+    if {$si eq "" && [scan_reorder_reaches_block [$in_port getNet] 64]} {
+      # a partition's chain, which the partition orders in its own flow
+      puts "scan_reorder: scan_in\[$chain\] goes to a partition"
+      continue
+    }
     if {$si eq ""} {
       error "scan_reorder: scan_in\[$chain\] reaches no scan flop"
     }
+    incr own
     set head_net [$si getNet]
     set seen [dict create]
     while {$si ne ""} {
@@ -273,8 +306,8 @@ proc scan_reorder {} {
     puts [format "scan_reorder: chain %d, %d flops on %d leaf nets; links between leaf nets %d before, %d after" \
       $chain [llength $order] [dict size $leaves] $before $after]
   }
-  if {$chain == 0} {
-    error "scan_reorder: no scan_in\[0\] port"
+  if {$own == 0} {
+    error "scan_reorder: no chain of this level's own"
   }
-  puts "scan_reorder: $chain chains, $total_links links, $total_cross_before -> $total_cross between leaf nets, $removed link buffers taken out"
+  puts "scan_reorder: $own chains, $total_links links, $total_cross_before -> $total_cross between leaf nets, $removed link buffers taken out"
 }
