@@ -39,7 +39,11 @@ module tc_tag_table
   logic [2:0]               miss_credits;
   logic [5:0]               free_id;
   logic [5:0]               held_id;
+  logic [TABLE_ENTRIES-1:0] held_below;
+  logic [TABLE_ENTRIES-1:0] held_first;
   logic [28:0]              held_line;
+  logic [2:0]               held_way;
+  logic                     held_unit;
   logic                     start;
   logic                     allocate;
   logic                     unit;
@@ -125,7 +129,7 @@ module tc_tag_table
         end
         if (done_valid && (done_id == 6'(e)) && entry_live[e]) begin
           entry_held[e] <= 1'b1;
-        end else if (start && (held_id == 6'(e))) begin
+        end else if (start && held_first[e]) begin
           entry_held[e] <= 1'b0;
         end
       end
@@ -176,13 +180,35 @@ module tc_tag_table
     .gated_clk   (update_clk)
   );
 
-  assign held_line = entry_line[held_id];
+  // The held entry's line, way and unit are selected by a one-hot mask of the lowest held entry,
+  // so that each entry's select drives only its own 33 bits. Indexed by the encoded held_id, the
+  // six select bits each reached every entry, and sign-off's setup misses in this partition ran
+  // from entry_held through their buffer trees (58 and 43 loads) to rmw_tag (runs 029 to 032).
+  // held_below[e]: an entry below e is held, each an OR of its own mask, which synthesis builds
+  // as a shallow tree rather than a chain through 48 entries
+  generate
+    for (g = 0; g < TABLE_ENTRIES; g++) begin : g_held_below
+      assign held_below[g] = |(entry_held & TABLE_ENTRIES'((64'(1) << g) - 64'(1)));
+    end
+  endgenerate
+  assign held_first = entry_held & ~held_below;
+
+  always_comb begin
+    held_line = '0;
+    held_way = '0;
+    held_unit = 1'b0;
+    for (int e = 0; e < TABLE_ENTRIES; e++) begin
+      held_line = held_line | ({29{held_first[e]}} & entry_line[e]);
+      held_way = held_way | ({3{held_first[e]}} & entry_way[e]);
+      held_unit = held_unit | (held_first[e] & entry_unit[e]);
+    end
+  end
 
   always_ff @(posedge update_clk) begin
     rmw_id <= held_id;
-    rmw_unit <= entry_unit[held_id];
+    rmw_unit <= held_unit;
     rmw_set <= held_line[5:0];
-    rmw_way <= entry_way[held_id];
+    rmw_way <= held_way;
     rmw_tag <= held_line[28:6];
   end
 

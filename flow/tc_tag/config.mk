@@ -43,7 +43,12 @@ export ECO_CLOCK_SLEW_PS = 100
 # sign-off's extraction, so the step takes every such buffer within 30 ps of failing. The
 # scan-enable buffer place10685 (80 loads) left 16 pins at up to 328.5 ps of slew (runs 029 and
 # 030), and a buffer whose loads see over 260 ps gets a twin as well.
-export ECO_CLONE_SLACK = 30
+# Twins within 30 ps (120 twins, 2,148 nets routed again, three hours on eight threads) made
+# it worse: sign-off read -45.1 ps at 102 endpoints and 9 pins at up to 343.8 ps of slew (run
+# 032), on the same path through u_table's select buffers. More twins only moved the miss; the
+# select is now one-hot in the RTL (tc_tag_table.sv), and the ECO is back to twins within 5 ps,
+# the setting of run 029's -26.2 ps.
+export ECO_CLONE_SLACK = 5
 export ECO_CLONE_FANOUT = 24
 export ECO_CLONE_SNAPSHOT = 1
 export ECO_CLONE_SLEW_PS = 260
