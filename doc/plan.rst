@@ -1711,3 +1711,19 @@ synthesis:
 The die stays at 2:1 and keeps its regions: 20.30 um strips, corridors of
 16.74 and 17.28 um above and below the tag, the 27.27 um south margin and the
 34.02 um north strip (``flow/floorplan/mardan_tc.py``, run 025).
+
+RTL change after freeze: the miss table's held-entry select
+------------------------------------------------------------
+
+Reason: sign-off's setup misses of the tag partition in runs 029 to 032
+(-26.2, -32.0 and -45.1 ps after each ECO), all on paths from ``entry_held``
+through the encoded ``held_id`` and its buffer trees (43 and 58 loads) to
+``rmw_tag``. The six bits of ``held_id`` selected the held entry's line, way
+and owner from all 48 entries, so each bit drove about 1,600 mux inputs, and
+giving the trees' buffers twins only moved the miss. ``tc_tag_table.sv`` now
+selects with a one-hot mask of the lowest held entry (an OR of the entries
+below each entry, then an AND-OR over the entries), so each entry's select
+drives only its own 33 bits; ``held_id`` still gives ``rmw_id``. The function
+is the same: the tag's bench gives the same figures, and the clear of the held
+bit uses the same entry, since ``start`` implies a held entry. Its effect on
+the layout is not yet measured.

@@ -54,3 +54,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 031,tc_bank,rebuild on a new machine: layout (4 threads) and ECO (6 threads); whole signoff (PASS; every figure as in runs 027 and 029),0.47,0,8.85,0,0,7829.9,17843,031-rebuild-late-leaves.rst
 031,tc_tag,rebuild on a new machine to GDS (8 threads; the figures of runs 025 and 029),-25.42,-732.46,,0,0,,,031-rebuild-late-leaves.rst
 031,mardan_tc,late leaves' branch; global route (10 iterations) and repair on the bank's routed views and the tag's early views (hold not repaired); detailed route stopped by the out-of-memory killer in its first pass at 7932 violations,-54.78,-371.40,-303.15,823,,,,031-rebuild-late-leaves.rst
+032,tc_tag,ECO with twins within 30 ps (120 twins; 2148 nets; detailed route clean after its sixth pass); whole signoff (OPEN: setup and slew),-45.13,-1338.0,3.56,,0,,,032-tag-crossings-scan-order-held-select.rst
+032,mardan_tc,nets across the tag routed round it; global route (10 iterations) and repair (hold not repaired); detailed route of ten passes; whole signoff on the tag's views of run 032,-105.16,-123.74,-310.44,369,119,,,032-tag-crossings-scan-order-held-select.rst

@@ -1,0 +1,163 @@
+Nets round the tag, chains by clock leaf, and the tag's held-entry select
+========================================================================
+
+The build of run 031 was still on this machine. This run made the top again
+from its synthesis (the tag's views had changed since its last synthesis) with
+the crossing step of commit 5a87d81, routed it in detail to the end, ran the
+tag's ECO with twins within 30 ps (the setting committed at 9941ea0), and ran
+a whole ``signoff`` at the tag and the top. Times are wall-clock, with the
+tag's ECO (eight threads) and the top (six) side by side.
+
+Nets across the tag
+-------------------
+
+Run 031's global route left 446 congested edges over the tag, 223 on each of
+two nets: the register tree's root net, whose driver sat in the corridor below
+the tag but whose two loads, beside the tag, were joined by a Steiner trunk
+over it, and ``net2131``, a long-wire buffer's net that the repair after the
+route made 49 um east of the tag to a bank pin west of it. The global router
+searches a net's own box, widened a little, and the detour through a corridor
+leaves that box. ``tag_crossings.tcl`` (commit 5a87d81) now
+
+- moves the loads of such a clock net (the tree's buffers) to the corridor's
+  corners, so that the root net runs along the corridor and each branch up the
+  channel on its own side (four buffers: the register tree's and the partition
+  tree's first level);
+- gives any signal net whose driver lies beside the tag, within its height, a
+  buffer at the far corner of the nearer corridor, whatever drives it (before
+  only a partition's pin), and a net driven from a corridor a buffer at each
+  corner;
+- runs again, with ``corridor_buffers``, after the repair at the global route
+  (``global_route.tcl``).
+
+On the top's global route (ten iterations) the overflow before repair fell
+from 823 to 369 resources (332 of them on M6, in the square beside the
+keep-out and on bank 2's bundle), and no net across the tag is in the
+congestion report: after the repair's incremental routes 89 congested edges
+were left, none over the tag. The step added 21 buffers before the route and
+none after the repair.
+
+The top, routed
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Stage (commit 5a87d81, six threads)
+     - Figure
+   * - synthesis to placement
+     - 14:15 to 14:29
+   * - clock tree
+     - 16 min; the root moved to the corridor and three delay buffers taken
+       out (-3.5 ps left), the late leaves' branches (12 buffers)
+   * - global route and repair
+     - 32 min; setup -272.0 ps (TNS -8.2 ns, 326 slew violations) before the
+       repair, -105.16 ps (TNS -123.7 ps, 6 slew violations) after it, flow,
+       both corners; hold not repaired (-310.4 ps, both corners loaded)
+   * - detailed route, ten passes
+     - 2 h 19 min, 18.6 GB peak; 21,054 violations after the first pass, 207
+       after the seventh and 119 after the tenth: 96 of them within 40 um of
+       bank 1's east edge (x 480 to 520 um, y 120 to 200 um), shorts between
+       ``rq1_data`` wires and the bank's obstruction at its pins; 109 shorts,
+       6 end-of-line keep-outs, 3 spacings, 1 cut spacing
+   * - fill, final report, GDS
+     - 17:40 to 17:55
+
+The worst setup path of the global route, ``u_bank0/rq1_pop``, is the one of
+runs 029 to 031. The routed top's picture is ``doc/img/mardan_tc.png``.
+
+Sign-off of the routed top
+--------------------------
+
+A whole run (``-j 8``) read the routed top on the tag's views of this run's
+ECO and the bank's of run 031. Beside the CI rehearsal it was stopped by the
+kernel's out-of-memory killer (exit 137) once 14 of its
+checks had ended:
+
+- passed: lock, size, placement, design, structure, grid, equivalence, bench,
+  parasitics, corners, crossings and coverage;
+- slack: setup -131.6 ps at 913 of 16,777 endpoints at func SS (TNS
+  -39.4 ns), worst ``u_bank1/rq0_data[2]`` into ``u_ret_xbar0/tex_data[258]``;
+  hold -146.2 ps at SS (3,782 endpoints), -130.4 ps at TT and -122.8 ps at FF
+  (5,489), worst ``u_edge1/skid_data[96]`` into the SI pin of
+  ``u_edge1/main_data[95]``, the same in shift;
+- electrical: 476 pins over the 320 ps slew limit at SS (worst 516.1 ps at
+  ``load_slew5384/A``), 97 at TT and 46 at FF.
+
+Clocks, IR, routing, DRC, LVS, power, mutants and the gate-level simulation
+were not reached. A second whole run was started alone (``-j 6``).
+
+Own checks on this routed set: ``make check-layout`` passes at every level
+(utilization 56.5% bank, 56.4% tag, 66.6% top core; SLVT 3.0%, 2.6% and 5.4%
+of cells; no cell and no signal net in the keep-out, which run 026's top
+broke). ``make flat-timing`` was started on this set.
+
+Scan chains by clock leaf
+-------------------------
+
+Chains were stitched by location before the tree existed, so neighbours on a
+chain often hang on different leaf nets. ``flow/scan_reorder.tcl`` (commits
+d8b3843 and ae802e8) orders each chain again after the tree: the leaf nets in
+a serpentine over their centroids, and each leaf's flops in a serpentine over
+their places; a chain keeps its flops, its length and its ends, and buffers
+left without loads on the old links go. The top sets ``SCAN_REORDER = 1``; the
+partitions, which meet hold, do not. It has not yet been part of a top run.
+
+- On the tag's clock-tree database (trial): links between leaf nets 4,912 of
+  6,203 before, 1,011 after; 43% more chain wire (19,091 to 27,232 um of
+  distance between linked flops); the project's shift simulation flushed all
+  four chains of the reordered database.
+- On the top's global route of this run (trial, the fast corner alone,
+  placement parasitics): hold misses 6,953 endpoints (worst -174.4 ps): 2,501
+  at SI pins, 2,193 from the L2 inputs, 620 from other ports and 1,639 between
+  registers. With the top's four own chains reordered (6,057 of 7,722 links
+  between leaf nets before, 779 after; 95 link buffers taken out), 4,606
+  endpoints (worst -163.4 ps): 186 at SI pins, the others as before. The
+  partitions' twenty chains pass through the top and were left alone.
+
+What remains of hold at the top is the L2 inputs into the fill buffer's
+gated entries (against a minimum input delay of 0 at the mean clock
+arrival), the other ports and the register paths; a hold repair at the fast
+corner alone is the next step.
+
+The tag's ECO with twins within 30 ps
+-------------------------------------
+
+``make eco-tc_tag`` (eight threads, three hours, most of it the detailed
+route of 2,148 changed nets: 10,959 violations after the first pass, 2,259,
+2,065, then 24, 10 and none) gave 120 twins; the flow's final report read
+-45.13 ps (TNS -1,344 ps). The whole ``signoff`` run (``-j 8``,
+``--record``, 31 min) read:
+
+- SIGNOFF OPEN, 25 checks passed; setup -45.1 ps at 102 endpoints (TNS
+  -1.338 ns) at func SS, worst ``u_table/entry_held[14]`` to
+  ``u_table/rmw_tag[9]`` through ``u_table/place8260`` (28 loads, 140.7 ps of
+  slew, 52.6 ps of wire to ``u_table/place8249``, 43 loads); slew 9 pins
+  over 320 ps, worst ``u_state/place7147/A`` at 343.8 ps; hold +3.6 ps,
+  IR 0.674% (within its 1%), clock port skew 38.3 ps, power 40.64 mW;
+  routing, DRC, LVS, bench, mutants and the rest passed. ``runs/signoff.csv`` holds these figures.
+
+This is worse than the twins within 5 ps of run 029 (-26.2 ps) and run 030
+(-32.0 ps): each step of twins moved the miss to another buffer of the same
+select. Its views were written to ``build/views/tc_tag`` and the top's
+sign-off above reads them.
+
+The held-entry select, an RTL change after freeze
+-------------------------------------------------
+
+Every miss of the tag since run 029 runs from ``entry_held`` through the
+encoded ``held_id``, whose six bits selected the held entry's line, way and
+owner from all 48 entries through buffer trees of 28 to 58 loads. Commit
+5b4b201 selects with a one-hot mask of the lowest held entry, so that each
+entry's select drives its own 33 bits (``doc/plan.rst``, RTL change after
+freeze). The tag's ``signoff --only lock,design,bench`` passes with every
+bench figure unchanged. The tag has not yet been laid out with it; the ECO is
+back to twins within 5 ps.
+
+Not run
+-------
+
+The tag's layout with the new select, a top with the reordered chains, hold
+repair at the top, flat timing, the IR split and the layout check on this
+set.

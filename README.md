@@ -11,41 +11,32 @@ the tag partition `tc_tag` (placed once) and the bank partition `tc_bank`
 
 ![Placed top level](doc/img/mardan_tc.png)
 
-The picture shows the routed top of run 026: banks 0 and 2 on the west, banks
-1 and 3 on the east, the tag partition in the middle with the corridors above
-and below it, the unit crossbars in the west and east strips and the south
-margin, the fill buffer in the north strip, and the south-east keep-out. The
-tag's placement of run 025 is in `doc/img/tc_tag.png`; the bank's picture
+The picture shows the routed top of run 032 (the power grid's M7 to M9 straps
+over everything): banks 0 and 2 on the west, banks 1 and 3 on the east, the
+tag partition in the middle with the corridors above and below it, the
+strips and the south margin, and the south-east keep-out. The tag's placement
+of run 025 is in `doc/img/tc_tag.png`; the bank's picture
 (`doc/img/tc_bank.png`) is of its routed layout of run 027 (the ECO).
 
 ## Status
 
 The design is **not signed off**. The bank partition is: its whole `signoff`
-run on the ECO of run 027 (commit f8f742b and the commit that records run 027)
-ends with SIGNOFF PASS in every mode and corner, and run 029 repeated it figure
-for figure on a new machine from commit 8242ac7. The tag partition and the
-top are not. The tag's figures come from its ECO and whole run of run 029
-(commit 583afe3 and the commits that record run 029), and its views were
-written from that ECO. The top's sign-off figures still rest on run 026's
-layout and run 025's views; its global-route figures of run 029 rest on early
-views of the partitions (their clock-tree databases) and on their final views
-of run 029 (commit cdfaeb9). Run 030 routed that global route in detail (three
-passes, 2,156 router violations) and read it with `signoff run --only` (no
-verdict): setup -131.7 ps, hold -177.5 ps, port skew 97.7 ps, IR 6.55%; the
-tag's ECO with 40 twins read setup -32.0 ps in a whole run (commit 9941ea0
-and its parent); the runs of the settings committed at 9941ea0 were cut off
-with the machine. Run 031 rebuilt every level on a new machine from commit
-d463ab7: the bank's whole run gave SIGNOFF PASS with every figure of run 027,
-the tag's layout repeated run 025 (setup -25.42 ps before its ECO), and the
-top, with the register tree's late leaves on a branch of their own (commit
-8f89316), reached its global route (setup -54.78 ps after repair, 823
-overflowed resources, hold not repaired); its detailed route was stopped
-by the kernel's out-of-memory killer beside a CI rehearsal, and the tag's ECO
-was not started. Every level has a routed GDS and a whole `signoff`
-run, and each miss is a row of `signoff/pending`. Figures name the run and
-commit that made them. Figures of the top rest on partition views, and every
-figure that touches an SRAM rests on typical-only macro views, so both are
-estimates.
+run on its ECO ends with SIGNOFF PASS in every mode and corner (run 027,
+commit f8f742b; repeated figure for figure in runs 029 and 031). The tag
+partition and the top are not. Their figures come from run 032 (commits
+5a87d81 to 5b4b201 and the commit that records run 032): the tag's ECO and its
+whole run (setup -45.1 ps and nine slew pins left), and the top made again
+from synthesis with the nets across the tag routed round it, routed in detail
+to the end (119 router violations). Its whole `signoff` run, on the tag's
+views of that ECO and the bank's of run 031, was stopped by the kernel's
+out-of-memory killer beside a CI rehearsal after 14 of its checks (setup,
+hold and slew among them); a second whole run was started alone. Two changes of run 032 are
+not yet in any layout: the tag's one-hot held-entry select (an RTL change
+after freeze, commit 5b4b201) and the top's scan chains ordered by clock leaf
+(commit ae802e8). Every level has a routed GDS and a whole `signoff` run, and
+each miss is a row of `signoff/pending`. Figures name the run and commit that
+made them. Figures of the top rest on partition views, and every figure that
+touches an SRAM rests on typical-only macro views, so both are estimates.
 
 Closed:
 - specification, interface, review table and integration notes (`doc/`)
@@ -73,67 +64,49 @@ Closed:
   gave SIGNOFF PASS again with every figure the same (27 checks passed, the
   record check not applicable, run 029), and once more in run 031
 - a whole `signoff` run at every level on routed GDS: the bank's of run 027
-  (SIGNOFF PASS, again in run 029), the tag's of run 029 on its ECO (setup and slew
-  left), and the top's of run 027 on the routed layout of run 026
+  (SIGNOFF PASS, again in runs 029 and 031), the tag's of run 032 and the
+  top's of run 027 (their misses in `signoff/pending`); the top's whole run
+  on run 032's layout was cut off after 14 checks
+- nets across the tag routed round it at every stage (`tag_crossings.tcl`):
+  the top's global route of run 032 has no congested edge over the tag
+  (446 in run 031), and its detailed route ends after ten passes
 - own checks, each seen to fail on a bad input: the scan shift simulation
   through every chain, the four-state simulation after each reset, the IR
   split between the levels, flat timing, and the floorplan and scan targets
   on any database; each has run on the routed set (runs 026 and 027)
 - CI passed on a clean clone with an empty HOME in 24.5 minutes at commit
   f8f742b, in 24.2 minutes at commit 7e6e987 (run 027), in 21.8 minutes at
-  commit e26b816 (run 028) and in 11.8 minutes at commit cdfaeb9 (run 029)
+  commit e26b816 (run 028), in 11.8 minutes at commit cdfaeb9 (run 029)
+  and in 31.7 minutes at commit 5b4b201 (run 032, beside a sign-off run)
 
 Open:
-- tag: rebuilt on a new machine, its layout repeats run 025 exactly (setup
-  -25.42 ps, flow final report). Its ECO (`make eco-tc_tag`, run 029) adds the
-  FIFO-macro grid of run 028 (M5 straps every 1.08 um over the two FIFO
-  macros), gives seventeen slow buffers twins (the twin step had never looked
-  at a buffer under a generate block before) and repairs hold. Its whole
-  `signoff` run (run 029, commit 583afe3) passes 25 checks, among them IR
-  (0.67%), hold (+1.8 ps), clock slew (55.9 ps), DRC, LVS, bench and mutants,
-  and writes the tag's rows of `runs/signoff.csv`; it misses setup (-26.2 ps
-  at 30 endpoints, in `u_table`) and slew (16 pins, worst 328.5 ps, on
-  scan-enable loads). Run 028's ECO had -20.4 ps and 20 pins at 334 ps. The
-  ECO's repair before routing sees none of these setup misses, which appear
-  only after the detailed route
-- top: its whole `signoff` run (run 027, on run 026's layout) passes 18
-  checks and misses setup (-998.2 ps), hold (-627 ps), slew, clock port skew
-  (388 ps), IR (21.58%), routing (1,208 router violations), DRC, LVS
-  (37 shorts), levels and record. The IR miss lay mostly on two rows' rails
-  that had no via to the straps; the grid's fix (a 0.54 um partition halo) is
-  committed and checked on a floorplan. The top was rebuilt with it, with
-  clock nets on M5 to M7 and its clock gates balanced after the tree: a global
-  route of ten iterations leaves 2,635 overflowed resources, and the repair on
-  its parasitics took setup from -1,062.6 ps to -625.4 ps and slew violations
-  from 1,412 to 60 (flow, SS; hold not repaired, -637.6 ps). No detailed route
-  of it has been made yet. Congestion sets both the detours and the repair's
-  runtime (run 027). On views of the partitions' clock-tree databases (run
-  029, estimates), a buffer tree for the scan enable, buffers for the nets
-  that cross the tag, bank 2's bundle spread over 96 um of M7 over bank 3 and
-  a tenth of M4 to M6 kept for the detailed router and M7 kept whole took the
-  global route to 359 overflowed resources (all on M6, at most one over on
-  any edge) and setup after repair to -147.8 ps (TNS -3.1 ns, 11 slew
-  violations; hold not repaired, -413 ps). Its detailed route needs more than 18 GB at five
-  threads and was not made beside the tag's ECO; the worst endpoint left is
-  `u_bank0/rq1_pop`, a wire of about 450 um across the die. On the final
-  views of run 029 the same flow (commit cdfaeb9) leaves 1,088 overflowed
-  resources, nearly all in the slot between the keep-out and bank 3, on unit
-  1's return crossbar, and setup
-  after repair -184.7 ps (TNS -0.33 ns, 17 slew violations; hold not
-  repaired, -391.5 ps); no detailed route of it has been made
-- top clock tree and hold (run 031): the top's flow repairs no hold, and a
-  hold repair at the global route (5,638 endpoints) was far too slow to keep.
-  Most misses at the fast corner are input ports into the fill buffer's gated
-  entries and scan connections between registers on different gated trees,
-  which call for chains ordered by clock group after the tree. The register
-  tree's root net and one repair net still cross the tag (446 congested
-  edges of the global route of run 031)
-- the IR split: the top's drop is over its 2% share; the tag's 0.67% (run 029)
-  and the bank's 0.35% (run 027) are within their 1%
-- flat timing on the routed set of run 027 (the bank's ECO, the tag and top
-  of run 026): setup -1,008.9 ps and hold -733.5 ps at func SS, bank 1
-  clocked 560.5 ps after the top's registers
-- the layout check finds one signal net across the keep-out of run 026's top
+- tag: setup misses at func SS in `u_table`, from `entry_held` through the
+  encoded held-entry select to `rmw_tag`: -45.1 ps at 102 endpoints after the
+  ECO with twins within 30 ps (run 032), -26.2 ps after twins within 5 ps (run
+  029); nine pins over the slew limit (worst 343.8 ps). The RTL now selects
+  the held entry one-hot (commit 5b4b201, bench unchanged); the tag has not
+  been laid out with it, and its ECO is back to twins within 5 ps
+- top, from the checks that its whole run of run 032 finished: setup
+  -131.6 ps at 913 of 16,777 endpoints (func SS, worst `u_bank1/rq0_data[2]`
+  into `u_ret_xbar0/tex_data[258]`), hold -146.2 ps at SS and -122.8 ps at FF
+  (5,489 endpoints at FF, worst a scan input in `u_edge1`), 476 pins over the
+  slew limit at SS (worst 516.1 ps); lock, size, placement, design,
+  structure, grid, equivalence, bench, parasitics, corners, crossings and
+  coverage passed. The flow's detailed route left 119 violations, 96 of them
+  at bank 1's east pins. Clock port skew, IR (6.55% in run 030), routing,
+  DRC, LVS, levels and record stand as in `signoff/pending` until the whole
+  run ends
+- top hold: the flow repairs no hold at the top. On run 032's global route
+  (fast corner alone, placement parasitics) 6,953 endpoints miss, 2,501 of
+  them at scan inputs; ordering the chains by clock leaf took those to 186
+  in a trial (now in the flow, not yet in a run). The L2 inputs into the fill
+  buffer's gated entries (2,193), other ports (620) and register paths
+  (1,609) call for a hold repair at the fast corner alone
+- the IR split: the top's drop is over its 2% share; the tag's 0.674% (run
+  032) and the bank's 0.35% (run 027) are within their 1%
+- flat timing and the IR split have not yet reported on the routed set of
+  run 032 (their last figures are of run 027); the layout check passes on it
+  at every level (no signal net across the keep-out, run 032)
 - the late change (ECO) of the tag partition, after RTL freeze
 
 ## Targets and results
@@ -162,7 +135,7 @@ figure that touches an SRAM rests on typical-only macro views.
 | Routed hold, bank (every mode and corner) | 0 ps | +8.85 ps after the ECO | signoff, run 027 |
 | Clock pin slew and port skew, bank | 60 ps / 45.45 ps | 41.2 ps / 29.1 ps | signoff, run 027 |
 | Static IR drop, bank | 1% (its share of 3%) | 0.35% | signoff, run 027 |
-| Power, bank / tag, workload at TT | | 34.95 / 40.61 mW | signoff, runs 027 (029) and 029 |
+| Power, bank / tag, workload at TT | | 34.95 / 40.64 mW | signoff, runs 027 (029, 031) and 032 |
 | Utilization, bank / tag | 54% / 52% | 56.5% routed (run 027) / 56% routed (run 025) | runs 027, 025 |
 | SLVT share, bank | at most 35% of cells | 3.0% (454 of 14,907) | run 027 |
 | Channels between partitions | at most 12 um | 11.8 um planned; corridors 16.74 and 17.28 um | run 025 floorplan |
@@ -171,13 +144,13 @@ figure that touches an SRAM rests on typical-only macro views.
 | Setup after global route, tag (flow, SS) | 0 ps | +0.08 ps, no overflow | run 025 |
 | Routed setup, tag (flow final report, SS) | 0 ps | -25.42 ps, no router violation | run 025 |
 | Setup and hold after the tree, top (flow, slow corner) | 0 ps | 0 ps / -344.9 ps, hold not repaired (the flow mixes corners in axi_clk's latency) | run 027 |
-| Global route overflow, top | 0 | 822 (thirty iterations, run 026); 920 (thirty, clocks on M5 to M7, run 027); 359 (ten, early views, run 029); 1,088 (ten, final views of run 029); 262 (ten, soft blockage in the south margin, run 030); 823 (ten, late leaves, the tag's early views, run 031) | runs 026, 027, 029, 030, 031 |
-| Setup after global route and repair, top (flow, SS) | 0 ps | -625.4 ps after ten iterations (2,635 overflowed resources), from -1,062.6 ps; -24.4 ps after a three-iteration trial (9,276); -147.8 ps (TNS -3.1 ns) on early views (359), from -199.5 ps; -184.7 ps (TNS -0.33 ns) on final views (1,088), from -250.8 ps; -84.24 ps (TNS -0.18 ns, 262) in run 030; -54.78 ps (TNS -0.37 ns, 823), from -120.0 ps, in run 031 | runs 027, 029, 030, 031 |
-| Setup and hold, tag after routing (every mode and corner) | 0 ps | -25.4 ps / -6.7 ps before its ECO (run 025); -20.4 ps / +5.1 ps after the ECO of run 028; -26.2 ps / +1.8 ps after the ECO of run 029 | signoff, runs 027, 028 and 029 |
-| Static IR drop, tag | 1% | 0.68% (VDD), 0.63% (VSS) with the FIFO-macro grid (0.67% in run 029); 1.23% before it | signoff, runs 028 and 029 (run 027 before) |
-| Setup, top after routing (func, SS) | 0 ps | -998.2 ps at 2,937 of 16,777 endpoints, on run 026's layout | signoff, run 027 |
+| Global route overflow, top | 0 | 822 (thirty iterations, run 026); 920 (thirty, clocks on M5 to M7, run 027); 359 (ten, early views, run 029); 1,088 (ten, final views of run 029); 262 (ten, soft blockage in the south margin, run 030); 823 (ten, late leaves, the tag's early views, run 031); 369 (ten, nets round the tag, run 032) | runs 026, 027, 029, 030, 031, 032 |
+| Setup after global route and repair, top (flow, SS) | 0 ps | -625.4 ps after ten iterations (2,635 overflowed resources), from -1,062.6 ps; -24.4 ps after a three-iteration trial (9,276); -147.8 ps (TNS -3.1 ns) on early views (359), from -199.5 ps; -184.7 ps (TNS -0.33 ns) on final views (1,088), from -250.8 ps; -84.24 ps (TNS -0.18 ns, 262) in run 030; -54.78 ps (TNS -0.37 ns, 823), from -120.0 ps, in run 031; -105.16 ps (TNS -0.12 ns, 369), from -272.0 ps, in run 032 | runs 027, 029, 030, 031, 032 |
+| Setup and hold, tag after routing (every mode and corner) | 0 ps | -25.4 ps / -6.7 ps before its ECO (run 025); -20.4 ps / +5.1 ps after the ECO of run 028; -26.2 ps / +1.8 ps after the ECO of run 029; -45.1 ps / +3.6 ps after the ECO of run 032 | signoff, runs 027, 028, 029 and 032 |
+| Static IR drop, tag | 1% | 0.68% (VDD), 0.63% (VSS) with the FIFO-macro grid (0.67% in run 029, 0.674% in run 032); 1.23% before it | signoff, runs 028, 029 and 032 (run 027 before) |
+| Setup, top after routing (func, SS) | 0 ps | -998.2 ps at 2,937 of 16,777 endpoints, on run 026's layout; -131.6 ps at 913 on run 032's | signoff, runs 027 and 032 |
 | Static IR drop, top | 2% (its share of 3%) | 21.58% on VDD, 11.41% on VSS, on run 026's layout | signoff, run 027 |
-| Router violations, top | 0 | 1,208 after four passes (sign-off's count) | signoff, run 027 |
+| Router violations, top | 0 | 1,208 after four passes (sign-off's count, run 027); 119 after ten passes (the flow's count, run 032) | signoff run 027, flow run 032 |
 
 ## Tools
 
