@@ -91,7 +91,36 @@ were not reached. A second whole run was started alone (``-j 6``).
 Own checks on this routed set: ``make check-layout`` passes at every level
 (utilization 56.5% bank, 56.4% tag, 66.6% top core; SLVT 3.0%, 2.6% and 5.4%
 of cells; no cell and no signal net in the keep-out, which run 026's top
-broke). ``make flat-timing`` was started on this set.
+broke). ``make flat-timing`` on this set (about 25 minutes) fails:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Failing endpoints (setup, hold)
+   * - func, slow
+     - -170.9
+     - -146.0
+     - 2,152, 3,792
+   * - func, typical
+     - +11.5
+     - -130.4
+     - 0, 4,884
+   * - func, fast
+     - +122.1
+     - -122.9
+     - 0, 5,682
+   * - shift, slow to fast
+     - +667.2 or more
+     - -146.0 to -122.9
+     - 0, 3,772 to 4,919
+
+The partitions' mean clock arrivals against the top's at the slow corner:
+bank 0 -46.9 ps, bank 1 +84.7 ps (+560.5 ps in run 027), bank 2 -5.4 ps,
+bank 3 +0.8 ps, the tag -33.6 ps; the script's bound is 20 ps.
 
 Scan chains by clock leaf
 -------------------------

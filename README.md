@@ -104,9 +104,12 @@ Open:
   (1,609) call for a hold repair at the fast corner alone
 - the IR split: the top's drop is over its 2% share; the tag's 0.674% (run
   032) and the bank's 0.35% (run 027) are within their 1%
-- flat timing and the IR split have not yet reported on the routed set of
-  run 032 (their last figures are of run 027); the layout check passes on it
-  at every level (no signal net across the keep-out, run 032)
+- flat timing on the routed set of run 032: setup -170.9 ps and hold
+  -146.0 ps at func SS; bank 1's registers are clocked 84.7 ps after the
+  top's (560.5 ps in run 027), bank 0 and the tag 46.9 and 33.6 ps before
+  them, against 20 ps. The IR split waits for the top's drop figure. The
+  layout check passes on this set at every level (no signal net across the
+  keep-out)
 - the late change (ECO) of the tag partition, after RTL freeze
 
 ## Targets and results
