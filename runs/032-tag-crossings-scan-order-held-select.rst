@@ -86,7 +86,27 @@ checks had ended:
   ``load_slew5384/A``), 97 at TT and 46 at FF.
 
 Clocks, IR, routing, DRC, LVS, power, mutants and the gate-level simulation
-were not reached. A second whole run was started alone (``-j 6``).
+were not reached. A second whole run alone (``-j 6``, nothing beside it but
+the tag's layout) read the same timing and slew figures, and:
+
+- clocks: port skew 89.4 ps at SS (776 of 4,212 port registers over 45.45
+  ps, worst ``u_edge1/main_data[0]``), 77.8 ps at TT and 72.4 ps at FF
+  (97.7 ps in run 030); 7 register clock pins over 60 ps of slew at TT,
+  worst 142.77 ps at ``u_fill_path/written_id[13]``;
+- IR: 6.54% on VDD and 5.90% on VSS, against 2%, at the current points of
+  banks 3 and 1 (x 408.9 um), as in run 030;
+- routing: 119 violations by sign-off's own count, 116 of them at the east
+  edges of banks 1 and 3 (x 480 to 490 um), shorts between return-queue
+  wires and the banks' obstructions at their pins; LVS: 9 shorts there, one
+  of them VSS to ``disp1_credit[1]`` at bank 3's south-east corner;
+- passed: bench, mutants, gate-level simulation, coverage, equivalence,
+  crossings, power, macros, exceptions, SDC, constrained and the rest of the
+  first run's list.
+
+Its DRC check (266 windows of the deck, six at a time) had finished 134
+windows after an hour and was still running when this record was written;
+``make ir-split``, which reads the finished run's report, was therefore not
+run either.
 
 Own checks on this routed set: ``make check-layout`` passes at every level
 (utilization 56.5% bank, 56.4% tag, 66.6% top core; SLVT 3.0%, 2.6% and 5.4%
