@@ -30,7 +30,8 @@ from synthesis with the nets across the tag routed round it, routed in detail
 to the end (119 router violations). Its first whole `signoff` run, on the
 tag's views of that ECO and the bank's of run 031, was stopped by the
 kernel's out-of-memory killer beside a CI rehearsal; a second whole run,
-alone, gave the figures below. Two changes of run 032 are
+alone, gave the figures below (its DRC check was still running when this
+was written). Two changes of run 032 are
 not yet in any layout: the tag's one-hot held-entry select (an RTL change
 after freeze, commit 5b4b201) and the top's scan chains ordered by clock leaf
 (commit ae802e8). Every level has a routed GDS and a whole `signoff` run, and
@@ -64,8 +65,9 @@ Closed:
   gave SIGNOFF PASS again with every figure the same (27 checks passed, the
   record check not applicable, run 029), and once more in run 031
 - a whole `signoff` run at every level on routed GDS: the bank's of run 027
-  (SIGNOFF PASS, again in runs 029 and 031), and the tag's and the top's of
-  run 032 (their misses in `signoff/pending`)
+  (SIGNOFF PASS, again in runs 029 and 031), the tag's of run 032 and the
+  top's of run 027 (their misses in `signoff/pending`); the top's whole run
+  on run 032's layout had ended every check but DRC when this was written
 - nets across the tag routed round it at every stage (`tag_crossings.tcl`):
   the top's global route of run 032 has no congested edge over the tag
   (446 in run 031), and its detailed route ends after ten passes
