@@ -103,10 +103,11 @@ the tag's layout) read the same timing and slew figures, and:
   crossings, power, macros, exceptions, SDC, constrained and the rest of the
   first run's list.
 
-Its DRC check (266 windows of the deck, six at a time) had finished 134
-windows after an hour and was still running when this record was written;
-``make ir-split``, which reads the finished run's report, was therefore not
-run either.
+Its DRC check (266 of the die's 1,326 windows, 2 h 14 min) found nothing
+judged, so the pending row of run 027's DRC failed as stale and was taken
+out; the run ended SIGNOFF FAIL with 21 checks passed and routing, IR, LVS,
+slack, clocks, electrical, levels (both partitions' reports predate commit
+5b4b201) and record open. ``make ir-split`` was not run on it.
 
 Own checks on this routed set: ``make check-layout`` passes at every level
 (utilization 56.5% bank, 56.4% tag, 66.6% top core; SLVT 3.0%, 2.6% and 5.4%

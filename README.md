@@ -30,8 +30,7 @@ from synthesis with the nets across the tag routed round it, routed in detail
 to the end (119 router violations). Its first whole `signoff` run, on the
 tag's views of that ECO and the bank's of run 031, was stopped by the
 kernel's out-of-memory killer beside a CI rehearsal; a second whole run,
-alone, gave the figures below (its DRC check was still running when this
-was written). Two changes of run 032 are
+alone, gave the figures below. Two changes of run 032 are
 not yet in any layout: the tag's one-hot held-entry select (an RTL change
 after freeze, commit 5b4b201) and the top's scan chains ordered by clock leaf
 (commit ae802e8). Every level has a routed GDS and a whole `signoff` run, and
@@ -67,7 +66,8 @@ Closed:
 - a whole `signoff` run at every level on routed GDS: the bank's of run 027
   (SIGNOFF PASS, again in runs 029 and 031), the tag's of run 032 and the
   top's of run 027 (their misses in `signoff/pending`); the top's whole run
-  on run 032's layout had ended every check but DRC when this was written
+  on run 032's layout (SIGNOFF FAIL: 21 passed, DRC's stale pending row,
+  the other misses open)
 - nets across the tag routed round it at every stage (`tag_crossings.tcl`):
   the top's global route of run 032 has no congested edge over the tag
   (446 in run 031), and its detailed route ends after ten passes
@@ -97,8 +97,9 @@ Open:
   banks 3 and 1; 119 router violations, 116 of them shorts at the east
   edges of banks 1 and 3, and 9 shorts at LVS. Bench, mutants, gate-level
   simulation, coverage, equivalence, crossings, power and the rest passed.
-  Its DRC check was still running when this was written (134 of 266
-  windows); the DRC row of `signoff/pending` is still run 027's
+  DRC passed on the deck's 266 windows (of 1,326); the verdict is SIGNOFF
+  FAIL only because the pending row of run 027's DRC no longer failed, and
+  that row is now gone
 - top hold: the flow repairs no hold at the top. On run 032's global route
   (fast corner alone, placement parasitics) 6,953 endpoints miss, 2,501 of
   them at scan inputs; ordering the chains by clock leaf took those to 186
