@@ -10,9 +10,14 @@ add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} 
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.3}
 add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
-add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {0.128} -pitch {10.8} -offset {2.0}
-add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {0.8} -pitch {25.0} -offset {4.0}
-add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {0.8} -pitch {25.0} -offset {4.0}
+# M8 and M9 carry no signals, so they are nearly covered: straps at the kit's widest (2.0 um), a
+# 1.0 um apart. The partitions' current enters their M6 pins between the M7 straps, and M7 every
+# 5.4 um takes it there at half the distance of the 10.8 um pitch. Re-solved on run 032's routed
+# top with sign-off's resistances and power, the drop fell from 6.54% to 1.89% on VDD (2.52% with
+# the wide M8 and M9 alone); the M8 and M9 straps of 1.6 um every 25 um had dropped 45.8 mV.
+add_pdn_stripe -grid {top} -layer {M7} -width {0.288} -spacing {0.384} -pitch {5.4} -offset {2.0}
+add_pdn_stripe -grid {top} -layer {M8} -width {2.0} -spacing {1.0} -pitch {6.0} -offset {4.0}
+add_pdn_stripe -grid {top} -layer {M9} -width {2.0} -spacing {1.0} -pitch {6.0} -offset {4.0}
 add_pdn_connect -grid {top} -layers {M1 M2}
 add_pdn_connect -grid {top} -layers {M2 M5}
 add_pdn_connect -grid {top} -layers {M5 M6}

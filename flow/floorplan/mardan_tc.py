@@ -13,6 +13,9 @@ SIDE_STRIP = 20.0
 SOUTH_MARGIN = float(os.environ.get("TOP_SOUTH_MARGIN", "27.0"))
 CHANNEL = 11.8
 KEEP_OUT = 25.0
+PIN_STRIP = 3.0
+ROWS_HALO = 1.08
+END_CAP = 0.432
 EDGE = 1.08
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 
@@ -102,6 +105,25 @@ script.macro_line("set channel_boxes {%s}" % " ".join(
     "{%.3f %.3f %.3f %.3f}" % box for box in channels if box[2] > box[0] and box[3] > box[1]))
 script.macro_line("source $::env(PROJECT_FLOW)/channel_blockages.tcl")
 
+# Each bank has 269 return-queue pins on M4 along the edge that faces its unit's side strip, most
+# of them 0.096 um apart. With the unit 1 crossbar's cells placed against bank 1's edge, the
+# detailed router reached 116 of those pins through the bank's obstruction (run 032). A strip
+# kept clear of cells along those edges leaves the pins room to escape.
+pin_strips = []
+for number, inst in sorted(banks.items()):
+    x = west_x if number % 2 == 0 else east_x
+    y = north_y if number < 2 else south_y
+    # the rows end a halo away from the bank with an end cap, which the strip leaves in place
+    clear = ROWS_HALO + END_CAP
+    if number % 2 == 0:
+        pin_strips.append((x - clear - PIN_STRIP, y, x - clear, y + bank_height))
+    else:
+        pin_strips.append((x + bank_width + clear, y, x + bank_width + clear + PIN_STRIP, y + bank_height))
+script.macro_comment("strips beside the banks' return-queue pins, kept clear of cells")
+for box in pin_strips:
+    script.macro_line("odb::dbBlockage_create [ord::get_db_block] %s" % " ".join(
+        "[expr {round(%.3f * [[ord::get_db_block] getDbUnitsPerMicron])}]" % value for value in box))
+
 # ports by interface and side
 low = EDGE
 high = die_height - EDGE
@@ -132,6 +154,7 @@ script.write([
     ("west and east strips um", "%.3f" % side_strip),
     ("south margin um", "%.3f" % south_y),
     ("south margin blocked east of um", "%.3f" % corner_block[0]),
+    ("bank pin strips um", "%.3f" % PIN_STRIP),
     ("north strip um", "%.3f" % (die_height - north_y - bank_height)),
     ("corridors above and below tag um", "%.3f %.3f" % (north_y + bank_height - tag_y - tag_height, tag_y - south_y)),
 ])

@@ -42,9 +42,12 @@ export SKIP_REPORT_METRICS = 1
 # The tree builder hangs the clock gates on the partitions' branch and balances the register
 # branch to the partitions' inner flops; several gated branches came out 60 to 140 ps ahead
 # (run 026), and clock_gate_balance.tcl delays each gate by whole buffers until its registers
-# are less than one buffer's delay ahead of the ungated mean (at most 37 ps after the tree, run 027). Hold is not repaired after the tree: with both corners loaded, the flow reads
-# axi_clk's latency with mixed corners (-349 ps between axi_clk and core_clk registers, where
-# sign-off read +26 ps); the top's flow does not yet repair hold at all (signoff/pending).
+# are less than one buffer's delay ahead of the ungated mean (at most 37 ps after the tree, run 027).
+# The gates and partitions are balanced again on the global route's parasitics (global_route.tcl).
+# Hold is not repaired after the tree: with both corners loaded, the flow reads axi_clk's latency
+# with mixed corners (-349 ps between axi_clk and core_clk registers, where sign-off read +26 ps),
+# and the arrivals still move at the global route; global_route.tcl repairs hold without the
+# AXI paths.
 # Shift paths between flops on different leaf nets missed hold at the fast corner after the tree
 # (about 1,640 of them in a trial on run 031's early views): the chains are ordered by leaf after the
 # tree (scan_reorder.tcl)

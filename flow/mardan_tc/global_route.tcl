@@ -56,6 +56,22 @@ report_worst_slack -min
 puts "global_route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
 
+# clock branches balanced again on the global route's parasitics (clock_rebalance.tcl), inside an
+# incremental route, so that the nets that it changes are routed before they are measured
+if {![info exists ::env(TOP_CLOCK_REBALANCE)] || $::env(TOP_CLOCK_REBALANCE)} {
+  source $::env(PROJECT_FLOW)/mardan_tc/clock_rebalance.tcl
+  global_route -start_incremental
+  clock_rebalance
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_rebalance.rpt
+  estimate_parasitics -global_routing
+  puts "global_route: after the clock rebalance"
+  report_tns
+  report_wns
+  report_worst_slack -min
+}
+
 # Each repair runs outside an incremental route and is followed by one, as in the flow's own
 # stage: inside one, every repeater rerouted its nets through the congested search, and
 # repair_design had passed 1,000 of 45,439 nets after 14 minutes (run 027).
@@ -64,15 +80,17 @@ if {![info exists ::env(TOP_GRT_REPAIR)] || $::env(TOP_GRT_REPAIR)} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
 
-  # keep below the limits by a margin, since sign-off's extraction reads the long nets slower
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  # keep below the limits by a margin, since sign-off's extraction reads the long nets slower: at
+  # 10% the routed top still had 476 pins over the slew limit at the slow corner, most of them on
+  # the unit 1 crossbar's inputs at up to 459 ps (run 032)
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
 
-  # Hold is not repaired here: with both corners loaded the flow mixes them in axi_clk's latency,
-  # and a trial's hold repair spent its buffers on AXI paths at -331 ps (run 027).
+  # with both corners loaded the flow mixes them in axi_clk's latency, and a trial's hold repair
+  # spent its buffers on AXI paths at -331 ps (run 027); hold is repaired below without them
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
   global_route -start_incremental
@@ -84,6 +102,24 @@ if {![info exists ::env(TOP_GRT_REPAIR)] || $::env(TOP_GRT_REPAIR)} {
   detailed_placement
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
+
+  # hold, which the top repairs here only: inputs first, by delay chains at the ports
+  # (port_hold.tcl), then the registers. AXI paths are left out of the session's hold repair,
+  # since with both corners loaded the flow reads axi_clk's latency with mixed corners.
+  if {![info exists ::env(TOP_GRT_HOLD)] || $::env(TOP_GRT_HOLD)} {
+    source $::env(PROJECT_FLOW)/mardan_tc/port_hold.tcl
+    port_hold
+    set_false_path -hold -from [get_clocks axi_clk]
+    set_false_path -hold -to [get_clocks axi_clk]
+    estimate_parasitics -global_routing
+    repair_timing -hold -hold_margin 10 -skip_buffer_removal -verbose
+    unset_path_exceptions -hold -from [get_clocks axi_clk]
+    unset_path_exceptions -hold -to [get_clocks axi_clk]
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_hold.rpt
+  }
   check_placement -verbose
   global_connect
 
