@@ -618,6 +618,29 @@ insertion delay must also be balanced against the top's registers, and the
 tree builder's own balancing did not do that usefully (run 019), so the top's
 tree is still open.
 
+The top balances its tree twice. After the tree, each gate gets buffers ahead
+of its clock pin until its registers are within a buffer's delay of the
+ungated registers' mean, on placement estimates. The routes then move the
+branches: sign-off of run 032 read the unit 1 edge's request registers 86 ps
+and its return buffers 74 ps after the mean at the slow corner, and bank 1's
+inner registers 131 ps after bank 0's. At the global route the top therefore
+measures every gate's registers (the middle of the earliest and latest) and
+every partition's inner registers (its clock pin's arrival plus the middle
+of the clock tree paths of its slow view) on the route's parasitics, and
+moves each to the ungated mean: an early one gets buffers, a late one loses
+the delay buffers that serve it alone or is hung one level nearer the root
+(``flow/mardan_tc/clock_rebalance.tcl``).
+
+Hold at the top is repaired at the global route, after that balance. The
+inputs come first: each port's budget has a minimum delay of zero at the
+mean arrival, so with 5% of derate on both clock paths the L2 fill data
+reached the fill entries up to 127.9 ps early at the slow corner (run 032).
+Each such port gets a chain of buffers ahead of its port buffer, as long as
+its hold slack needs and its setup slack allows
+(``flow/mardan_tc/port_hold.tcl``). The flow's hold repair then takes the
+register paths, without the AXI4-Lite paths, whose generated clock the flow
+reads with mixed corners.
+
 
 Memories
 ========
@@ -730,6 +753,13 @@ The tag partition, 154 um tall, is centred on the channel between the bank
 rows, which leaves corridors of 17 um above and below it. The keep-out covers
 x = 475 to 500 um and y = 0 to 25 um. It is a placement and routing blockage on
 all signal layers, and the lower bank row starts 2 um above it.
+
+Each bank has 269 pins on M4 along the edge that faces its unit's side strip,
+most of them 0.096 um apart (two tracks). A strip of 3 um beside that edge,
+beyond the rows' halo and end caps, is a placement blockage, so that the wires
+from those pins can leave M4 and change layer clear of cells. With the unit 1
+crossbar's cells against bank 1's edge, the router had reached 116 of those
+pins through the bank's obstruction (run 032).
 
 Partition outlines
 ------------------
@@ -956,6 +986,21 @@ nearest the square's centre (``flow/power_sources.tcl`` writes them from the
 routed database). The top's M5 and M6 straps stop 0.54 um short of a
 partition. At 1.08 um they ended too close to the VDD rail of the row under a
 partition for a via, and that rail was fed only from its ends.
+
+The top's straps are sized for the drop between a feed point and a partition
+pin. M9 has 0.401 ohm a square in sign-off's resistances, so a 1.6 um strap
+every 25 um carried each feed point's current over about 6 ohm in its first
+12 um, and sign-off read 6.54% of drop on VDD with those straps (run 032).
+M8 and M9 carry no signals at the top, so both are now nearly covered, with
+straps of 2.0 um (the kit's widest) 1.0 um apart, a VDD and a VSS strap every
+6 um. Sign-off's model puts a partition's current into each of its M6 pin
+straps at the partition's centre, and the M6 strap carries it to the nearest
+M7 strap. M7 straps of 0.288 um every 5.4 um halve that distance against the
+earlier 0.544 um every 10.8 um, for about the same share of M7's tracks (14%
+against 12%). The top of run 032, re-solved with that grid and sign-off's
+resistances, power and feed points, dropped 1.89% on VDD and 1.90% on VSS
+(2.52% with the M8 and M9 change alone). These figures rest on run 032's
+placement and typical-only macro views, so they are estimates.
 
 Each tag-ahead FIFO macro (``fakeregfile_64x64``, 8.36 x 28 um) draws 7.6 mW in
 its Liberty view, about as much as 1,400 of the tag's cells, through M4 rails

@@ -56,12 +56,13 @@ report_worst_slack -min
 puts "global_route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
 
-# clock branches balanced again on the global route's parasitics (clock_rebalance.tcl), inside an
-# incremental route, so that the nets that it changes are routed before they are measured
+# clock branches balanced again on the global route's parasitics (clock_rebalance.tcl), then
+# routed incrementally like the repairs below (the parasitics can't be estimated inside an
+# incremental route)
 if {![info exists ::env(TOP_CLOCK_REBALANCE)] || $::env(TOP_CLOCK_REBALANCE)} {
   source $::env(PROJECT_FLOW)/mardan_tc/clock_rebalance.tcl
-  global_route -start_incremental
   clock_rebalance
+  global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_rebalance.rpt
