@@ -57,15 +57,13 @@ puts "global_route: [sta::max_slew_violation_count] slew and [sta::max_capacitan
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
 
 # clock branches balanced again on the global route's parasitics (clock_rebalance.tcl), then
-# routed incrementally like the repairs below (the parasitics can't be estimated inside an
-# incremental route)
+# the whole route again: the parasitics can't be estimated inside an incremental route, and an
+# incremental route after the step's removed buffers crashed in its first placement (run 033)
 if {![info exists ::env(TOP_CLOCK_REBALANCE)] || $::env(TOP_CLOCK_REBALANCE)} {
   source $::env(PROJECT_FLOW)/mardan_tc/clock_rebalance.tcl
   clock_rebalance
-  global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_rebalance.rpt
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_rebalance.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
   estimate_parasitics -global_routing
   puts "global_route: after the clock rebalance"
   report_tns
