@@ -67,10 +67,12 @@ image-$(1):
 		openroad -no_init -gui -exit flow/save_image.tcl
 	convert $(BUILD)/flow/images/$(1)_place.png -resize 480x480 -colors 64 doc/img/$(1).png
 
-# clock tree, routing, fill and GDS; the top runs its own global route stage
+# clock tree, routing, fill and GDS; the top runs its own clock rebalance and global route stages
 layout-$(1): place-$(1)
 	$(if $(filter mardan_tc,$(1)),$$(call orfs,$(1)) cts && \
-		if [ ! $(call results,$(1))/5_1_grt.odb -nt $(call results,$(1))/4_cts.odb ]; then \
+		if [ ! $(call results,$(1))/4_2_rebalance.odb -nt $(call results,$(1))/4_cts.odb ]; then \
+		$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/mardan_tc/rebalance_stage.tcl RUN_LOG_NAME_STEM=4_2_rebalance; fi && \
+		if [ ! $(call results,$(1))/5_1_grt.odb -nt $(call results,$(1))/4_2_rebalance.odb ]; then \
 		$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/mardan_tc/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt; fi)
 	$$(call orfs,$(1)) finish
 	python3 flow/stage_stamps.py record $(1) $$(FLOW_VARIANT)

@@ -7,7 +7,12 @@
 # detailed route unrepaired and its sign-off run read 2,370 pins over the slew limit and setup
 # missed by 998 ps on long nets.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_cts.odb 4_cts.sdc
+# the tree's database, or the clock rebalance stage's (rebalance_stage.tcl)
+if {![info exists ::env(TOP_CLOCK_REBALANCE)] || $::env(TOP_CLOCK_REBALANCE)} {
+  load_design 4_2_rebalance.odb 4_2_rebalance.sdc
+} else {
+  load_design 4_cts.odb 4_cts.sdc
+}
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 # an input port that meets logic directly gets a buffer of its own beside the port: scan_in[0]
@@ -55,21 +60,6 @@ report_wns
 report_worst_slack -min
 puts "global_route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
-
-# clock branches balanced again on the global route's parasitics (clock_rebalance.tcl), then
-# the whole route again: the parasitics can't be estimated inside an incremental route, and an
-# incremental route after the step's removed buffers crashed in its first placement (run 033)
-if {![info exists ::env(TOP_CLOCK_REBALANCE)] || $::env(TOP_CLOCK_REBALANCE)} {
-  source $::env(PROJECT_FLOW)/mardan_tc/clock_rebalance.tcl
-  clock_rebalance
-  detailed_placement
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_rebalance.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-  estimate_parasitics -global_routing
-  puts "global_route: after the clock rebalance"
-  report_tns
-  report_wns
-  report_worst_slack -min
-}
 
 # Each repair runs outside an incremental route and is followed by one, as in the flow's own
 # stage: inside one, every repeater rerouted its nets through the congested search, and
