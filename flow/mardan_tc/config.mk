@@ -47,7 +47,9 @@ export SKIP_REPORT_METRICS = 1
 # Hold is not repaired after the tree: with both corners loaded, the flow reads axi_clk's latency
 # with mixed corners (-349 ps between axi_clk and core_clk registers, where sign-off read +26 ps),
 # and the arrivals still move at the global route; global_route.tcl repairs hold without the
-# AXI paths.
+# AXI paths. Its input ports get delay chains (port_hold.tcl); the flow's hold repair of the
+# register paths is left off (TOP_GRT_HOLD_REPAIR) until it has run once on a global route.
+export TOP_GRT_HOLD_REPAIR = 0
 # Shift paths between flops on different leaf nets missed hold at the fast corner after the tree
 # (about 1,640 of them in a trial on run 031's early views): the chains are ordered by leaf after the
 # tree (scan_reorder.tcl)

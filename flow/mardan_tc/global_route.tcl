@@ -95,9 +95,18 @@ if {![info exists ::env(TOP_GRT_REPAIR)] || $::env(TOP_GRT_REPAIR)} {
   # hold, which the top repairs here only: inputs first, by delay chains at the ports
   # (port_hold.tcl), then the registers. AXI paths are left out of the session's hold repair,
   # since with both corners loaded the flow reads axi_clk's latency with mixed corners.
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt_setup.odb
   if {![info exists ::env(TOP_GRT_HOLD)] || $::env(TOP_GRT_HOLD)} {
     source $::env(PROJECT_FLOW)/mardan_tc/port_hold.tcl
     port_hold
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_port_hold.rpt
+  }
+  # the registers' hold repair: estimating the parasitics straight after port_hold stopped on
+  # EST-0104 (run 033)
+  if {[info exists ::env(TOP_GRT_HOLD_REPAIR)] && $::env(TOP_GRT_HOLD_REPAIR)} {
     set_false_path -hold -from [get_clocks axi_clk]
     set_false_path -hold -to [get_clocks axi_clk]
     estimate_parasitics -global_routing
