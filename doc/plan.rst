@@ -623,8 +623,8 @@ of its clock pin until its registers are within a buffer's delay of the
 ungated registers' mean, on placement estimates. The routes then move the
 branches: sign-off of run 032 read the unit 1 edge's request registers 86 ps
 and its return buffers 74 ps after the mean at the slow corner, and bank 1's
-inner registers 131 ps after bank 0's. At the global route the top therefore
-measures every gate's registers (the middle of the earliest and latest) and
+inner registers 131 ps after bank 0's. In a stage of its own on a global route
+of the tree's database, the top therefore measures every gate's registers (the middle of the earliest and latest) and
 every partition's inner registers (its clock pin's arrival plus the middle
 of the clock tree paths of its slow view) on the route's parasitics, and
 moves each to the ungated mean: an early one gets buffers, a late one loses
@@ -637,9 +637,10 @@ mean arrival, so with 5% of derate on both clock paths the L2 fill data
 reached the fill entries up to 127.9 ps early at the slow corner (run 032).
 Each such port gets a chain of buffers ahead of its port buffer, as long as
 its hold slack needs and its setup slack allows
-(``flow/mardan_tc/port_hold.tcl``). The flow's hold repair then takes the
-register paths, without the AXI4-Lite paths, whose generated clock the flow
-reads with mixed corners.
+(``flow/mardan_tc/port_hold.tcl``). The register paths are left to the
+flow's hold repair, without the AXI4-Lite paths, whose generated clock the
+flow reads with mixed corners; that repair has not yet run at the top
+(``TOP_GRT_HOLD_REPAIR``).
 
 
 Memories

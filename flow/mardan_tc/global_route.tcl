@@ -95,29 +95,6 @@ if {![info exists ::env(TOP_GRT_REPAIR)] || $::env(TOP_GRT_REPAIR)} {
   # hold, which the top repairs here only: inputs first, by delay chains at the ports
   # (port_hold.tcl), then the registers. AXI paths are left out of the session's hold repair,
   # since with both corners loaded the flow reads axi_clk's latency with mixed corners.
-  orfs_write_db $::env(RESULTS_DIR)/5_1_grt_setup.odb
-  if {![info exists ::env(TOP_GRT_HOLD)] || $::env(TOP_GRT_HOLD)} {
-    source $::env(PROJECT_FLOW)/mardan_tc/port_hold.tcl
-    port_hold
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -allow_congestion \
-      -congestion_report_file $::env(REPORTS_DIR)/congestion_port_hold.rpt
-  }
-  # the registers' hold repair: estimating the parasitics straight after port_hold stopped on
-  # EST-0104 (run 033)
-  if {[info exists ::env(TOP_GRT_HOLD_REPAIR)] && $::env(TOP_GRT_HOLD_REPAIR)} {
-    set_false_path -hold -from [get_clocks axi_clk]
-    set_false_path -hold -to [get_clocks axi_clk]
-    estimate_parasitics -global_routing
-    repair_timing -hold -hold_margin 10 -skip_buffer_removal -verbose
-    unset_path_exceptions -hold -from [get_clocks axi_clk]
-    unset_path_exceptions -hold -to [get_clocks axi_clk]
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -allow_congestion \
-      -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_hold.rpt
-  }
   check_placement -verbose
   global_connect
 
@@ -129,7 +106,8 @@ if {![info exists ::env(TOP_GRT_REPAIR)] || $::env(TOP_GRT_REPAIR)} {
   puts "global_route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
 
-write_guides $::env(RESULTS_DIR)/route.guide
-source $::env(POST_GLOBAL_ROUTE_TCL)
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+# hold is repaired in a stage of its own (hold_stage.tcl), which routes this database again: in
+# this session, an incremental route after port_hold crashed in its first placement (signal 11
+# in GlobalRouter::addDirtyNet, run 033)
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_setup.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt_setup.sdc
