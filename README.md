@@ -23,20 +23,21 @@ of run 025 is in `doc/img/tc_tag.png`; the bank's picture
 The design is **not signed off**. The bank partition is: its whole `signoff`
 run on its ECO ends with SIGNOFF PASS in every mode and corner (run 027,
 commit f8f742b; repeated figure for figure in runs 029 and 031). The tag
-partition and the top are not. Their figures come from run 032 (commits
-5a87d81 to 5b4b201 and the commit that records run 032): the tag's ECO and its
-whole run (setup -45.1 ps and nine slew pins left), and the top made again
-from synthesis with the nets across the tag routed round it, routed in detail
-to the end (119 router violations). Its first whole `signoff` run, on the
-tag's views of that ECO and the bank's of run 031, was stopped by the
-kernel's out-of-memory killer beside a CI rehearsal; a second whole run,
-alone, gave the figures below. Two changes of run 032 are
-not yet in any layout: the tag's one-hot held-entry select (an RTL change
-after freeze, commit 5b4b201) and the top's scan chains ordered by clock leaf
-(commit ae802e8). Every level has a routed GDS and a whole `signoff` run, and
-each miss is a row of `signoff/pending`. Figures name the run and commit that
-made them. Figures of the top rest on partition views, and every figure that
-touches an SRAM rests on typical-only macro views, so both are estimates.
+partition and the top are not. The top's sign-off figures below come from
+run 032 (commits 5a87d81 to 5b4b201): the top made from synthesis with the
+nets across the tag routed round it, routed in detail to the end (119 router
+violations), and a whole `signoff` run on it, on the tag's views of run 032's
+ECO and the bank's of run 031. Run 033 (commits 33e22c7 to ec30b7d) laid the
+tag out with its one-hot held-entry select (an RTL change after freeze,
+commit 5b4b201) and ran a whole `signoff` on that layout before any ECO, and
+made the top again with a new grid above M6, strips clear of cells beside
+the banks' pins, a clock rebalance stage and delay chains at the input
+ports; the top's detailed route of run 033 had not ended at this commit, so
+its sign-off figures are still run 032's. Every level has a routed GDS and a
+whole `signoff` run, and each miss is a row of `signoff/pending`. Figures
+name the run and commit that made them. Figures of the top rest on partition
+views, and every figure that touches an SRAM rests on typical-only macro
+views, so both are estimates.
 
 Closed:
 - specification, interface, review table and integration notes (`doc/`)
@@ -78,15 +79,18 @@ Closed:
 - CI passed on a clean clone with an empty HOME in 24.5 minutes at commit
   f8f742b, in 24.2 minutes at commit 7e6e987 (run 027), in 21.8 minutes at
   commit e26b816 (run 028), in 11.8 minutes at commit cdfaeb9 (run 029)
-  and in 31.7 minutes at commit 5b4b201 (run 032, beside a sign-off run)
+  in 31.7 minutes at commit 5b4b201 (run 032, beside a sign-off run) and
+  in 28.9 minutes at commit ec30b7d (run 033, beside the top's detailed
+  route)
 
 Open:
-- tag: setup misses at func SS in `u_table`, from `entry_held` through the
-  encoded held-entry select to `rmw_tag`: -45.1 ps at 102 endpoints after the
-  ECO with twins within 30 ps (run 032), -26.2 ps after twins within 5 ps (run
-  029); nine pins over the slew limit (worst 343.8 ps). The RTL now selects
-  the held entry one-hot (commit 5b4b201, bench unchanged); the tag has not
-  been laid out with it, and its ECO is back to twins within 5 ps
+- tag, from its whole run on the flow's own layout of the one-hot select
+  (run 033, before any ECO): setup -34.2 ps at 51 endpoints, now in
+  `u_lookup` (the held-entry select is no longer among them), hold -0.5 ps at
+  one FIFO macro input, 35 pins over the slew limit (worst 391.9 ps), and a
+  drop of 1.76% at the FIFO macros, whose grid the ECO adds; that layout's ECO
+  has not run, and its views (0.108 um narrower, pins moved) are not yet
+  under the top
 - top, from its second whole run on run 032's layout: setup -131.6 ps at
   913 of 16,777 endpoints (func SS, worst `u_bank1/rq0_data[2]` into
   `u_ret_xbar0/tex_data[258]`); hold -146.2 ps at SS and -122.8 ps at FF
@@ -100,12 +104,16 @@ Open:
   DRC passed on the deck's 266 windows (of 1,326); the verdict is SIGNOFF
   FAIL only because the pending row of run 027's DRC no longer failed, and
   that row is now gone
-- top hold: the flow repairs no hold at the top. On run 032's global route
-  (fast corner alone, placement parasitics) 6,953 endpoints miss, 2,501 of
-  them at scan inputs; ordering the chains by clock leaf took those to 186
-  in a trial (now in the flow, not yet in a run). The L2 inputs into the fill
-  buffer's gated entries (2,193), other ports (620) and register paths
-  (1,609) call for a hold repair at the fast corner alone
+- top hold: run 033's flow gives each input port with a hold miss a chain of
+  delay buffers within its setup slack (5,063 buffers at 794 ports) and
+  orders the scan chains by clock leaf; the flow's hold repair of the
+  register paths has not run, and none of this has a sign-off figure yet
+- top clocks and grid: run 033's clock rebalance stage brought every
+  partition's inner registers within 15 ps of the top's ungated mean on the
+  global route (bank spread 109 to 18 ps), and its grid above M6 (M8 and M9
+  2.0 um every 6 um, M7 every 5.4 um) dropped 1.89% on VDD and 1.90% on VSS
+  when run 032's routed top was solved again with it (an estimate); the
+  top's own sign-off figures for both wait for its routed layout
 - the IR split: the top's drop is over its 2% share; the tag's 0.674% (run
   032) and the bank's 0.35% (run 027) are within their 1%
 - flat timing on the routed set of run 032: setup -170.9 ps and hold
