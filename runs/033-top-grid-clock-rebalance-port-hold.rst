@@ -132,9 +132,15 @@ A strip of 3 um beside each bank's return-queue pins, beyond the rows' halo
 (1.08 um) and end caps, is a hard placement blockage. The first try put the
 strip against the halo, over the rows' end caps, and detailed placement
 failed its check (DPL-0033); the strip now starts 0.432 um further out.
-Whether the router reaches the pins clear of the banks' obstructions is
-judged by the detailed route, which was still running when this record was
-written.
+The detailed route (ten passes, nine threads, 1 h 55 min, 26.8 GB peak)
+left 104 violations by the router's own count (21,485 after the first pass,
+4,504 after the second), against 119 in run 032. None is on a return-queue
+net at a bank's pins any more (116 in run 032). Of the 104, 71 lie on one
+net, ``disp0_credit[0]``, along y = 34.8 um over bank 2 from x = 20 to 170
+um (shorts with the bank's obstruction and its M6 supply pins, and six V6
+cut spacings), 23 at the east edges of banks 1 and 3 on wire-buffer and
+waypoint nets of the unit 1 crossbar, and 6 on ``disp1_credit[1]`` at bank
+3's south-east corner.
 
 The tag
 -------
@@ -160,13 +166,69 @@ have moved. The top of this run was therefore made on the tag's views of run
 032's ECO, whose RTL predates the one-hot select, and its figures rest on
 them. The new views wait outside the build for the top's next run.
 
+Sign-off of the routed top, in part
+-----------------------------------
+
+``signoff run signoff/mardan_tc.toml --only slack,clocks,electrical`` (ten
+threads, on the tag's views of run 032's ECO and the bank's of run 031):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Run 032 (whole run)
+     - Run 033 (these checks)
+   * - setup, func SS
+     - -131.6 ps, 913 endpoints
+     - -150.9 ps, 1,065 endpoints
+   * - hold, func SS
+     - -146.2 ps, 3,782 endpoints
+     - -105.1 ps, 631 endpoints
+   * - hold, func FF
+     - -122.8 ps, 5,489 endpoints
+     - -114.9 ps, 1,209 endpoints
+   * - L2 fill data into the fill entries, hold misses at FF
+     - 2,043 (worst -87.1 ps)
+     - 0
+   * - pins over the slew limit, SS / TT / FF
+     - 476 / 97 / 46
+     - 327 / 50 / 27
+   * - output setup at ``scan_out[0]``, func SS
+     - met
+     - -98.7 ps
+
+Setup still misses on the return bundles that cross the die: 936 endpoints
+from bank 1 and 72 from bank 3 into the unit 0 crossbar (worst
+``u_bank1/rq0_data[137]`` into ``u_ret_xbar0/tex_data[393]``), none of which
+the clock rebalance could help, since it brought the banks to the mean and
+these paths need the far bank early. The hold misses left at FF are the fill
+buffer's own register paths (498, worst -26.0 ps) and those into bank 1
+(270, -40.9 ps), scan links (141, -114.9 ps), the unit 1 edge's registers
+(128, -82.9 ps) and ``u1_tex_ready`` (103, -69.6 ps, a port whose setup
+slack limited its chain), which the flow's register hold repair is meant
+for. After the chains' new order, ``scan_out[0]`` is driven from a flop of the
+unit 1 crossbar (``u_ret_xbar1/tex_data[301]``), and its output budget is
+missed by 98.7 ps.
+
+The clocks check (port skew and clock slew) had not ended when this record
+was written; run 032's figures stand for it.
+
 Not done
 --------
 
-- The top's detailed route (nine threads, started 02:41) had not ended when
-  this record was written, so the top has no routed GDS, sign-off run or
-  flat timing of this run; the figures of run 032 stand in ``signoff/pending``.
-- The flow's hold repair of the register paths has not run at the top.
+- The top's whole ``signoff`` run of this layout, its flat timing, the IR
+  split and the layout check were not run; only slack, electrical and clocks
+  were started (below). Its drop, routing, LVS and DRC figures are still run 032's.
+- The flow's hold repair of the register paths has not run in the top's
+  flow. A trial on the hold stage's database (global route parasitics, both
+  corners, AXI paths left out) found 1,369 endpoints under zero before it
+  (688 inside the fill buffer, 266 from the fill buffer into bank 1, 128 in
+  the unit 1 edge, 133 scan links, 93 from ``clk_div_phase`` and a few
+  inputs whose setup slack limits their chains) against 6,953 on run 032's
+  global route, and ``repair_timing -hold`` left 22 of them (worst -13.9 ps
+  at ``l2_miss_ready``) in 67 minutes on three threads, with setup moving
+  from -102.4 to -109.1 ps.
 - The tag's ECO of its new layout was not run, and the top is not yet made on
   the tag's new views.
 - In the flow's own mode the scan links are timed at the core period, so its

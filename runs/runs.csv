@@ -57,4 +57,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 032,tc_tag,ECO with twins within 30 ps (120 twins; 2148 nets; detailed route clean after its sixth pass); whole signoff (OPEN: setup and slew),-45.13,-1338.0,3.56,,0,,,032-tag-crossings-scan-order-held-select.rst
 032,mardan_tc,nets across the tag routed round it; global route (10 iterations) and repair (hold not repaired); detailed route of ten passes; whole signoff on the tag's views of run 032,-105.16,-123.74,-310.44,369,119,,,032-tag-crossings-scan-order-held-select.rst
 033,tc_tag,one-hot held-entry select to GDS (8 threads; detailed route clean); whole signoff of the flow's layout before any ECO (FAIL: ir without the FIFO grid; setup and slew open),-34.19,-481.09,-0.50,,0,7282.3,50285,033-top-grid-clock-rebalance-port-hold.rst
-033,mardan_tc,new grid above M6; pin strips; clock rebalance stage; global route (10 iterations) and repair; hold stage with port delay chains (5063 buffers); on the tag's views of run 032,-102.43,-7837.19,-262.59,360,,,,033-top-grid-clock-rebalance-port-hold.rst
+033,mardan_tc,new grid above M6; pin strips; clock rebalance stage; global route (10 iterations) and repair; hold stage with port delay chains (5063 buffers); detailed route of ten passes (9 threads); on the tag's views of run 032,-102.43,-7837.19,-262.59,360,104,,,033-top-grid-clock-rebalance-port-hold.rst

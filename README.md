@@ -11,11 +11,11 @@ the tag partition `tc_tag` (placed once) and the bank partition `tc_bank`
 
 ![Placed top level](doc/img/mardan_tc.png)
 
-The picture shows the routed top of run 032 (the power grid's M7 to M9 straps
-over everything): banks 0 and 2 on the west, banks 1 and 3 on the east, the
-tag partition in the middle with the corridors above and below it, the
-strips and the south margin, and the south-east keep-out. The tag's placement
-of run 025 is in `doc/img/tc_tag.png`; the bank's picture
+The picture shows the routed top of run 033: banks 0 and 2 on the west,
+banks 1 and 3 on the east, the tag partition in the middle with the corridors
+above and below it, the strips and the south margin, the cell-free strips
+(black) beside the banks' return-queue pins, and the south-east keep-out. The
+tag's placement of run 025 is in `doc/img/tc_tag.png`; the bank's picture
 (`doc/img/tc_bank.png`) is of its routed layout of run 027 (the ECO).
 
 ## Status
@@ -32,8 +32,10 @@ tag out with its one-hot held-entry select (an RTL change after freeze,
 commit 5b4b201) and ran a whole `signoff` on that layout before any ECO, and
 made the top again with a new grid above M6, strips clear of cells beside
 the banks' pins, a clock rebalance stage and delay chains at the input
-ports; the top's detailed route of run 033 had not ended at this commit, so
-its sign-off figures are still run 032's. Every level has a routed GDS and a
+ports, and routed it in detail (104 router violations by the flow's count,
+none at the banks' pins). On that layout only `signoff --only
+slack,clocks,electrical` has run; the top's drop, routing, LVS and DRC
+figures are still run 032's. Every level has a routed GDS and a
 whole `signoff` run, and each miss is a row of `signoff/pending`. Figures
 name the run and commit that made them. Figures of the top rest on partition
 views, and every figure that touches an SRAM rests on typical-only macro
@@ -91,29 +93,28 @@ Open:
   drop of 1.76% at the FIFO macros, whose grid the ECO adds; that layout's ECO
   has not run, and its views (0.108 um narrower, pins moved) are not yet
   under the top
-- top, from its second whole run on run 032's layout: setup -131.6 ps at
-  913 of 16,777 endpoints (func SS, worst `u_bank1/rq0_data[2]` into
-  `u_ret_xbar0/tex_data[258]`); hold -146.2 ps at SS and -122.8 ps at FF
-  (5,489 endpoints at FF, worst a scan input in `u_edge1`); 476 pins over
-  the slew limit at SS (worst 516.1 ps); clock port skew 89.4 ps (776 of
-  4,212 port registers over 45.45 ps) and 7 clock pins over 60 ps of slew;
-  IR 6.54% on VDD and 5.90% on VSS (against 2%) at the current points of
-  banks 3 and 1; 119 router violations, 116 of them shorts at the east
-  edges of banks 1 and 3, and 9 shorts at LVS. Bench, mutants, gate-level
-  simulation, coverage, equivalence, crossings, power and the rest passed.
-  DRC passed on the deck's 266 windows (of 1,326); the verdict is SIGNOFF
-  FAIL only because the pending row of run 027's DRC no longer failed, and
-  that row is now gone
+- top, from `signoff --only slack,clocks,electrical` on run 033's layout:
+  setup -150.9 ps at 1,065 of 16,777 endpoints (func SS), on the return
+  bundles from banks 1 and 3 into the unit 0 crossbar, and `scan_out[0]`'s
+  output budget missed by 98.7 ps; hold -105.1 ps at SS (631 endpoints) and
+  -114.9 ps at FF (1,209, against 5,489 in run 032); 327 pins over the slew
+  limit at SS (worst 613.9 ps). From run 032's whole run: IR 6.54% on VDD and
+  5.90% on VSS (against 2%), 119 router violations and 9 shorts at LVS. DRC
+  passed on the deck's 266 windows (of 1,326) in run 032. Bench, mutants,
+  gate-level simulation, coverage, equivalence, crossings, power and the rest
+  passed in run 032's whole run
 - top hold: run 033's flow gives each input port with a hold miss a chain of
-  delay buffers within its setup slack (5,063 buffers at 794 ports) and
-  orders the scan chains by clock leaf; the flow's hold repair of the
-  register paths has not run, and none of this has a sign-off figure yet
+  delay buffers within its setup slack (5,063 buffers at 794 ports), which
+  cleared the 2,043 misses of the L2 fill data, and orders the scan chains by
+  clock leaf; the flow's hold repair of the register paths has not run in the
+  flow (a trial on run 033's database left 22 of 1,369 endpoints in 67
+  minutes)
 - top clocks and grid: run 033's clock rebalance stage brought every
   partition's inner registers within 15 ps of the top's ungated mean on the
   global route (bank spread 109 to 18 ps), and its grid above M6 (M8 and M9
   2.0 um every 6 um, M7 every 5.4 um) dropped 1.89% on VDD and 1.90% on VSS
-  when run 032's routed top was solved again with it (an estimate); the
-  top's own sign-off figures for both wait for its routed layout
+  when run 032's routed top was solved again with it (an estimate); sign-off's
+  drop check has not yet run on run 033's layout
 - the IR split: the top's drop is over its 2% share; the tag's 0.674% (run
   032) and the bank's 0.35% (run 027) are within their 1%
 - flat timing on the routed set of run 032: setup -170.9 ps and hold
