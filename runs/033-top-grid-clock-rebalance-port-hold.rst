@@ -211,15 +211,31 @@ for. After the chains' new order, ``scan_out[0]`` is driven from a flop of the
 unit 1 crossbar (``u_ret_xbar1/tex_data[301]``), and its output budget is
 missed by 98.7 ps.
 
-The clocks check (port skew and clock slew) had not ended when this record
-was written; run 032's figures stand for it.
+The clocks check read the port skew almost unchanged: 89.8 ps at SS against
+45.45 ps (909 of 4,208 port registers over; 89.4 ps and 776 in run 032), worst
+again the unit 1 edge's request registers (``u_edge1/main_data[63]`` at 721.2
+ps against a mean of 631.4 ps), and 6 register clock pins over 60 ps of slew
+at TT (worst 153.46 ps at ``u_fill_path/written_id[13]``). The rebalance
+stage had read that gate's registers 33 ps late on its global route and left
+them 9 ps late, so the global route's parasitics still miss about 80 ps on
+that branch after routing; run 032's trace of it showed a single clock net
+of 91 ps of wire delay and 302 ps of slew at SS
+(``wire4905`` to ``clkbuf_leaf_3_clk``). The rebalance is kept for the
+partitions, whose spread it cut, but does not close the port skew.
+
+The drop was not judged by sign-off on this layout. The scratch solve of the
+grid section, on run 033's own routed database with run 032's power for each
+instance (instances new in run 033, such as the delay chains, get none), read
+1.89% on VDD and 1.90% on VSS, as it had read for run 032's layout with the
+new grid; it is an estimate.
 
 Not done
 --------
 
 - The top's whole ``signoff`` run of this layout, its flat timing, the IR
   split and the layout check were not run; only slack, electrical and clocks
-  were started (below). Its drop, routing, LVS and DRC figures are still run 032's.
+  were (below). Its drop, routing, LVS and DRC figures by sign-off are still
+  run 032's.
 - The flow's hold repair of the register paths has not run in the top's
   flow. A trial on the hold stage's database (global route parasitics, both
   corners, AXI paths left out) found 1,369 endpoints under zero before it

@@ -98,7 +98,9 @@ Open:
   bundles from banks 1 and 3 into the unit 0 crossbar, and `scan_out[0]`'s
   output budget missed by 98.7 ps; hold -105.1 ps at SS (631 endpoints) and
   -114.9 ps at FF (1,209, against 5,489 in run 032); 327 pins over the slew
-  limit at SS (worst 613.9 ps). From run 032's whole run: IR 6.54% on VDD and
+  limit at SS (worst 613.9 ps); port skew 89.8 ps (909 of 4,208 port
+  registers over 45.45 ps, worst the unit 1 edge's request registers) and 6
+  clock pins over 60 ps of slew. From run 032's whole run: IR 6.54% on VDD and
   5.90% on VSS (against 2%), 119 router violations and 9 shorts at LVS. DRC
   passed on the deck's 266 windows (of 1,326) in run 032. Bench, mutants,
   gate-level simulation, coverage, equivalence, crossings, power and the rest
@@ -113,8 +115,11 @@ Open:
   partition's inner registers within 15 ps of the top's ungated mean on the
   global route (bank spread 109 to 18 ps), and its grid above M6 (M8 and M9
   2.0 um every 6 um, M7 every 5.4 um) dropped 1.89% on VDD and 1.90% on VSS
-  when run 032's routed top was solved again with it (an estimate); sign-off's
-  drop check has not yet run on run 033's layout
+  when run 032's routed top was solved again with it, and as much on run
+  033's own layout (estimates with run 032's power); sign-off's drop check
+  has not yet run on run 033's layout. The rebalance did not close the port
+  skew: the unit 1 edge's gate, 9 ps late by the global route, was 90 ps late
+  at sign-off
 - the IR split: the top's drop is over its 2% share; the tag's 0.674% (run
   032) and the bank's 0.35% (run 027) are within their 1%
 - flat timing on the routed set of run 032: setup -170.9 ps and hold
