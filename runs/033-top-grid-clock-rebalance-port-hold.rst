@@ -229,11 +229,16 @@ instance (instances new in run 033, such as the delay chains, get none), read
 1.89% on VDD and 1.90% on VSS, as it had read for run 032's layout with the
 new grid; it is an estimate.
 
+The layout check (``make check-floorplan-mardan_tc CHECK_STAGE=6_final``)
+passes on the routed top: no cell, row or signal net in the keep-out, SLVT
+on 1,681 of 48,650 cells (3.5%), the supply grid on M1, M2, M3, M5 to M9,
+and four chains of 1,931 and 1,932 flops holding all 7,726 scan flops.
+
 Not done
 --------
 
 - The top's whole ``signoff`` run of this layout, its flat timing, the IR
-  split and the layout check were not run; only slack, electrical and clocks
+  split and the scan shift simulation were not run; only slack, electrical and clocks
   were (below). Its drop, routing, LVS and DRC figures by sign-off are still
   run 032's.
 - The flow's hold repair of the register paths has not run in the top's
