@@ -232,13 +232,16 @@ new grid; it is an estimate.
 The layout check (``make check-floorplan-mardan_tc CHECK_STAGE=6_final``)
 passes on the routed top: no cell, row or signal net in the keep-out, SLVT
 on 1,681 of 48,650 cells (3.5%), the supply grid on M1, M2, M3, M5 to M9,
-and four chains of 1,931 and 1,932 flops holding all 7,726 scan flops.
+and four chains of 1,931 and 1,932 flops holding all 7,726 scan flops. The
+scan shift simulation (``make scan-mardan_tc``, 98 s) flushed all 24 chains
+of the routed set, the top's four in their new order by clock leaf among
+them: 24,877 of 24,877 flops, each chain's length measured as built.
 
 Not done
 --------
 
 - The top's whole ``signoff`` run of this layout, its flat timing, the IR
-  split and the scan shift simulation were not run; only slack, electrical and clocks
+  split were not run; only slack, electrical and clocks
   were (below). Its drop, routing, LVS and DRC figures by sign-off are still
   run 032's.
 - The flow's hold repair of the register paths has not run in the top's
