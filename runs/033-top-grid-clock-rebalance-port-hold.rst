@@ -234,7 +234,8 @@ passes on the routed top: no cell, row or signal net in the keep-out, SLVT
 on 1,681 of 48,650 cells (3.5%), the supply grid on M1, M2, M3, M5 to M9,
 and four chains of 1,931 and 1,932 flops holding all 7,726 scan flops. The
 scan shift simulation (``make scan-mardan_tc``, 98 s) flushed all 24 chains
-of the routed set, the top's four in their new order by clock leaf among
+of the routed set (this run's top, the bank's ECO of run 031 and the tag's of
+run 032), the top's four in their new order by clock leaf among
 them: 24,877 of 24,877 flops, each chain's length measured as built.
 
 Not done
