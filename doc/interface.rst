@@ -302,8 +302,13 @@ of a chunk are passed on as L2 delivered them (see Fill beats). In the first
 example above, bits 127:0 are chunk 0x12340, the first 16 bytes of line 0x2468,
 and bits 383:256 are chunk 0x12342, the lower half of sector 1.
 
-A unit may hold ``u*_tex_ready`` low for any time. Its quads then wait, but
-the other unit's quads and all fills continue.
+A unit may hold ``u*_tex_ready`` low for any time. Its quads then wait, and
+the other unit's quads and all fills continue, with two exceptions. When every
+way of a set is in use by the held unit's queued quads, a miss of the other
+unit in that set waits until the held texels are taken, and that unit's later
+quads wait behind it (see Requests that meet). An invalidate also waits until
+the held texels are taken, because it clears the valid bits only when the
+cache is idle (see Invalidate).
 
 
 L2 miss request
@@ -360,6 +365,12 @@ one with each beat and sends a beat only while it holds a credit. Each one-cycle
 pulse on ``l2_fill_credit`` returns one credit, with at most one pulse per
 cycle. A fill id is released only after both of its beats have arrived, so L2
 does not hold two misses with one id at a time.
+
+The port takes one beat per cycle while beat 0 and beat 1 alternate (for
+example when each miss's two beats are sent together), unless reads hold up
+the banks. Beats of one number in a row go to the same two banks and are taken
+at about two in three cycles, because a bank takes at most two sectors in three
+cycles. L2 is then held off by its credits, and no beat is lost.
 
 ``rst_n`` is also the reset of the L2 link. When it is asserted, L2 drops all
 outstanding misses and sends no beat for any of them, and after the reset it
@@ -601,7 +612,8 @@ anew. The ports see the results below.
        the one cycle in which that line's fill is completing (frozen design
        only).
      - The quad allocates, and a second miss for the line is sent, into
-       another way and with another fill id. The data stays right, because
+       another way and with the lowest free fill id, which can be the one
+       that the first miss has just released. The data stays right, because
        both copies come from L2, and a later hit on both ways takes the lower
        way. The window is exactly one cycle wide. A quad one cycle earlier
        merges, and a quad one cycle later hits. When the line's two beats

@@ -452,7 +452,7 @@ package ``tc_pkg``.
        earliest in X+1, reported by ``fill_done`` in X+2 and usable again in
        X+3. Two credits therefore give a bank two sectors every three cycles,
        more than the one sector every two cycles that the fill port delivers
-       to each bank.
+       to each bank when the beats alternate.
    * - ``RETURN_QUEUE_DEPTH``
      - 4 (3 to 6)
      - The room check counts the read in the macros and not a pop of the same
@@ -471,13 +471,19 @@ package ``tc_pkg``.
    * - ``MISS_QUEUE_DEPTH``
      - 4
      - An allocation in cycle t sends ``miss_valid`` in t+1, the miss leaves the
-       queue in t+2 at the earliest, ``miss_credit`` follows in t+3 and is
-       usable in t+4. Four credits allow one miss per cycle.
+       queue in t+2 at the earliest, ``miss_credit`` follows in t+3, is
+       registered at the tag's input in t+4 and is usable in t+5. Four credits
+       therefore allow four misses in five cycles. A quad that finds no credit
+       resolves again three cycles later, so a stream of cold misses from one
+       unit leaves at four in seven cycles, above the fill port's one line
+       every two cycles.
    * - ``FILL_BUFFER_DEPTH``
      - 4
-     - A beat taken in cycle b reaches the buffer at the end of b+1, its sectors
-       leave in b+2 and the credit pulse is sent in b+3, so L2 can reuse it in
-       b+4. Four entries, one per L2 credit, allow one beat per cycle.
+     - A beat taken in cycle b is written into the buffer at the end of b, its
+       two sectors are scheduled in b+1 when their banks have room, and the
+       ``l2_fill_credit`` pulse is sent in b+2. An L2 that registers the pulse
+       can spend the credit again in b+3. Four entries, one per L2 credit,
+       allow one beat per cycle.
    * - ``TABLE_ENTRIES``
      - 48
      - See below.
@@ -1524,7 +1530,10 @@ engineer, and the sustained workload run also gives the activity for power.
      - Content
      - Figure and limit
    * - ``test=workload``
-     - sustained traffic on both units at 95 to 99% hits
+     - Each unit presents one quad per cycle, 97% of them on 256 warm lines
+       (four in each set) and 3% on new lines of random sets, with random
+       sector pairs. ``u*_tex_ready`` is high in 98% of cycles. L2 answers
+       after 40 to 64 cycles, with the beats in random order.
      - ``quads_per_cycle`` at least 1.2, ``u0_hit_pct`` and ``u1_hit_pct``
        between 95 and 99, ``duplicate_fills``
    * - ``test=conflict``
