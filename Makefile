@@ -36,15 +36,20 @@ CHECK_STAGE ?= 3_place
 
 # one level through placement
 define level
-.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) layout-$(1) eco-$(1) handoff-$(1) check-floorplan-$(1) \
+.PHONY: synth-$(1) fit-$(1) floorplan-$(1) global-place-$(1) place-$(1) layout-$(1) eco-$(1) handoff-$(1) check-floorplan-$(1) \
 	image-$(1) clean-$(1)
 
 synth-$(1): $(2)
 	python3 flow/stage_stamps.py refresh $(1) $$(FLOW_VARIANT)
 	$$(call orfs,$(1),$$(SYNTH_DONT_USE)) synth
 
-$(call plan,$(1))/floorplan.mk: $(call results,$(1))/1_synth.odb flow/floorplan/$(1).py flow/floorplan/plan.py
+$(call plan,$(1))/floorplan.mk: $(call results,$(1))/1_synth.odb flow/floorplan/$(1).py flow/floorplan/plan.py \
+		flow/floorplan/outlines.json
 	openroad -python -exit flow/floorplan/$(1).py --odb $$< --out $$(@D)
+
+# the synthesized netlist against its frozen outline at the utilization target
+fit-$(1):
+	openroad -python -exit flow/floorplan/fit.py --level $(1) --odb $(call results,$(1))/1_synth.odb
 
 floorplan-$(1): synth-$(1)
 	$$(MAKE) --no-print-directory $(call plan,$(1))/floorplan.mk
@@ -138,6 +143,7 @@ model:
 SIGNOFF_LEVELS := tc_bank tc_tag mardan_tc
 CI_OUT := $(BUILD)/ci
 CI_TAG_PLACED := $(BUILD)/flow/tc_tag/results/asap7/tc_tag/ci/3_3_place_gp.odb
+CI_TAG_SYNTH := $(BUILD)/flow/tc_tag/results/asap7/tc_tag/ci/1_synth.odb
 
 .PHONY: bench $(addprefix bench-,$(SIGNOFF_LEVELS)) early $(addprefix early-,$(SIGNOFF_LEVELS)) \
 	unit model-test check-floorplan-bad ci
@@ -171,11 +177,22 @@ unit:
 model-test:
 	python3 model/test_tc_model.py
 
-# the floorplan check must fail on a copy with a turned macro and a moved pin
+# the floorplan check must fail on a copy with a turned macro and a moved pin, and on one
+# whose die has left the frozen outline; the fit check must fail on a netlist grown past it
 check-floorplan-bad:
 	openroad -python -exit tests/cases/perturb_floorplan.py $(CI_TAG_PLACED) $(CI_OUT)/perturbed.odb
 	! openroad -python -exit flow/check_floorplan.py --level tc_tag --odb $(CI_OUT)/perturbed.odb \
 		--config flow/tc_tag/config.mk
+	openroad -python -exit tests/cases/narrow_outline.py $(CI_TAG_PLACED) $(CI_OUT)/narrowed.odb
+	! openroad -python -exit flow/check_floorplan.py --level tc_tag --odb $(CI_OUT)/narrowed.odb \
+		--config flow/tc_tag/config.mk > $(CI_OUT)/narrowed.log
+	cat $(CI_OUT)/narrowed.log
+	grep -q "^FAIL   outline " $(CI_OUT)/narrowed.log
+	openroad -python -exit flow/floorplan/fit.py --level tc_tag --odb $(CI_TAG_SYNTH)
+	openroad -python -exit tests/cases/grow_netlist.py $(CI_TAG_SYNTH) $(CI_OUT)/grown.odb 2000
+	! openroad -python -exit flow/floorplan/fit.py --level tc_tag --odb $(CI_OUT)/grown.odb > $(CI_OUT)/grown.log
+	cat $(CI_OUT)/grown.log
+	grep -q "^FAIL fit tc_tag: needs a core of" $(CI_OUT)/grown.log
 
 ci:
 	bash .ci/checks.sh

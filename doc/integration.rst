@@ -2,10 +2,13 @@
 Mardan-TC integration notes
 ===========================
 
-Mardan-TC is delivered as one hard block of about 500 by 250 um, wide side
-north, that contains one tag partition and four bank partitions. The latest
-placement made it 510.8 by 255.4 um, because the tag partition is larger than
-planned, and the size will be fixed with the 2:1 outline at RTL freeze. It
+Mardan-TC is delivered as one hard block of 508.680 by 254.340 um, wide side
+north, that contains one tag partition and four bank partitions. The outline
+and the partitions' outlines (bank 158.760 by 90.720 um, tag 126.954 by
+159.030 um) are fixed figures of the floorplan scripts, and every layout is
+checked against them. Unit 0's ports are on the west edge, unit 1's on the
+east edge above the south-east keep-out, the L2, AXI4-Lite and phase ports on
+the north edge, and clock, resets and scan on the south edge. The block
 connects to the two texture units, to L2, to an AXI4-Lite master, to the clock
 controller and to the power grid. Its ports, registers and protocols are given
 in the interface specification, and its structure in the specification.

@@ -1673,74 +1673,15 @@ such change is planned: the late change of the tag partition that removes the
 duplicate fill (see Duplicate fill and the late change), whose reason is the
 failing directed test ``dupfill``.
 
-The outlines are fixed with the RTL. Each partition's core area is its
-measured area of cells and macros at the floorplan, after the scan swap, over
-its utilization target, and its outline adds the 1.08 um edge on every side.
-The die keeps the regions of Die dimensions with the measured outlines, and its
-height is half its width.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 16 16 16 30
-
-   * - Item
-     - ``tc_bank``
-     - ``tc_tag``
-     - Die
-     - Source
-   * - cells and macros (um2)
-     - 8,107
-     - 10,267
-     -
-     - floorplan, after the scan swap
-   * - of which macros (um2)
-     - 5,618
-     - 3,580
-     -
-     - 4 x ``fakeram_256x128``; 2 x ``fakeram7_64x256`` and 2 x ``fakeregfile_64x64``
-   * - utilization target
-     - 54%
-     - 52%
-     -
-     - requirements
-   * - core needed (um2)
-     - 15,013
-     - 19,744
-     -
-     - area over target
-   * - core (um)
-     - 168.480 x 88.560
-     - 103.356 x 189.540
-     -
-     - 14,921 and 19,590 um2, within 1% of the need
-   * - outline (um)
-     - 170.640 x 90.720
-     - 105.516 x 191.700
-     - 510.840 x 255.420
-     - fixed at freeze
-   * - placed utilization
-     - 54% (run 017)
-     - 53% (run 024)
-     -
-     - the flow's report at detailed placement
-
-Across the die, the 20.25 um strips, two bank columns of 170.64 um, two
-channels of 11.77 um and the tag's 105.516 um add up to 510.84 um, and the
-height is 255.42 um, half of it: the 27.81 um south margin, two bank rows of
-90.72 um with a channel of 11.61 um, and the 34.56 um north strip. The tag
-(191.7 um) stands on the south margin beside the bank columns. The tag is as tall as the bank column, so the channel between the bank
-rows ends at the tag on both sides, and the return bundles that cross the die
-run through the north strip and the south margin.
-
-Outline change after freeze
----------------------------
-
-Reason: the top's global route of run 023 (68,689 overflowed resources, the
-crossing nets left straight over the tag). The tag's core is now as tall as
-the bank column less the two 17 um corridors of Floorplan and as wide as its
-area needs at 52%, so the corridors exist again (run 025). On the rebuild of
-run 025 the floorplan scripts measured the outlines again from that run's
-synthesis:
+The outlines are fixed figures of the floorplan scripts (the outline table in
+``flow/floorplan/outlines.json``), together with the side of every port group.
+Each partition's core is its outline less the 1.08 um edge on every side. The
+floorplan of a partition stops when its synthesized netlist, after the scan
+swap, needs more core than that at its utilization target, and the top's stops
+when a partition's view differs from the partition's outline (``make
+fit-LEVEL`` runs the same check alone). The floorplan check holds every placed
+or routed level to the outline, its core, the partitions' outlines and the pin
+sides.
 
 .. list-table::
    :header-rows: 1
@@ -1750,22 +1691,47 @@ synthesis:
      - ``tc_bank``
      - ``tc_tag``
      - Die
-   * - cells and macros at the floorplan (um2)
-     - 7,488
-     - 10,179
-     -
-   * - core (um)
-     - 156.600 x 88.560
-     - 124.794 x 156.870
-     -
    * - outline (um)
      - 158.760 x 90.720
      - 126.954 x 159.030
      - 508.680 x 254.340
+   * - core (um)
+     - 156.600 x 88.560
+     - 124.794 x 156.870
+     - 506.520 x 252.180
+   * - utilization target
+     - 54%
+     - 52%
+     -
+   * - cells and macros at the floorplan (um2)
+     - 7,488 (run 025)
+     - 10,179 (run 025)
+     -
+   * - west and east ports
+     - unit 0 and unit 1 reads and returns
+     - unit 0 and unit 1 requests and dispatches
+     - unit 0 and unit 1
+   * - north ports
+     - fills
+     - misses, fill completions and control
+     - L2, AXI4-Lite, ``clk_div_phase``
+   * - south ports
+     - clock, reset and scan
+     - clock, reset and scan
+     - clock, resets and scan
 
-The die stays at 2:1 and keeps its regions: 20.30 um strips, corridors of
+The die keeps the regions of Die dimensions: 20.30 um strips, corridors of
 16.74 and 17.28 um above and below the tag, the 27.27 um south margin and the
-34.02 um north strip (``flow/floorplan/mardan_tc.py``, run 025).
+34.02 um north strip. The tag's core is as tall as the bank column less the
+two 17 um corridors, which the return bundles that cross the die need, because
+the top's global route found no room for its 1,226 crossing nets at the height
+of the bank column (68,689 overflowed resources, run 023).
+
+These are not the outlines of the RTL freeze. At freeze the tag was as tall as
+the bank column (105.516 by 191.700 um), the bank 170.640 by 90.720 um and the
+die 510.840 by 255.420 um. The tag was made lower for the corridors, and the
+outlines were measured again from the synthesis of run 025, so the die is not
+the one fixed at RTL freeze. The outlines have stayed fixed since run 025.
 
 RTL change after freeze: the miss table's held-entry select
 ------------------------------------------------------------

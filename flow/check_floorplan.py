@@ -5,17 +5,14 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "floorplan"))
+
+from plan import Outline  # noqa: E402
+
 UTILIZATION = {"tc_bank": 54.0, "tc_tag": 52.0}
 UTILIZATION_TOLERANCE = 5.0
 ROUTING_LAYER = {"tc_bank": "M6", "tc_tag": "M6", "mardan_tc": "M7"}
 SUPPLY_LAYERS = {"tc_bank": {"M6"}, "tc_tag": {"M6"}, "mardan_tc": {"M8", "M9"}}
-TEST_PORTS = [r"^clk$", r"^rst_n$", r"^axi_rst_n$", r"^test_mode$", r"^scan_"]
-SIDES = {
-    "tc_bank": [(r"^rd0_|^rq0_", "west"), (r"^rd1_|^rq1_", "east"), (r"^fill_", "north")],
-    "tc_tag": [(r"^req0_|^disp0_|^event_pop0$", "west"), (r"^req1_|^disp1_|^event_pop1$", "east"),
-               (r"^miss_|^done_|^ctl_", "north")],
-    "mardan_tc": [(r"^u0_", "west"), (r"^u1_", "east"), (r"^l2_|^axi_|^clk_div_phase$", "north")],
-}
 PIN_CHANNEL = (9.0, 11.0)
 PARTITION_CHANNEL = 12.0
 KEEP_OUT = 25.0
@@ -123,6 +120,27 @@ die = block.getDieArea()
 core = block.getCoreArea()
 macros = sorted([inst for inst in block.getInsts() if inst.getMaster().isBlock()], key=lambda inst: inst.getName())
 
+# frozen outlines of the level and of the partitions it places
+outline = Outline(level)
+
+
+def same_box(box, figures):
+    return all(abs(microns(value) - figure) < 0.5 / dbu + 1e-9 for value, figure in
+               zip((box.xMin(), box.yMin(), box.xMax(), box.yMax()), figures))
+
+
+check("outline", same_box(die, outline.die()),
+      "die %s, frozen (%.2f %.2f) (%.2f %.2f)" % ((box_text(die),) + outline.die()))
+check("core", same_box(core, outline.core()),
+      "core %s, frozen (%.2f %.2f) (%.2f %.2f)" % ((box_text(core),) + outline.core()))
+for master_name in sorted(outline.partitions):
+    frozen = Outline(master_name)
+    sizes = sorted({(microns(inst.getMaster().getWidth()), microns(inst.getMaster().getHeight()))
+                    for inst in macros if inst.getMaster().getName() == master_name})
+    fits = len(sizes) == 1 and all(abs(a - b) < 1e-3 for a, b in zip(sizes[0], (frozen.die_width, frozen.die_height)))
+    check("outline " + master_name, fits, "view %s um, frozen %.3f x %.3f um"
+          % (" ".join("%.3f x %.3f" % size for size in sizes) or "missing", frozen.die_width, frozen.die_height))
+
 # placement and utilization
 unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
 check("placement", not unplaced, "%d instances unplaced" % len(unplaced))
@@ -224,9 +242,7 @@ if level == "mardan_tc":
              if net.getSigType() not in ("POWER", "GROUND") and any(overlaps(box, corner) for _, box in segments(net))]
     check("keep-out signal wires", not wires, "%d nets cross it" % len(wires))
 
-# pins by side and interface
-rules = [(re.compile(pattern), "south") for pattern in TEST_PORTS]
-rules += [(re.compile(pattern), side) for pattern, side in SIDES[level]]
+# pins on their frozen sides
 wrong = []
 loose = []
 too_high = []
@@ -236,7 +252,7 @@ for bterm in block.getBTerms():
     if bterm.getSigType() in ("POWER", "GROUND"):
         continue
     name = bterm.getName()
-    expected = next((side for regex, side in rules if regex.match(name)), None)
+    expected = outline.side(name)
     boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
     if not boxes:
         loose.append(name)

@@ -4,7 +4,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from plan import Design, ROW_HEIGHT, SITE_WIDTH, Script, arguments, snap, snap_down  # noqa: E402
+from plan import Design, Outline, ROW_HEIGHT, SITE_WIDTH, Script, arguments, snap, snap_down  # noqa: E402
 
 # the strips north and south of the partitions carry the return and request bundles that cross
 # the tag's column; a trial can widen them by environment
@@ -16,12 +16,13 @@ KEEP_OUT = 25.0
 PIN_STRIP = 3.0
 ROWS_HALO = 1.08
 END_CAP = 0.432
-EDGE = 1.08
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 
 options = arguments("top floorplan")
 design = Design(options.odb)
-script = Script(options.out)
+outline = Outline("mardan_tc")
+script = Script(options.out, outline)
+EDGE = outline.edge
 
 # hardened partitions, bank k by the number in its instance name
 banks = {}
@@ -35,15 +36,21 @@ tag = tags[0]
 bank_width, bank_height = design.size(banks[0])
 tag_width, tag_height = design.size(tag)
 
-# die from the partitions, the strips and the channels, then widened or raised to 2:1
+# the frozen die holds the partitions' frozen outlines, the strips and the channels, and the
+# strips and margins share what is left over
+faults = outline.misfits(design)
+if faults:
+    raise SystemExit("mardan_tc does not fit its frozen outline: " + "; ".join(faults))
 span = 2 * bank_height + CHANNEL
 width = 2 * SIDE_STRIP + 2 * bank_width + 2 * CHANNEL + tag_width
 height = SOUTH_MARGIN + max(span, tag_height) + NORTH_STRIP
-die_height = snap(max(height, width / 2), ROW_HEIGHT)
-die_width = snap(2 * die_height, SITE_WIDTH)
+die_width, die_height = outline.die_width, outline.die_height
+if width > die_width or height > die_height:
+    raise SystemExit("the partitions, strips and channels need %.3f x %.3f um, the frozen die is %.3f x %.3f um"
+                     % (width, height, die_width, die_height))
 side_strip = (die_width - (2 * bank_width + 2 * CHANNEL + tag_width)) / 2
 south = SOUTH_MARGIN + (die_height - height) / 2
-script.outline((0, 0, die_width, die_height), (EDGE, EDGE, die_width - EDGE, die_height - EDGE))
+script.outline(outline.die(), outline.core())
 
 # banks in two columns beside the tag, all in R0
 west_x = snap(side_strip, SITE_WIDTH)

@@ -1,4 +1,5 @@
 import argparse
+import json
 import math
 import os
 import re
@@ -8,6 +9,58 @@ import odb
 ROW_HEIGHT = 0.27
 SITE_WIDTH = 0.054
 SCAN_TWIN = re.compile(r"^DFFHQNx(\d)_ASAP7_75t_(\w+)$")
+OUTLINES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "outlines.json")
+EDGE_SIDES = {"left": "west", "right": "east", "top": "north", "bottom": "south"}
+
+
+class Outline:
+    # the level's frozen die, its core inside the edge, and the side of each port group
+    def __init__(self, level):
+        with open(OUTLINES) as stream:
+            figures = json.load(stream)[level]
+        self.level = level
+        self.die_width, self.die_height = figures["die"]
+        self.edge = figures["edge"]
+        self.core_x = self.edge
+        self.core_y = self.edge
+        self.core_width = round(self.die_width - 2 * self.edge, 4)
+        self.core_height = round(self.die_height - 2 * self.edge, 4)
+        self.utilization = figures.get("utilization")
+        self.partitions = figures.get("partitions", {})
+        self.sides = {side: [re.compile(pattern) for pattern in patterns]
+                      for side, patterns in figures["sides"].items()}
+
+    def die(self):
+        return (0.0, 0.0, self.die_width, self.die_height)
+
+    def core(self):
+        return (self.core_x, self.core_y, self.core_x + self.core_width, self.core_y + self.core_height)
+
+    def side(self, port):
+        found = [side for side, patterns in self.sides.items() if any(regex.match(port) for regex in patterns)]
+        return found[0] if len(found) == 1 else None
+
+    def misfits(self, design):
+        # what keeps a synthesized netlist out of this outline, or nothing
+        faults = []
+        if self.utilization is not None:
+            cell_area, _, _ = design.cell_area()
+            needed = (cell_area + design.macro_area()) / self.utilization
+            available = self.core_width * self.core_height
+            if needed > available:
+                faults.append("needs a core of %.1f um2 at %.0f%%, the frozen core has %.1f um2 (%.3f x %.3f um)"
+                              % (needed, 100 * self.utilization, available, self.core_width, self.core_height))
+        for master, count in sorted(self.partitions.items()):
+            frozen = Outline(master)
+            instances = design.macros(master)
+            if len(instances) != count:
+                faults.append("expected %d %s, found %d" % (count, master, len(instances)))
+            for inst in instances:
+                width, height = design.size(inst)
+                if abs(width - frozen.die_width) > 1e-3 or abs(height - frozen.die_height) > 1e-3:
+                    faults.append("%s view is %.3f x %.3f um, its frozen outline %.3f x %.3f um"
+                                  % (inst.getName(), width, height, frozen.die_width, frozen.die_height))
+        return faults
 
 
 def arguments(description):
@@ -90,11 +143,13 @@ def port_order(name):
 
 
 class Script:
-    def __init__(self, folder):
+    def __init__(self, folder, outline=None):
         self.folder = folder
+        self.frozen = outline
         self.macro_lines = []
         self.pin_lines = []
         self.make_lines = []
+        self.wrong_sides = []
         os.makedirs(folder, exist_ok=True)
 
     def outline(self, die, core):
@@ -115,12 +170,17 @@ class Script:
     def pins(self, side, low, high, names, label):
         if not names:
             return
+        if self.frozen is not None:
+            self.wrong_sides += ["%s:%s" % (name, EDGE_SIDES[side]) for name in names
+                                 if self.frozen.side(name) != EDGE_SIDES[side]]
         self.pin_lines.append("")
         self.pin_lines.append("# " + label)
         self.pin_lines.append("set_io_pin_constraint -region %s:%.3f-%.3f -pin_names {%s}"
                               % (side, low, high, " ".join(names)))
 
     def write(self, summary):
+        if self.wrong_sides:
+            raise SystemExit("ports off their frozen sides: " + " ".join(self.wrong_sides[:12]))
         # files are rewritten only when their text changes, since the flow judges stages by dates
         def keep(name, text):
             path = os.path.join(self.folder, name)

@@ -3,16 +3,15 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from plan import Design, ROW_HEIGHT, SITE_WIDTH, Script, arguments, snap  # noqa: E402
+from plan import Design, Outline, ROW_HEIGHT, SITE_WIDTH, Script, arguments, snap  # noqa: E402
 
-UTILIZATION = 0.54
 PIN_CHANNEL = 10.0
 MACRO_MARGIN_Y = 2.16
-EDGE = 1.08
 
 options = arguments("bank partition floorplan")
 design = Design(options.odb)
-script = Script(options.out)
+outline = Outline("tc_bank")
+script = Script(options.out, outline)
 
 # macros, two to a pair by name order
 macros = design.macros("fakeram_256x128")
@@ -22,18 +21,18 @@ macro_width, macro_height = design.size(macros[0])
 channel = snap(PIN_CHANNEL, SITE_WIDTH)
 row_width = 4 * macro_width + 2 * channel
 
-# outline from the scan netlist and the utilization target
+# frozen outline, which the scan netlist must fit at the utilization target
+faults = outline.misfits(design)
+if faults:
+    raise SystemExit("tc_bank does not fit its frozen outline: " + "; ".join(faults))
+if outline.core_height < macro_height + 2 * MACRO_MARGIN_Y or outline.core_width < row_width + 20.0:
+    raise SystemExit("the macro row does not fit the frozen core of tc_bank")
 cell_area, cells, flops = design.cell_area()
 macro_area = design.macro_area()
-core_area = (cell_area + macro_area) / UTILIZATION
-core_height = snap(macro_height + 2 * MACRO_MARGIN_Y, ROW_HEIGHT)
-core_width = snap(max(core_area / core_height, row_width + 20.0), SITE_WIDTH)
-die_width = snap(core_width + 2 * EDGE, SITE_WIDTH)
-die_height = snap(core_height + 2 * EDGE, ROW_HEIGHT)
-core_x = snap((die_width - core_width) / 2, SITE_WIDTH)
-core_y = snap((die_height - core_height) / 2, ROW_HEIGHT)
-script.outline((0, 0, die_width, die_height),
-               (core_x, core_y, core_x + core_width, core_y + core_height))
+die_width, die_height = outline.die_width, outline.die_height
+core_x, core_y = outline.core_x, outline.core_y
+core_width, core_height = outline.core_width, outline.core_height
+script.outline(outline.die(), outline.core())
 
 # macro row in the middle, the left macro of each pair mirrored so both face the channel
 row_x = snap(core_x + (core_width - row_width) / 2, SITE_WIDTH)

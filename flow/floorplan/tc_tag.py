@@ -3,24 +3,20 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from plan import Design, ROW_HEIGHT, SITE_WIDTH, Script, arguments, snap, snap_down  # noqa: E402
+from plan import Design, Outline, ROW_HEIGHT, Script, arguments, snap, snap_down  # noqa: E402
 
-UTILIZATION = 0.52
-# The tag stands in the bank column (two bank outlines of 90.72 um and their 11.61 um
-# channel, as fixed in the plan's RTL freeze table) and leaves the plan's corridors of
-# 17 um above and below it, where the return bundles cross the die east-west (the top
-# has no horizontal layer above a partition). At the height of the bank column, the
-# top's global route found no room for the 1,226 crossing nets (68,689 overflow).
-BANK_COLUMN = 2 * 90.72 + 11.61
-CORRIDOR = 17.0
+# The frozen outline is lower than the bank column by the two 17 um corridors where the
+# return bundles cross the die east-west (the top has no horizontal layer above a partition).
+# At the height of the bank column, the top's global route found no room for the 1,226
+# crossing nets (68,689 overflow).
 MACRO_GAP = 2.16
 PIN_GAP = 2.16
-EDGE = 1.08
 MIDDLE_MIN = 12.0
 
 options = arguments("tag partition floorplan")
 design = Design(options.odb)
-script = Script(options.out)
+outline = Outline("tc_tag")
+script = Script(options.out, outline)
 
 # each unit's tag copy and tag-ahead fifo, unit 0 first by name
 copies = design.macros("fakeram7_64x256")
@@ -30,20 +26,20 @@ if len(copies) != 2 or len(fifos) != 2:
 copy_width, copy_height = design.size(copies[0])
 fifo_width, fifo_height = design.size(fifos[0])
 
-# outline from the scan netlist and the utilization target, at the tallest height that
-# keeps both corridors
+# frozen outline, which the scan netlist must fit at the utilization target
+faults = outline.misfits(design)
+if faults:
+    raise SystemExit("tc_tag does not fit its frozen outline: " + "; ".join(faults))
+if outline.core_width < 2 * copy_width + MIDDLE_MIN:
+    raise SystemExit("the tag copies and their middle do not fit the frozen core of tc_tag")
 cell_area, cells, flops = design.cell_area()
 macro_area = design.macro_area()
-core_area = (cell_area + macro_area) / UTILIZATION
-core_height = snap_down(BANK_COLUMN - 2 * CORRIDOR - 2 * EDGE, ROW_HEIGHT)
-core_width = snap(max(core_area / core_height, 2 * copy_width + MIDDLE_MIN), SITE_WIDTH)
-die_width = snap(core_width + 2 * EDGE, SITE_WIDTH)
-die_height = snap(core_height + 2 * EDGE, ROW_HEIGHT)
-core_x = snap((die_width - core_width) / 2, SITE_WIDTH)
-core_y = snap((die_height - core_height) / 2, ROW_HEIGHT)
+die_width, die_height = outline.die_width, outline.die_height
+core_x, core_y = outline.core_x, outline.core_y
+core_width, core_height = outline.core_width, outline.core_height
 core_top = core_y + core_height
 core_right = core_x + core_width
-script.outline((0, 0, die_width, die_height), (core_x, core_y, core_right, core_top))
+script.outline(outline.die(), outline.core())
 
 # a column on each unit's edge, tag copy above its fifo, pins turned to the middle
 column_height = copy_height + MACRO_GAP + fifo_height
