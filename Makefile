@@ -36,7 +36,7 @@ CHECK_STAGE ?= 3_place
 
 # one level through placement
 define level
-.PHONY: synth-$(1) fit-$(1) floorplan-$(1) global-place-$(1) place-$(1) layout-$(1) eco-$(1) handoff-$(1) check-floorplan-$(1) \
+.PHONY: synth-$(1) fit-$(1) floorplan-$(1) global-place-$(1) place-$(1) layout-$(1) eco-$(1) check-floorplan-$(1) \
 	image-$(1) clean-$(1)
 
 synth-$(1): $(2)
@@ -95,15 +95,6 @@ eco-$(1): layout-$(1)
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
 	cp $(BUILD)/flow/$(1)/results/asap7/$(1)/closed/6_1_fill.sdc $(BUILD)/flow/$(1)/results/asap7/$(1)/closed/6_final.sdc
 	$$(call orfs,$(1)) FLOW_VARIANT=closed do-6_report do-gds
-
-# hand-off views: GDS, netlist, SPEF and SDC of the routed level, LEF and Liberty from the views
-handoff-$(1): layout-$(1) $(if $(filter $(1),$(PARTITIONS)),views-$(1))
-	mkdir -p $(BUILD)/handoff/$(1)
-	cp $(call results,$(1))/6_final.gds $(BUILD)/handoff/$(1)/$(1).gds
-	cp $(call results,$(1))/6_final.v $(BUILD)/handoff/$(1)/$(1).v
-	cp $(call results,$(1))/6_final.spef $(BUILD)/handoff/$(1)/$(1).spef
-	cp $(call results,$(1))/6_final.sdc $(BUILD)/handoff/$(1)/$(1).sdc
-	$(if $(filter $(1),$(PARTITIONS)),cp $(call views,$(1))/$(1).lef $(call views,$(1))/$(1)_*.lib $(BUILD)/handoff/$(1)/)
 
 clean-$(1):
 	rm -rf $(BUILD)/flow/$(1)
@@ -292,3 +283,5 @@ ir-split-bad:
 		fi; \
 		echo "$$output" | grep -F -f $$expected || { echo "$$case failed on another check"; exit 1; }; \
 	done
+
+include flow/handoff.mk

@@ -64,7 +64,15 @@ if {$timing_mode eq "func"} {
 }
 
 # drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# the hand-off's timing model is written with TIMING_VIEWS set to 1, which leaves the driving
+# cell out because write_timing_model would count it into every arc
+set timing_views 0
+if {[info exists ::env(TIMING_VIEWS)]} {
+    set timing_views $::env(TIMING_VIEWS)
+}
+if {!$timing_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -17,42 +17,61 @@ in the interface specification, and its structure in the specification.
 Views
 =====
 
-Each level is handed over with the views below, built by the repository's
-Makefile from a clean checkout. Timing that rests on the memory macros is an
-estimate, because those macros have typical-corner models only.
+Every level (``mardan_tc``, ``tc_tag`` and ``tc_bank``) is handed over with
+the same set of views, which ``make handoff-LEVEL`` writes to
+``build/handoff/LEVEL/`` from the routed database of the variant that was
+signed off. That is the routed-level timing ECO (``closed``) for the two
+partitions and the flow's own layout (``base``) for the top. The target only
+reads these databases and stops with an error when one is missing, so a
+hand-off never starts a layout run. Timing that rests on the memory macros is
+an estimate, because those macros have typical-corner models only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 24 76
 
-   * - View
-     - ``mardan_tc``
-     - ``tc_tag``
-     - ``tc_bank``
-   * - layout
-     - GDS
-     - GDS
-     - GDS
-   * - abstract
-     - LEF
-     - LEF
-     - LEF
-   * - timing model
-     - Liberty, slow and fast corners
-     - Liberty, slow and fast corners
-     - Liberty, slow and fast corners
-   * - netlist
-     - Verilog, with scan
-     - Verilog, with scan
-     - Verilog, with scan
-   * - parasitics
-     - SPEF
-     - SPEF
-     - SPEF
-   * - constraints
-     - SDC for ``func`` and ``shift``
-     - SDC for ``func`` and ``shift``
-     - SDC for ``func`` and ``shift``
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - layout with the top cell ``LEVEL``, which in the top's file contains
+       the partitions' layouts
+   * - ``LEVEL.lef``
+     - abstract, ``MACRO LEVEL`` with its size, pins and obstructions
+   * - ``LEVEL_slow.lib``
+     - timing model at the slow corner, nominal 0.63 V and 100 C
+   * - ``LEVEL_fast.lib``
+     - timing model at the fast corner, nominal 0.77 V and 0 C
+   * - ``LEVEL.v``
+     - netlist with the scan flops (``SDFH*``) stitched from ``scan_in`` to
+       ``scan_out``
+   * - ``LEVEL.spef``
+     - parasitics extracted from the routed layout
+   * - ``LEVEL_func.sdc``
+     - ``func`` constraints, ``core_clk`` at 909 ps with ``scan_en`` and
+       ``test_mode`` held at 0 by case analysis
+   * - ``LEVEL_shift.sdc``
+     - ``shift`` constraints, ``core_clk`` at 10,000 ps with ``scan_en`` and
+       ``test_mode`` held at 1 by case analysis
+
+Each SDC is the block's constraints as read in its mode on the routed
+database, with the clocks propagated. Port delays refer to the clock pin of
+the register nearest the mean clock arrival (``-reference_pin``), so the SDC
+holds only with the netlist handed over beside it. Times are in ps.
+
+The timing models are written in ``func`` from the routed parasitics and the
+propagated clock tree, in a separate session for each corner, because with
+both corners loaded the fast model takes the slow clock-to-output delays. The
+inputs carry no driving cell, so the driver that the chip places at a port
+adds its own delay. Because ``func`` holds ``scan_en`` and ``test_mode``
+constant, the models carry no timing on these two ports, and shift is timed
+from the netlist, the SPEF and the ``shift`` SDC. The top's models rest on the
+partitions' own models at the same corner.
+
+The target ends by checking every file against the table above, and fails on
+a missing or empty file, a file that does not name its level, a model whose
+nominal voltage and temperature are not those of its corner, a netlist without
+scan flops or with a scan port that no chain reaches, an SDC without the case
+analysis or clock period of its mode, and any file that is not in the table.
 
 The late change of the tag partition is handed over as a separate database and
 set of views of ``tc_tag``. It keeps the partition's outline, pins and macros,

@@ -43,14 +43,17 @@ step views-tc_bank make --no-print-directory -o layout-tc_bank views-tc_bank FLO
 step eco-tc_tag make --no-print-directory -o layout-tc_tag eco-tc_tag NUM_CORES=$cores
 step views-tc_tag make --no-print-directory -o layout-tc_tag views-tc_tag FLOW_VARIANT=closed NUM_CORES=$cores
 step layout-mardan_tc make --no-print-directory -o views -o views-tc_bank -o views-tc_tag layout-mardan_tc NUM_CORES=$cores
-step handoff-tc_bank make --no-print-directory -o layout-tc_bank -o views-tc_bank handoff-tc_bank FLOW_VARIANT=closed
-step handoff-tc_tag make --no-print-directory -o layout-tc_tag -o views-tc_tag handoff-tc_tag FLOW_VARIANT=closed
-step handoff-mardan_tc make --no-print-directory -o layout-mardan_tc handoff-mardan_tc
 
 # sign-off, partitions first
 verdict tc_bank
 verdict tc_tag
 verdict mardan_tc
+
+# hand-off views of the signed-off layouts, each checked as it is written
+for level in tc_bank tc_tag mardan_tc; do
+    step handoff-$level make --no-print-directory handoff-$level NUM_CORES=$cores
+    grep -h "^HANDOFF" "$out/handoff-$level.log" || true
+done
 
 # own checks of what signoff does not measure
 for check in scan xprop flat-timing ir-split check-layout; do
