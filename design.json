@@ -60,6 +60,7 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=invalidate",
+      "+test=invalidate_again",
       "+test=errors",
       "+test=full",
       "+test=ways",

@@ -380,7 +380,13 @@ one cycle later than with the terms gathered across the die in one cycle. Each
 counter is split into two
 24-bit halves with a registered carry, so no carry runs through 48 bits in one
 cycle. The invalidate sequencer stops both request ports, waits until the cache
-is idle, sends ``ctl_invalidate`` for one cycle and opens the ports again.
+is idle, sends ``ctl_invalidate`` for one cycle and opens the ports again. The idle
+term describes the cache two cycles back and the ports close one cycle after
+the request, so the sequencer reads the term only from the fourth cycle of its
+request on. The term then describes a cycle in which the request's own stop
+held the ports shut, so every quad accepted before the ports close counts as
+outstanding, also when the write acts just after a previous invalidate has
+opened the ports.
 
 
 Hit latency

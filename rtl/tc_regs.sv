@@ -128,7 +128,8 @@ module tc_regs (
   end
 
   // invalidate sequencer
-  logic busy;
+  logic       busy;
+  logic [1:0] busy_cycles;
   logic quiet;
   logic top_quiet;
   logic top_idle;
@@ -138,6 +139,7 @@ module tc_regs (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       busy <= 1'b0;
+      busy_cycles <= '0;
       invalidate <= 1'b0;
       top_quiet <= 1'b0;
       top_idle <= 1'b0;
@@ -148,7 +150,12 @@ module tc_regs (
       end else if (start_invalidate) begin
         busy <= 1'b1;
       end
-      invalidate <= busy & quiet & !invalidate;
+      if (!busy) begin
+        busy_cycles <= '0;
+      end else if (busy_cycles != 2'd3) begin
+        busy_cycles <= busy_cycles + 2'd1;
+      end
+      invalidate <= busy & (busy_cycles == 2'd3) & quiet & !invalidate;
       top_quiet <= top_empty & ports_drained;
       top_idle <= top_empty;
       tag_quiet <= tag_idle;
@@ -157,6 +164,10 @@ module tc_regs (
 
   // The top's idle terms are registered where they are made and combined here in a
   // second register, so tag_idle is registered once more to describe the same cycle.
+  // quiet thus describes the cache two cycles back, and the ports close one cycle after
+  // busy rises. A request is acted on only from busy's fourth cycle, when quiet describes
+  // a cycle in which its own stop held the ports shut, never one in which a previous
+  // invalidate had left the cache empty with the ports shut.
   assign quiet = top_quiet & tag_quiet;
   assign cache_idle = top_idle & tag_quiet;
   assign stop_ports = busy;

@@ -304,6 +304,33 @@ module tc_tb;
     end
   end
 
+  // request ports shut and reopened by an invalidate
+  bit          watch_ports = 0;
+  bit          ports_shut = 0;
+  int unsigned shut_log [$];
+  int unsigned open_log [$];
+
+  always @(negedge clk) begin
+    if (watch_ports && rst_n) begin
+      if (!ports_shut && !req_ready[0] && !req_ready[1]) begin
+        ports_shut = 1;
+        shut_log.push_back(cycle);
+      end else if (ports_shut && req_ready[0] && req_ready[1]) begin
+        ports_shut = 0;
+        open_log.push_back(cycle);
+        for (int unit = 0; unit < 2; unit++) begin
+          foreach (expected[unit][index]) begin
+            if (expected[unit][index].accepted < shut_log[shut_log.size() - 1]) begin
+              fail($sformatf("ports reopened in cycle %0d while unit %0d quad %h, taken in cycle %0d before the shut in cycle %0d, had not returned",
+                             cycle, unit, expected[unit][index].request, expected[unit][index].accepted,
+                             shut_log[shut_log.size() - 1]));
+            end
+          end
+        end
+      end
+    end
+  end
+
   // AXI4-Lite master on axi_clk edges
   logic [11:0] read_address = '0;
   bit          read_hold = 0;
@@ -331,6 +358,8 @@ module tc_tb;
   int          w_state = 0;
   int          aw_wait = 0;
   int          w_wait = 0;
+  int unsigned write_address_cycle = 0;
+  int unsigned write_data_cycle = 0;
   logic [1:0]  write_response = '0;
   bit          write_dropped = 0;
   int          write_ready_delay = 0;
@@ -443,6 +472,7 @@ module tc_tb;
               if (axi_awvalid && axi_awready) begin
                 axi_awvalid <= 1'b0;
                 aw_state = 2;
+                write_address_cycle = cycle;
               end
             end
             default: ;
@@ -462,6 +492,7 @@ module tc_tb;
               if (axi_wvalid && axi_wready) begin
                 axi_wvalid <= 1'b0;
                 w_state = 2;
+                write_data_cycle = cycle;
               end
             end
             default: ;
@@ -1440,6 +1471,243 @@ module tc_tb;
     check_counters("invalidate", 0, count_access[0], 0, count_access[1]);
   endtask
 
+  // The first invalidate waits on a hit whose texels unit 0 holds, while quads on four lines that
+  // it removes wait at the shut ports. Unit 0 takes its texels from cycle raise + 1, and with second
+  // set CTRL.INVALIDATE is written again in cycle raise + delay. That write must have no effect, or
+  // else be a whole invalidate, after which the lines of the quads taken before its shut miss.
+  int again_set = 0;
+
+  task automatic again_trial(bit phase, bit second, int delay, ref int expect_miss [2],
+                             output int unsigned raise, output int unsigned reopen,
+                             output int unsigned taken, output bit acted);
+    logic [28:0] held;
+    logic [28:0] waiting [4];
+    logic [28:0] lines [$];
+    int unsigned accepted_before [2];
+    int unsigned start;
+    int unsigned shut;
+    int          unit;
+    bit          before_shut;
+    bit          issued;
+
+    reopen = 0;
+    held = fresh_line(6'(again_set));
+    lines.push_back(held);
+    for (int index = 0; index < 4; index++) begin
+      waiting[index] = fresh_line(6'(again_set + 1 + index));
+      lines.push_back(waiting[index]);
+    end
+    again_set = (again_set + 5) % 55;
+    fill_lines(1, lines, "lines for the second invalidate");
+    expect_miss[1] += 5;
+
+    // held hit
+    ready_percent[0] = 0;
+    push(0, random_quad(held, test_random));
+    start = cycle;
+    while (!tex_valid[0]) begin
+      step(1);
+      if (cycle - start > 200) begin
+        fail("the held quad returned no texels");
+        end_run();
+      end
+    end
+    if (l2.miss_count(held) != 1) begin
+      fail("bench: the held quad did not hit");
+    end
+
+    // first invalidate, with quads waiting at the shut ports
+    shut_log.delete();
+    open_log.delete();
+    expect_write(CTRL, 32'h1, 4'h1, OKAY);
+    expect_read(STATUS, 32'h2, OKAY);
+    accepted_before[0] = accepted_count[0];
+    accepted_before[1] = accepted_count[1];
+    accept_log[0].delete();
+    accept_log[1].delete();
+    for (int index = 0; index < 4; index++) begin
+      push(index / 2, random_quad(waiting[index], test_random));
+    end
+    step(20);
+    if (accepted_count[0] != accepted_before[0] || accepted_count[1] != accepted_before[1]) begin
+      fail("a request was taken while the invalidate waited on held texels");
+    end
+    if (shut_log.size() != 1 || !ports_shut) begin
+      fail("the request ports did not shut for the first invalidate");
+    end
+
+    // texels taken and the second write issued, and the directory cleared as the first
+    // invalidate ends, before the waiting quads miss
+    if (1'(cycle) != phase) begin
+      step(1);
+    end
+    raise = cycle + 12;
+    issued = !second;
+    start = cycle;
+    while (!issued || open_log.size() == 0) begin
+      if (cycle == raise) begin
+        ready_percent[0] = 100;
+      end
+      if (!issued && cycle >= raise + delay) begin
+        write_address = CTRL;
+        write_data = 32'h1;
+        write_strobe = 4'hf;
+        write_hold = 0;
+        write_requests++;
+        issued = 1;
+      end
+      step(1);
+      if (open_log.size() > 0 && reopen == 0) begin
+        reopen = open_log[0];
+        l2.clear_directory();
+      end
+      if (cycle - start > 500) begin
+        fail("the request ports did not reopen after the first invalidate");
+        end_run();
+      end
+    end
+
+    taken = 0;
+    if (second) begin
+      start = cycle;
+      while (write_done != write_requests) begin
+        step(1);
+        if (cycle - start > 200) begin
+          fail("the second CTRL write got no response");
+          end_run();
+        end
+      end
+      if (write_response != OKAY) begin
+        fail($sformatf("the second CTRL write answered %b", write_response));
+      end
+      taken = write_address_cycle > write_data_cycle ? write_address_cycle : write_data_cycle;
+    end
+    drain("second invalidate");
+    wait_invalidate("second invalidate");
+    if (ports_shut || !req_ready[0] || !req_ready[1]) begin
+      fail("the request ports stayed shut once the invalidate was done");
+    end
+
+    acted = shut_log.size() > 1;
+    if (shut_log.size() > 2) begin
+      fail($sformatf("two CTRL writes shut the ports %0d times", shut_log.size()));
+    end
+    if (acted) begin
+      shut = shut_log[1];
+      l2.clear_directory();
+    end
+    if (accept_log[0].size() != 2 || accept_log[1].size() != 2) begin
+      fail("bench: the waiting quads were not each taken once");
+      end_run();
+    end
+    foreach (waiting[index]) begin
+      if (l2.miss_count(waiting[index]) != 2) begin
+        fail($sformatf("line %h removed by the first invalidate was fetched %0d times in all, expected twice",
+                       waiting[index], l2.miss_count(waiting[index])));
+      end
+    end
+    expect_miss[0] += 2;
+    expect_miss[1] += 2;
+
+    // lines of quads taken before a second shut miss, the others hit
+    foreach (waiting[index]) begin
+      unit = index / 2;
+      before_shut = acted && accept_log[unit][index % 2] < shut;
+      send_alone(1 - unit, random_quad(waiting[index], test_random), int'(before_shut),
+                 before_shut ? "line of a quad taken before the second shut" : "line filled after the first invalidate");
+      expect_miss[1 - unit] += int'(before_shut);
+    end
+    send_alone(0, random_quad(held, test_random), 1, "line of the held hit");
+    expect_miss[0]++;
+    expect_read(CTRL, 32'h0, OKAY);
+    expect_read(STATUS, 32'h1, OKAY);
+  endtask
+
+  // second invalidate written as the first one reopens the ports
+  task automatic test_invalidate_again();
+    int          expect_miss [2];
+    int unsigned raise;
+    int unsigned reopen;
+    int unsigned taken;
+    bit          acted;
+    int          gap;
+    int          offset;
+    int          lowest [2];
+    int          highest [2];
+    bit          covered [2][int];
+    string       listed [2];
+    int unsigned reopen_of [2];
+    int          absorbed;
+    int          whole;
+    string       outcome;
+
+    clear_counters();
+    expect_miss[0] = 0;
+    expect_miss[1] = 0;
+    watch_ports = 1;
+    log_accepts = 1;
+    absorbed = 0;
+    whole = 0;
+
+    // Both phases of the reopen are run, because the write acts only in a cycle with
+    // clk_div_phase high, so each phase reaches different cycles around the reopen.
+    for (int phase = 0; phase < 2; phase++) begin
+      again_trial(1'(phase), 0, 0, expect_miss, raise, reopen, taken, acted);
+      gap = int'(reopen - raise);
+      reopen_of[phase] = reopen;
+      $display("invalidate_again: unit 0 ready from cycle %0d, ports reopened in cycle %0d", raise + 1, reopen);
+      if (acted) begin
+        fail("the ports shut again with no second write");
+      end
+
+      // write transfers from eight cycles before the reopen to four after it
+      lowest[phase] = 1000;
+      highest[phase] = -1000;
+      listed[phase] = "";
+      for (int lead = -10; lead <= 2; lead += 2) begin
+        again_trial(1'(phase), 1, gap + lead, expect_miss, raise, reopen, taken, acted);
+        offset = int'(taken) - int'(reopen);
+        covered[phase][offset] = 1;
+        lowest[phase] = offset < lowest[phase] ? offset : lowest[phase];
+        highest[phase] = offset > highest[phase] ? offset : highest[phase];
+        listed[phase] = $sformatf("%s %0d", listed[phase], offset);
+        if (acted) begin
+          whole++;
+          outcome = "whole invalidate";
+        end else begin
+          absorbed++;
+          outcome = "no further effect";
+        end
+        $display("invalidate_again: write taken at the edge ending cycle %0d, ports reopened in cycle %0d (offset %0d), %s",
+                 taken, reopen, offset, outcome);
+      end
+    end
+    $display("invalidate_again: offsets%s and%s, %0d writes without effect, %0d whole invalidates",
+             listed[0], listed[1], absorbed, whole);
+
+    // every axi_clk edge from at least five cycles before the reopen to one after, in both phases
+    if (1'(reopen_of[0]) == 1'(reopen_of[1])) begin
+      fail("bench: the ports reopened in the same clk_div_phase in both rounds");
+    end
+    for (int phase = 0; phase < 2; phase++) begin
+      if (lowest[phase] > -5 || highest[phase] < 1) begin
+        fail($sformatf("bench: the sweep ran from offset %0d to %0d and did not cross the reopen",
+                       lowest[phase], highest[phase]));
+      end
+      for (int value = lowest[phase]; value <= highest[phase]; value += 2) begin
+        if (!covered[phase].exists(value)) begin
+          fail($sformatf("bench: the sweep skipped offset %0d", value));
+        end
+      end
+    end
+    if (absorbed == 0 || whole == 0) begin
+      fail("bench: the sweep did not cross the cycle in which the first invalidate ends");
+    end
+    watch_ports = 0;
+    log_accepts = 0;
+    check_counters("second invalidate", expect_miss[0], expect_miss[0], expect_miss[1], expect_miss[1]);
+  endtask
+
   // error quads and error responses
   task automatic test_errors();
     logic [28:0] hot [$];
@@ -2387,6 +2655,7 @@ module tc_tb;
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
       "invalidate": test_invalidate();
+      "invalidate_again": test_invalidate_again();
       "errors": test_errors();
       "full": test_full();
       "ways": test_ways();
