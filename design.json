@@ -60,7 +60,6 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=invalidate",
-      "+test=invalidate_again",
       "+test=errors",
       "+test=full",
       "+test=ways",

@@ -10,7 +10,7 @@ if [ "${1:-}" = "--no-build" ]; then
 fi
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload conflict latency core_reset axi_reset invalidate invalidate_again errors full ways dupfill replacement "random +seed=1")
+  tests=(workload conflict latency core_reset axi_reset invalidate errors full ways dupfill replacement "random +seed=1")
 fi
 
 cd "$root"

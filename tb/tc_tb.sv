@@ -513,7 +513,7 @@ module tc_tb;
     end
   end
 
-  // test helpers, run between edges
+  // test tasks, run between edges
   int unsigned test_random = 32'h6c07_8965;
   logic [22:0] next_tag = 23'h000400;
   int unsigned misses_counted_from = 0;
@@ -2654,7 +2654,10 @@ module tc_tb;
       "latency": test_latency();
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
-      "invalidate": test_invalidate();
+      "invalidate": begin
+        test_invalidate();
+        test_invalidate_again();
+      end
       "invalidate_again": test_invalidate_again();
       "errors": test_errors();
       "full": test_full();
