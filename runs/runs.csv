@@ -58,3 +58,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 032,mardan_tc,nets across the tag routed round it; global route (10 iterations) and repair (hold not repaired); detailed route of ten passes; whole signoff on the tag's views of run 032,-105.16,-123.74,-310.44,369,119,,,032-tag-crossings-scan-order-held-select.rst
 033,tc_tag,one-hot held-entry select to GDS (8 threads; detailed route clean); whole signoff of the flow's layout before any ECO (FAIL: ir without the FIFO grid; setup and slew open),-34.19,-481.09,-0.50,,0,7282.3,50285,033-top-grid-clock-rebalance-port-hold.rst
 033,mardan_tc,new grid above M6; pin strips; clock rebalance stage; global route (10 iterations) and repair; hold stage with port delay chains (5063 buffers); detailed route of ten passes (9 threads); on the tag's views of run 032,-102.43,-7837.19,-262.59,360,104,,,033-top-grid-clock-rebalance-port-hold.rst
+034,tc_bank,rebuild on a new machine on the fixed outline: layout (4 threads) and ECO (5 threads); whole signoff (PASS; every figure as in runs 027 to 031),0.47,0,8.85,0,0,7829.9,17843,034-frozen-outlines-handoff-invalidate.rst
+034,mardan_tc,fixed outline; global route (10 iterations) and repair and hold stage (4256 port buffers) on the tag's early views; path report func (setup SS and hold FF),-450.61,-73973.16,-251.07,0,,,,034-frozen-outlines-handoff-invalidate.rst
+034,tc_tag,fixed outline to GDS (10 threads; detailed route clean); whole signoff of the flow's layout before any ECO (OPEN: slack electrical ir); ECO stopped by the out-of-memory killer,-40.71,-732.63,-2.76,0,0,7279.9,50285,034-frozen-outlines-handoff-invalidate.rst

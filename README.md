@@ -22,22 +22,18 @@ tag's placement of run 025 is in `doc/img/tc_tag.png`; the bank's picture
 
 The design is **not signed off**. The bank partition is: its whole `signoff`
 run on its ECO ends with SIGNOFF PASS in every mode and corner (run 027,
-commit f8f742b; repeated figure for figure in runs 029 and 031). The tag
-partition and the top are not. The top's sign-off figures below come from
-run 032 (commits 5a87d81 to 5b4b201): the top made from synthesis with the
-nets across the tag routed round it, routed in detail to the end (119 router
-violations), and a whole `signoff` run on it, on the tag's views of run 032's
-ECO and the bank's of run 031. Run 033 (commits 33e22c7 to ec30b7d) laid the
-tag out with its one-hot held-entry select (an RTL change after freeze,
-commit 5b4b201) and ran a whole `signoff` on that layout before any ECO, and
-made the top again with a new grid above M6, strips clear of cells beside
-the banks' pins, a clock rebalance stage and delay chains at the input
-ports, and routed it in detail (104 router violations by the flow's count,
-none at the banks' pins). On that layout only `signoff --only
-slack,clocks,electrical` has run; the top's drop, routing, LVS and DRC
-figures are still run 032's. Every level has a routed GDS and a
-whole `signoff` run, and each miss is a row of `signoff/pending`. Figures
-name the run and commit that made them. Figures of the top rest on partition
+commit f8f742b), repeated figure for figure in runs 029, 031 and 034 (commit
+0795108, on a new machine). Run 034 (commits 040bbb1 to 0795108) changed the
+top's invalidate sequencer, fixed the outline and pin sides of every level as
+figures, and made the hand-off views of every level from its signed-off
+layout. On a new machine it laid the bank out with its ECO, laid the tag out
+on its fixed outline and ran a whole `signoff` on that layout before any ECO,
+and took the top through its hold stage on the tag's early views. The tag's
+ECO and the top's layout on the tag's routed views have not run since these
+changes, so the top's routed and signed-off figures below are still those of
+runs 032 and 033, made on the RTL before the sequencer change and on the
+tag's views of run 032. Each miss is a row of `signoff/pending`. Figures name
+the run and commit that made them. Figures of the top rest on partition
 views, and every figure that touches an SRAM rests on typical-only macro
 views, so both are estimates.
 
@@ -47,9 +43,14 @@ Closed:
   reference model and the replacement case it generates
 - RTL of all three levels, with wrappers for every SRAM, the clock gates and
   the synchronisers; every clock gate enable comes from flops
-- RTL freeze at commit 73e3750, with the partitions' outlines and the die's
-  2:1 outline derived from the measured areas (`doc/plan.rst`, RTL freeze)
-- the self-checking testbench: all twelve runs pass, `design`, `bench` and
+- RTL freeze at commit 73e3750; the outline, core and pin sides of every
+  level are fixed figures (`flow/floorplan/outlines.json`), which the
+  floorplan scripts use, `make fit-LEVEL` holds each synthesized netlist to at
+  its utilization target, and the layout check holds every placed or routed
+  level to (run 034); they are run 025's rather than the freeze's (open below)
+- the self-checking testbench: all thirteen runs pass (among them
+  `invalidate_again`, a second invalidate written around the reopen of the
+  ports, run 034), `design`, `bench` and
   `mutants` pass at every level and `coverage` at the top (100% of lines and
   branches), all in CI
 - constraints for `func` and `shift` at every level with derived partition
@@ -58,14 +59,19 @@ Closed:
   level
 - the flow through the clock tree (SRAMs on the register tree, generated
   clocks left out of the build, the SDC sourced again before repair),
-  routing, fill and GDS, the routed-level ECO (`make eco-LEVEL`), hand-off
-  views (`make handoff-LEVEL`) and `make signoff`
+  routing, fill and GDS, the routed-level ECO (`make eco-LEVEL`) and
+  `make signoff`
+- hand-off views of every level, the top included: GDS, LEF, slow and fast
+  Liberty, the netlist with scan, SPEF and the SDC of `func` and `shift`,
+  written from the signed-off variant and checked as they are written
+  (`make handoff-LEVEL`, run 034); tried on the bank's flow layout, not yet on
+  any signed-off variant
 - the bank partition: SIGNOFF PASS in a whole run (28 checks passed; setup
   +0.47 ps at SS, hold +8.85 ps at FF, clock slew 41.2 ps, IR 0.35%,
   34.95 mW), with its figures in `runs/signoff.csv` (run 027); rebuilt from
   scratch on a new machine at commit 8242ac7, its layout, ECO and whole run
   gave SIGNOFF PASS again with every figure the same (27 checks passed, the
-  record check not applicable, run 029), and once more in run 031
+  record check not applicable, run 029), and once more in runs 031 and 034
 - a whole `signoff` run at every level on routed GDS: the bank's of run 027
   (SIGNOFF PASS, again in runs 029 and 031), the tag's of run 032 and the
   top's of run 027 (their misses in `signoff/pending`); the top's whole run
@@ -86,13 +92,21 @@ Closed:
   route)
 
 Open:
-- tag, from its whole run on the flow's own layout of the one-hot select
-  (run 033, before any ECO): setup -34.2 ps at 51 endpoints, now in
-  `u_lookup` (the held-entry select is no longer among them), hold -0.5 ps at
-  one FIFO macro input, 35 pins over the slew limit (worst 391.9 ps), and a
-  drop of 1.76% at the FIFO macros, whose grid the ECO adds; that layout's ECO
-  has not run, and its views (0.108 um narrower, pins moved) are not yet
-  under the top
+- tag, from its whole run on the flow's own layout on the fixed outline (run
+  034, before any ECO; SIGNOFF OPEN, 24 checks passed): setup -40.7 ps at 49
+  endpoints in `u_lookup`, hold -2.8 ps at one FIFO macro input, 2 pins at
+  320.2 ps against the 320 ps slew limit at FF, `scan_in[2]` and
+  `scan_in[3]` without a port buffer, and a drop of 1.23% on VDD and 1.08% on
+  VSS at the FIFO macros, whose grid the ECO adds
+- the tag's ECO on run 034's layout: stopped by the out-of-memory killer in
+  its repair step (664 nets changed), beside a CI rehearsal; the tag's views
+  under the top are still early ones
+- top on run 034's fixed floorplan and the tag's early views, through the
+  hold stage (no detailed route): no overflowed resource after the global
+  route (360 in run 033); setup -450.6 ps at SS from `scan_in[1]` to the
+  first flop of its chain, then -161.9 ps on bank 2's returns into the unit
+  1 crossbar, 2,796 endpoints; hold -251.1 ps at FF on AXI4-Lite read paths
+  (global route parasitics, estimates)
 - top, from `signoff --only slack,clocks,electrical` on run 033's layout:
   setup -150.9 ps at 1,065 of 16,777 endpoints (func SS), on the return
   bundles from banks 1 and 3 into the unit 0 crossbar, and `scan_out[0]`'s
@@ -129,6 +143,12 @@ Open:
   layout check passes on this set at every level (no signal net across the
   keep-out)
 - the late change (ECO) of the tag partition, after RTL freeze
+- the outlines: fixed since run 025 and now held as figures, but not those of
+  the RTL freeze (510.840 by 255.420 um), because the tag was lowered after
+  freeze to leave the corridors that the top's crossing nets need
+- the hand-off of the signed-off variants: the target and its check have run
+  on the bank's flow layout only, since the tag's ECO and the top's final
+  layout have not run on the current RTL and outlines
 
 ## Targets and results
 
@@ -163,11 +183,11 @@ figure that touches an SRAM rests on typical-only macro views.
 | SE keep-out clear | no cells, no signal routing | clear at placement | run 022 |
 | Cells at synthesis, bank / tag / top own | at most 1.5 x 40,000 / 44,000 / 24,000 planned | 12,179 / 50,619 / 33,998 (floorplan count) | run 025 |
 | Setup after global route, tag (flow, SS) | 0 ps | +0.08 ps, no overflow | run 025 |
-| Routed setup, tag (flow final report, SS) | 0 ps | -25.42 ps, no router violation | run 025 |
+| Routed setup, tag (flow final report, SS) | 0 ps | -25.42 ps, no router violation (run 025); -40.71 ps on the fixed outline (run 034) | runs 025 and 034 |
 | Setup and hold after the tree, top (flow, slow corner) | 0 ps | 0 ps / -344.9 ps, hold not repaired (the flow mixes corners in axi_clk's latency) | run 027 |
-| Global route overflow, top | 0 | 822 (thirty iterations, run 026); 920 (thirty, clocks on M5 to M7, run 027); 359 (ten, early views, run 029); 1,088 (ten, final views of run 029); 262 (ten, soft blockage in the south margin, run 030); 823 (ten, late leaves, the tag's early views, run 031); 369 (ten, nets round the tag, run 032) | runs 026, 027, 029, 030, 031, 032 |
-| Setup after global route and repair, top (flow, SS) | 0 ps | -625.4 ps after ten iterations (2,635 overflowed resources), from -1,062.6 ps; -24.4 ps after a three-iteration trial (9,276); -147.8 ps (TNS -3.1 ns) on early views (359), from -199.5 ps; -184.7 ps (TNS -0.33 ns) on final views (1,088), from -250.8 ps; -84.24 ps (TNS -0.18 ns, 262) in run 030; -54.78 ps (TNS -0.37 ns, 823), from -120.0 ps, in run 031; -105.16 ps (TNS -0.12 ns, 369), from -272.0 ps, in run 032 | runs 027, 029, 030, 031, 032 |
-| Setup and hold, tag after routing (every mode and corner) | 0 ps | -25.4 ps / -6.7 ps before its ECO (run 025); -20.4 ps / +5.1 ps after the ECO of run 028; -26.2 ps / +1.8 ps after the ECO of run 029; -45.1 ps / +3.6 ps after the ECO of run 032 | signoff, runs 027, 028, 029 and 032 |
+| Global route overflow, top | 0 | 822 (thirty iterations, run 026); 920 (thirty, clocks on M5 to M7, run 027); 359 (ten, early views, run 029); 1,088 (ten, final views of run 029); 262 (ten, soft blockage in the south margin, run 030); 823 (ten, late leaves, the tag's early views, run 031); 369 (ten, nets round the tag, run 032); 0 (ten, fixed floorplan, the tag's early views, run 034) | runs 026, 027, 029, 030, 031, 032, 034 |
+| Setup after global route and repair, top (flow, SS) | 0 ps | -625.4 ps after ten iterations (2,635 overflowed resources), from -1,062.6 ps; -24.4 ps after a three-iteration trial (9,276); -147.8 ps (TNS -3.1 ns) on early views (359), from -199.5 ps; -184.7 ps (TNS -0.33 ns) on final views (1,088), from -250.8 ps; -84.24 ps (TNS -0.18 ns, 262) in run 030; -54.78 ps (TNS -0.37 ns, 823), from -120.0 ps, in run 031; -105.16 ps (TNS -0.12 ns, 369), from -272.0 ps, in run 032; -337.2 ps (TNS -0.92 ns, no overflow), from -506.6 ps, on early views in run 034 | runs 027, 029, 030, 031, 032, 034 |
+| Setup and hold, tag after routing (every mode and corner) | 0 ps | -25.4 ps / -6.7 ps before its ECO (run 025); -20.4 ps / +5.1 ps after the ECO of run 028; -26.2 ps / +1.8 ps after the ECO of run 029; -45.1 ps / +3.6 ps after the ECO of run 032; -40.7 ps / -2.8 ps before the ECO on the fixed outline (run 034) | signoff, runs 027, 028, 029, 032 and 034 |
 | Static IR drop, tag | 1% | 0.68% (VDD), 0.63% (VSS) with the FIFO-macro grid (0.67% in run 029, 0.674% in run 032); 1.23% before it | signoff, runs 028, 029 and 032 (run 027 before) |
 | Setup, top after routing (func, SS) | 0 ps | -998.2 ps at 2,937 of 16,777 endpoints, on run 026's layout; -131.6 ps at 913 on run 032's | signoff, runs 027 and 032 |
 | Static IR drop, top | 2% (its share of 3%) | 21.58% on VDD, 11.41% on VSS, on run 026's layout | signoff, run 027 |
@@ -192,11 +212,12 @@ with `read_slang`, Verilator, Icarus Verilog, Python 3 and, outside CI, Rumur
 | `make layout-LEVEL` | clock tree, routing, fill and GDS of one level |
 | `make eco-LEVEL` | timing ECO on the routed level (variant `closed`) |
 | `make views-LEVEL` | LEF, GDS and Liberty (one corner a session) of a routed partition |
-| `make handoff-LEVEL` | GDS, LEF, Liberty, netlist, SPEF and SDC of a level in `build/handoff/` |
+| `make handoff-LEVEL`, `make handoff-check-bad` | GDS, LEF, slow and fast Liberty, netlist, SPEF and `func` and `shift` SDC of a level's signed-off layout in `build/handoff/`, checked; and the check's failure on bad folders |
+| `make fit-LEVEL` | the synthesized netlist against its frozen outline at the utilization target |
 | `make signoff-LEVEL` | a whole `signoff` run of one level |
 | `make scan-LEVEL`, `make scan-bad` | scan shift simulation of every chain, and its failure on a broken chain |
 | `make xprop`, `make xprop-bad` | four-state simulation after each reset, and its failure on a lost reset |
-| `make check-floorplan-LEVEL` | floorplan, utilization, SLVT, keep-out and scan targets on a database |
+| `make check-floorplan-LEVEL` | frozen outline and pin sides, utilization, SLVT, keep-out and scan targets on a database |
 | `make check-layout` | the same targets on every level's routed database |
 | `make flat-timing`, `make flat-timing-bad` | flat timing across the hierarchy with every level's netlist and SPEF, and its failure on a netlist without a partition |
 | `make ir-split`, `make ir-split-bad` | the IR drop of each level against its share, from the sign-off reports, and its failure on bad reports |
