@@ -89,7 +89,8 @@ Closed:
   commit e26b816 (run 028), in 11.8 minutes at commit cdfaeb9 (run 029)
   in 31.7 minutes at commit 5b4b201 (run 032, beside a sign-off run) and
   in 28.9 minutes at commit ec30b7d (run 033, beside the top's detailed
-  route)
+  route) and in 29.9 minutes at commit 4f18ea4 (run 034, beside the tag's
+  sign-off run)
 
 Open:
 - tag, from its whole run on the flow's own layout on the fixed outline (run
