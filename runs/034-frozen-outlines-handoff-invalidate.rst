@@ -161,10 +161,32 @@ CI and the tag's ECO
 The first CI rehearsal (commit 0795108) failed the top's design check: the
 bench listed thirteen runs, and sign-off takes at most twelve. The sweep now
 runs at the end of the invalidate run (commit 4f18ea4), which fails on the
-RTL before the sequencer change (14 checks) and passes with it. That CI run's
-mutant check passed at the top, with one survivor noted:
-``u_tag.u_table.g_entry[44].owner`` stuck at 0 (``rtl/tc_tag_table.sv`` line
-106), which the bench does not yet catch.
+RTL before the sequencer change (14 checks) and passes with it.
+
+The CI run of commit 4f18ea4 passed (29.9 minutes), and its mutant checks
+passed at every level with these survivors noted, which the bench does not
+yet catch:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Level
+     - Survivor
+   * - bank
+     - ``rtl/tc_bank.sv`` line 183, ``reset_n`` stuck at 1 in the logic of
+       ``in_flight0``; line 139, ``u_arbiter.grant[0]`` stuck at 1 in
+       ``pair_enable``
+   * - tag
+     - ``rtl/tc_tag_resolve.sv`` line 150 and ``rtl/tc_tag_state.sv`` line
+       142, ``rst_n`` stuck at 1; ``rtl/tc_tag_table.sv`` line 203,
+       ``entry_unit[35]`` stuck at 1; ``rtl/tc_tag_queue.sv`` line 88,
+       ``head_valid`` stuck at 1 in ``fifo_room``; ``rtl/tc_tag.sv`` line
+       393, ``reset_n`` stuck at 0 in ``push_seen``; ``rtl/tc_tag_table.sv``
+       line 106, ``g_entry[22].owner`` stuck at 0; ``rtl/tc_tag.sv`` line
+       201, ``macro_enable[1]`` stuck at 1
+   * - top
+     - ``rtl/tc_tag_table.sv`` line 106, ``g_entry[44].owner`` stuck at 0
 
 The tag's ECO was started beside the tag's sign-off run and a second CI
 rehearsal. The out-of-memory killer stopped it in ``eco.tcl`` after its

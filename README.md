@@ -147,6 +147,9 @@ Open:
 - the outlines: fixed since run 025 and now held as figures, but not those of
   the RTL freeze (510.840 by 255.420 um), because the tag was lowered after
   freeze to leave the corridors that the top's crossing nets need
+- surviving mutants: CI's mutant check passes at every level, but at commit
+  4f18ea4 it noted 2 survivors at the bank, 7 at the tag and 1 at the top
+  (listed in run 034's record), each of which wants a test that catches it
 - the hand-off of the signed-off variants: the target and its check have run
   on the bank's flow layout only, since the tag's ECO and the top's final
   layout have not run on the current RTL and outlines
