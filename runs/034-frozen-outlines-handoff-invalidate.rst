@@ -102,6 +102,10 @@ floorplan stops unless each partition's view has its frozen size; on the tag's
 early views of this run it gave the same die and regions as before (508.680
 by 254.340 um, strips 20.303 um, corridors 16.74 and 17.28 um).
 
+The floorplan check (``make check-floorplan-LEVEL``) passes on the bank's
+routed ECO, the tag's routed flow layout and the top's hold-stage database,
+with the new outline, core and partition-size checks among its items.
+
 The outlines are not those of the RTL freeze (die 510.840 by 255.420 um), and
 that stays a listed miss (``outline`` in ``signoff/pending``).
 
