@@ -202,5 +202,7 @@ Not run
 -------
 
 The tag's ECO to its end, the top's final layout on the tag's routed views, the top's
-sign-off, flat timing, the IR split, the layout check on the routed set, the
-scan shift simulation and the hand-off of the signed-off variants.
+sign-off, flat timing, the IR split, the layout check and the scan shift
+simulation on the routed set (the scan shift simulation passes on the bank's
+ECO and on the tag's flow layout of this run), and the hand-off of the
+signed-off variants.
