@@ -2443,6 +2443,79 @@ module tc_tb;
     drain("duplicate trial");
   endtask
 
+  // The owner's line takes fill id entry, since the other unit holds the ids below it with misses
+  // that L2 does not answer yet. The owner then sends quads on the line in every cycle across the
+  // completion of its fill, which reads the owner's tag copy whatever the entry, so none of them
+  // may fetch the line again.
+  task automatic own_line_trial(int owner, int entry, output int first_offset, output int last_offset);
+    logic [28:0] line;
+    int unsigned start;
+    int unsigned last_beat;
+
+    l2.hold_new = 1;
+    if (entry > 0) begin
+      push(1 - owner, random_quad(fresh_line(6'(32 + entry % 32)), test_random));
+      wait_outstanding(entry, "misses held below the owner's entry");
+    end
+    line = fresh_line(6'(entry % 32));
+    push(owner, random_quad(line, test_random));
+    wait_outstanding(entry + 1, "owner's miss above the held ones");
+    if (l2.id_of_line(line) != entry) begin
+      fail($sformatf("bench: unit %0d line %h took fill id %0d, not %0d", owner, line, l2.id_of_line(line), entry));
+    end
+    l2.hold_new = 0;
+
+    start = cycle + 4;
+    void'(l2.release_line(line, start, 1'b0, 1));
+    accept_log[owner].delete();
+    for (int index = 0; index < 10; index++) begin
+      push(owner, random_quad(line, test_random), start + 4 + index);
+    end
+
+    // the last beat of this fill, before any second one
+    while (l2.beat_cycle(line) == 0) begin
+      step(1);
+      if (cycle > start + 200) begin
+        fail($sformatf("the fill of unit %0d line %h was not sent", owner, line));
+        end_run();
+      end
+    end
+    last_beat = l2.beat_cycle(line);
+    wait_unit_idle(owner, "owner's quads across its fill");
+
+    first_offset = int'(accept_log[owner][0]) - int'(last_beat);
+    last_offset = int'(accept_log[owner][accept_log[owner].size() - 1]) - int'(last_beat);
+    if (l2.miss_count(line) != 1) begin
+      fail($sformatf("unit %0d fetched its own line %h of fill id %0d %0d times, quads taken %0d to %0d cycles after the last beat",
+                     owner, line, entry, l2.miss_count(line), first_offset, last_offset));
+    end
+  endtask
+
+  task automatic own_line_every_entry(int owner);
+    int first_offset;
+    int last_offset;
+    int earliest;
+    int latest;
+
+    log_accepts = 1;
+    earliest = 1000;
+    latest = -1000;
+    for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
+      own_line_trial(owner, entry, first_offset, last_offset);
+      earliest = first_offset < earliest ? first_offset : earliest;
+      latest = last_offset > latest ? last_offset : latest;
+      if (first_offset > 7 || last_offset < 11) begin
+        fail($sformatf("bench: unit %0d quads on the line of fill id %0d were taken %0d to %0d cycles after the last beat, not across cycle 9",
+                       owner, entry, first_offset, last_offset));
+      end
+    end
+    log_accepts = 0;
+    l2.release_all(cycle + 1);
+    drain("misses held below the owner's entry");
+    $display("dupfill: unit %0d asked for its own line on every fill id, quads taken %0d to %0d cycles after the last beat",
+             owner, earliest, latest);
+  endtask
+
   task automatic test_dupfill();
     bit          duplicate;
     int          measured;
@@ -2511,6 +2584,10 @@ module tc_tb;
         end
       end
     end
+
+    // the same on every fill id, with the ids below held by the other unit
+    own_line_every_entry(0);
+    own_line_every_entry(1);
 
     // back-to-back fill completions
     for (int variant = 0; variant < 3; variant++) begin
