@@ -36,7 +36,8 @@ CHECK_STAGE ?= 3_place
 
 # one level through placement
 define level
-.PHONY: synth-$(1) fit-$(1) floorplan-$(1) global-place-$(1) place-$(1) layout-$(1) eco-$(1) check-floorplan-$(1) \
+.PHONY: synth-$(1) fit-$(1) floorplan-$(1) global-place-$(1) place-$(1) layout-$(1) eco-$(1) eco-route-$(1) \
+	check-floorplan-$(1) \
 	image-$(1) clean-$(1)
 
 synth-$(1): $(2)
@@ -93,6 +94,12 @@ eco-$(1): layout-$(1)
 		RUN_SCRIPT=$(CURDIR)/flow/eco_pdn.tcl RUN_LOG_NAME_STEM=eco_pdn
 	ulimit -s 1048576 && $$(call orfs,$(1)) FLOW_VARIANT=closed ECO_SOURCE=$(call results,$(1)) run \
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
+	cp $(BUILD)/flow/$(1)/results/asap7/$(1)/closed/6_1_fill.sdc $(BUILD)/flow/$(1)/results/asap7/$(1)/closed/6_final.sdc
+	$$(call orfs,$(1)) FLOW_VARIANT=closed do-6_report do-gds
+
+# the ECO's detailed route and what follows it again, from its checkpoint after the global route
+eco-route-$(1):
+	$$(call orfs,$(1)) FLOW_VARIANT=closed run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
 	cp $(BUILD)/flow/$(1)/results/asap7/$(1)/closed/6_1_fill.sdc $(BUILD)/flow/$(1)/results/asap7/$(1)/closed/6_final.sdc
 	$$(call orfs,$(1)) FLOW_VARIANT=closed do-6_report do-gds
 

@@ -47,6 +47,15 @@ proc net_pins { block } {
   return $pins
 }
 set before [net_pins $block]
+proc inst_shapes { block } {
+  set shapes [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict set shapes [$inst getName] "[$box xMin],[$box yMin],[$box xMax],[$box yMax],[$inst getOrient]"
+  }
+  return $shapes
+}
+set shapes_before [inst_shapes $block]
 
 # the power grid's change, made by eco_pdn.tcl: its nets are routed again with the changed ones
 set pdn_nets {}
@@ -346,19 +355,77 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $changed nets changed"
+
+# The detailed router stopped with DRT-1231 (a pin without access point) in its third pass, on
+# an untouched net at a cell beside the ECO's changes (run 035, the tag's scan enable). With
+# ECO_NEIGHBOUR_GAP_UM, the nets of cells within that gap of a new or moved cell in its row are
+# routed again with the changed ones, as are the nets of the pins in ECO_REROUTE_PINS.
+set neighbour_gap [expr {[info exists ::env(ECO_NEIGHBOUR_GAP_UM)] ? $::env(ECO_NEIGHBOUR_GAP_UM) : ""}]
+set rerouted {}
+if {$neighbour_gap ne ""} {
+  set gap [expr {round($neighbour_gap * [$block getDbUnitsPerMicron])}]
+  set shapes_after [inst_shapes $block]
+  set rows [dict create]
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    if {![dict exists $shapes_before $name] || [dict get $shapes_before $name] ne [dict get $shapes_after $name]} {
+      lappend moved $inst
+    }
+  }
+  set neighbours [dict create]
+  foreach inst $moved {
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} {
+      continue
+    }
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry x0 x1 other
+      if {$x1 >= [$box xMin] - $gap && $x0 <= [$box xMax] + $gap && $other ne $inst} {
+        dict set neighbours [$other getName] $other
+      }
+    }
+  }
+  foreach other [dict values $neighbours] {
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend rerouted $net
+      }
+    }
+  }
+  puts "eco: [llength $moved] cells new or moved, [dict size $neighbours] cells beside them"
+}
+if {[info exists ::env(ECO_REROUTE_PINS)]} {
+  foreach name [split [string trim $::env(ECO_REROUTE_PINS)]] {
+    set split [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 921 "ECO_REROUTE_PINS names [string range $name 0 [expr {$split - 1}]], which is not in the block"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 922 "ECO_REROUTE_PINS names $name, which has no net"
+    }
+    lappend rerouted [$iterm getNet]
+  }
+}
+set extra 0
+foreach net [lsort -unique $rerouted] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr extra
+  }
+}
+puts "eco: $extra more nets routed again beside the changed cells"
+
 # the rebuilt bank's incremental route ended with congestion (GRT-0116) after 869 changed nets;
 # the detailed router takes what is left, and its violations are the check
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+orfs_write_db $::env(RESULTS_DIR)/eco_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/eco_grt.sdc
 
-set route_args [list -droute_end_iter 64 -verbose 1]
-if { [env_var_exists_and_non_empty OR_SEED] } {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt {*}$route_args
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+set ::eco_session 1
+source $::env(PROJECT_FLOW)/eco_route.tcl

@@ -53,3 +53,8 @@ export ECO_CLONE_FANOUT = 24
 export ECO_CLONE_SNAPSHOT = 1
 export ECO_CLONE_SLEW_PS = 260
 export ECO_REPAIR_DESIGN = 0
+# The detailed route of run 035's ECO stopped in its third pass with DRT-1231 on the scan
+# enable pin below, whose net the ECO had not touched: nets of cells within 0.2 um of a new or
+# moved cell, and that pin's net, are routed again with the changed ones.
+export ECO_NEIGHBOUR_GAP_UM = 0.2
+export ECO_REROUTE_PINS = g_unit\[0\].u_queue/g_body\[35\].body_slot\[0\]$$_DFF_P_/SE
