@@ -9,9 +9,9 @@ AXI4-Lite port at 550 MHz. The design is one hierarchy: the top `mardan_tc`,
 the tag partition `tc_tag` (placed once) and the bank partition `tc_bank`
 (placed four times), with 20 SRAM macros.
 
-![Placed top level](doc/img/mardan_tc.png)
+![Routed top level](doc/img/mardan_tc.png)
 
-The picture shows the routed top of run 033: banks 0 and 2 on the west,
+The picture shows the routed top of run 035: banks 0 and 2 on the west,
 banks 1 and 3 on the east, the tag partition in the middle with the corridors
 above and below it, the strips and the south margin, the cell-free strips
 (black) beside the banks' return-queue pins, and the south-east keep-out. The
@@ -26,14 +26,16 @@ commit f8f742b), repeated figure for figure in runs 029, 031 and 034 (commit
 0795108, on a new machine). Run 034 (commits 040bbb1 to 0795108) changed the
 top's invalidate sequencer, fixed the outline and pin sides of every level as
 figures, and made the hand-off views of every level from its signed-off
-layout. On a new machine it laid the bank out with its ECO, laid the tag out
-on its fixed outline and ran a whole `signoff` on that layout before any ECO,
-and took the top through its hold stage on the tag's early views. The tag's
-ECO and the top's layout on the tag's routed views have not run since these
-changes, so the top's routed and signed-off figures below are still those of
-runs 032 and 033, made on the RTL before the sequencer change and on the
-tag's views of run 032. Each miss is a row of `signoff/pending`. Figures name
-the run and commit that made them. Figures of the top rest on partition
+layout; it laid the bank out with its ECO and the tag out on its fixed
+outline, and ran a whole `signoff` on the tag's layout before any ECO. Run
+035 laid the top out to GDS on the final RTL (commit 24d3830) with the tag's
+views of that layout, and ran sign-off's timing, clock and electrical checks
+on it. The tag's ECO stopped in its detailed route; the ECO now routes the
+nets beside its changes again (commit 3054aeb), and its run from the new
+checkpoint had not ended when these figures were written, so the tag has no
+routed ECO on the current RTL and outline, and the top's figures rest on the
+tag's layout before its ECO. Each miss is a row of `signoff/pending`. Figures
+name the run and commit that made them. Figures of the top rest on partition
 views, and every figure that touches an SRAM rests on typical-only macro
 views, so both are estimates.
 
@@ -48,9 +50,10 @@ Closed:
   floorplan scripts use, `make fit-LEVEL` holds each synthesized netlist to at
   its utilization target, and the layout check holds every placed or routed
   level to (run 034); they are run 025's rather than the freeze's (open below)
-- the self-checking testbench: all thirteen runs pass (among them
-  `invalidate_again`, a second invalidate written around the reopen of the
-  ports, run 034), `design`, `bench` and
+- the self-checking testbench: all twelve runs pass (the invalidate run ends
+  with `invalidate_again`, a second invalidate written around the reopen of
+  the ports, run 034; the duplicate-fill run holds each unit's own line to one
+  fetch on every fill id, run 035), `design`, `bench` and
   `mutants` pass at every level and `coverage` at the top (100% of lines and
   branches), all in CI
 - constraints for `func` and `shift` at every level with derived partition
@@ -64,8 +67,8 @@ Closed:
 - hand-off views of every level, the top included: GDS, LEF, slow and fast
   Liberty, the netlist with scan, SPEF and the SDC of `func` and `shift`,
   written from the signed-off variant and checked as they are written
-  (`make handoff-LEVEL`, run 034); tried on the bank's flow layout, not yet on
-  any signed-off variant
+  (`make handoff-LEVEL`, run 034); the bank's, from its signed-off ECO, passed
+  its check with all eight views (run 035)
 - the bank partition: SIGNOFF PASS in a whole run (28 checks passed; setup
   +0.47 ps at SS, hold +8.85 ps at FF, clock slew 41.2 ps, IR 0.35%,
   34.95 mW), with its figures in `runs/signoff.csv` (run 027); rebuilt from
@@ -89,8 +92,8 @@ Closed:
   commit e26b816 (run 028), in 11.8 minutes at commit cdfaeb9 (run 029)
   in 31.7 minutes at commit 5b4b201 (run 032, beside a sign-off run) and
   in 28.9 minutes at commit ec30b7d (run 033, beside the top's detailed
-  route) and in 29.9 minutes at commit 4f18ea4 (run 034, beside the tag's
-  sign-off run)
+  route), in 29.9 minutes at commit 4f18ea4 (run 034, beside the tag's
+  sign-off run) and in 25.0 minutes at commit 24d3830 (run 034's landing)
 
 Open:
 - tag, from its whole run on the flow's own layout on the fixed outline (run
@@ -99,25 +102,26 @@ Open:
   320.2 ps against the 320 ps slew limit at FF, `scan_in[2]` and
   `scan_in[3]` without a port buffer, and a drop of 1.23% on VDD and 1.08% on
   VSS at the FIFO macros, whose grid the ECO adds
-- the tag's ECO on run 034's layout: stopped by the out-of-memory killer in
-  its repair step (664 nets changed), beside a CI rehearsal; the tag's views
-  under the top are still early ones
-- top on run 034's fixed floorplan and the tag's early views, through the
-  hold stage (no detailed route): no overflowed resource after the global
-  route (360 in run 033); setup -450.6 ps at SS from `scan_in[1]` to the
-  first flop of its chain, then -161.9 ps on bank 2's returns into the unit
-  1 crossbar, 2,796 endpoints; hold -251.1 ps at FF on AXI4-Lite read paths
-  (global route parasitics, estimates)
-- top, from `signoff --only slack,clocks,electrical` on run 033's layout:
-  setup -150.9 ps at 1,065 of 16,777 endpoints (func SS), on the return
-  bundles from banks 1 and 3 into the unit 0 crossbar, and `scan_out[0]`'s
-  output budget missed by 98.7 ps; hold -105.1 ps at SS (631 endpoints) and
-  -114.9 ps at FF (1,209, against 5,489 in run 032); 327 pins over the slew
-  limit at SS (worst 613.9 ps); port skew 89.8 ps (909 of 4,208 port
-  registers over 45.45 ps, worst the unit 1 edge's request registers) and 6
-  clock pins over 60 ps of slew. From run 032's whole run: IR 6.54% on VDD and
-  5.90% on VSS (against 2%), 119 router violations and 9 shorts at LVS. DRC
-  passed on the deck's 266 windows (of 1,326) in run 032. Bench, mutants,
+- the tag's ECO on run 034's layout: its detailed route stopped in its third
+  pass with DRT-1231 on an untouched scan enable net (run 035); the ECO now
+  routes the nets of the cells beside its changes again and keeps a
+  checkpoint before the detailed route, and its route from that checkpoint
+  had not ended when these figures were written, so the tag's views under
+  the top are still those of its flow layout
+- top, laid out to GDS on the final RTL with the tag's views of its flow
+  layout (run 035): 535 overflowed resources after the hold stage (none on
+  the tag's early views of run 034), 310 router violations after ten passes
+  (244 of them at the south-east corner between bank 3 and the keep-out).
+  From `signoff --only slack,clocks,electrical` on it: setup -243.1 ps at
+  1,059 of 16,781 endpoints (func SS), on bank 1's returns into the unit 0
+  crossbar, and `scan_out[0]`'s output budget missed by 75.9 ps; hold
+  -121.0 ps at SS (219 endpoints) and -130.9 ps at FF (962), on scan links
+  into the unit edges; 434 pins over the slew limit at SS (worst 586.8 ps),
+  69 at TT and 31 at FF; port skew 105.6 ps at SS (941 of 4,208 port registers over 45.45 ps, worst
+  the unit 1 edge's request registers) and 8 clock pins over 60 ps of slew at
+  TT (worst 150.8 ps). From run 032's whole run: IR 6.54% on VDD
+  and 5.90% on VSS (against 2%), 119 router violations and 9 shorts at LVS.
+  DRC passed on the deck's 266 windows (of 1,326) in run 032. Bench, mutants,
   gate-level simulation, coverage, equivalence, crossings, power and the rest
   passed in run 032's whole run
 - top hold: run 033's flow gives each input port with a hold miss a chain of
@@ -137,22 +141,27 @@ Open:
   at sign-off
 - the IR split: the top's drop is over its 2% share; the tag's 0.674% (run
   032) and the bank's 0.35% (run 027) are within their 1%
-- flat timing on the routed set of run 032: setup -170.9 ps and hold
-  -146.0 ps at func SS; bank 1's registers are clocked 84.7 ps after the
-  top's (560.5 ps in run 027), bank 0 and the tag 46.9 and 33.6 ps before
-  them, against 20 ps. The IR split waits for the top's drop figure. The
-  layout check passes on this set at every level (no signal net across the
-  keep-out)
+- flat timing on the routed set of run 035 (the bank's ECO, the tag's flow
+  layout, the top of run 035): setup -277.5 ps at func SS and hold -131.0 ps
+  at FF; bank 1's registers are clocked 68.0 ps after the top's at SS and
+  100.5 ps at FF, bank 0 and the tag 34.6 and 24.7 ps before them at FF,
+  against 20 ps. The IR split waits for the top's drop figure. The layout
+  check passed on run 032's routed set at every level (no signal net across
+  the keep-out), and the floorplan check passes on the routed top of run 035
 - the late change (ECO) of the tag partition, after RTL freeze
 - the outlines: fixed since run 025 and now held as figures, but not those of
   the RTL freeze (510.840 by 255.420 um), because the tag was lowered after
   freeze to leave the corridors that the top's crossing nets need
 - surviving mutants: CI's mutant check passes at every level, but at commit
-  4f18ea4 it noted 2 survivors at the bank, 7 at the tag and 1 at the top
-  (listed in run 034's record), each of which wants a test that catches it
-- the hand-off of the signed-off variants: the target and its check have run
-  on the bank's flow layout only, since the tag's ECO and the top's final
-  layout have not run on the current RTL and outlines
+  4f18ea4 it noted 2 survivors at the bank, 7 at the tag and 1 at the top.
+  The duplicate-fill run now catches three of them (run 035). By reading of
+  the RTL, not by proof, the other seven change no port under a legal reset
+  or a reachable queue state, and one of them (`push_seen` at the tag) shows
+  only at the tag's own `ctl_idle`, which a bench of the top cannot see; they
+  stay survivors (run 035's record)
+- the hand-off of the tag and the top: neither has a signed-off layout on the
+  current RTL and outlines, since the tag's ECO has not ended and the top is
+  not signed off
 
 ## Targets and results
 
@@ -189,13 +198,13 @@ figure that touches an SRAM rests on typical-only macro views.
 | Setup after global route, tag (flow, SS) | 0 ps | +0.08 ps, no overflow | run 025 |
 | Routed setup, tag (flow final report, SS) | 0 ps | -25.42 ps, no router violation (run 025); -40.71 ps on the fixed outline (run 034) | runs 025 and 034 |
 | Setup and hold after the tree, top (flow, slow corner) | 0 ps | 0 ps / -344.9 ps, hold not repaired (the flow mixes corners in axi_clk's latency) | run 027 |
-| Global route overflow, top | 0 | 822 (thirty iterations, run 026); 920 (thirty, clocks on M5 to M7, run 027); 359 (ten, early views, run 029); 1,088 (ten, final views of run 029); 262 (ten, soft blockage in the south margin, run 030); 823 (ten, late leaves, the tag's early views, run 031); 369 (ten, nets round the tag, run 032); 0 (ten, fixed floorplan, the tag's early views, run 034) | runs 026, 027, 029, 030, 031, 032, 034 |
-| Setup after global route and repair, top (flow, SS) | 0 ps | -625.4 ps after ten iterations (2,635 overflowed resources), from -1,062.6 ps; -24.4 ps after a three-iteration trial (9,276); -147.8 ps (TNS -3.1 ns) on early views (359), from -199.5 ps; -184.7 ps (TNS -0.33 ns) on final views (1,088), from -250.8 ps; -84.24 ps (TNS -0.18 ns, 262) in run 030; -54.78 ps (TNS -0.37 ns, 823), from -120.0 ps, in run 031; -105.16 ps (TNS -0.12 ns, 369), from -272.0 ps, in run 032; -337.2 ps (TNS -0.92 ns, no overflow), from -506.6 ps, on early views in run 034 | runs 027, 029, 030, 031, 032, 034 |
+| Global route overflow, top | 0 | 822 (thirty iterations, run 026); 920 (thirty, clocks on M5 to M7, run 027); 359 (ten, early views, run 029); 1,088 (ten, final views of run 029); 262 (ten, soft blockage in the south margin, run 030); 823 (ten, late leaves, the tag's early views, run 031); 369 (ten, nets round the tag, run 032); 0 (ten, fixed floorplan, the tag's early views, run 034); 483, and 535 after the hold stage (ten, the tag's routed views, run 035) | runs 026, 027, 029, 030, 031, 032, 034, 035 |
+| Setup after global route and repair, top (flow, SS) | 0 ps | -625.4 ps after ten iterations (2,635 overflowed resources), from -1,062.6 ps; -24.4 ps after a three-iteration trial (9,276); -147.8 ps (TNS -3.1 ns) on early views (359), from -199.5 ps; -184.7 ps (TNS -0.33 ns) on final views (1,088), from -250.8 ps; -84.24 ps (TNS -0.18 ns, 262) in run 030; -54.78 ps (TNS -0.37 ns, 823), from -120.0 ps, in run 031; -105.16 ps (TNS -0.12 ns, 369), from -272.0 ps, in run 032; -337.2 ps (TNS -0.92 ns, no overflow), from -506.6 ps, on early views in run 034; -184.3 ps (TNS -4.6 ns, 483), from -215.9 ps, on the tag's routed views in run 035 | runs 027, 029, 030, 031, 032, 034, 035 |
 | Setup and hold, tag after routing (every mode and corner) | 0 ps | -25.4 ps / -6.7 ps before its ECO (run 025); -20.4 ps / +5.1 ps after the ECO of run 028; -26.2 ps / +1.8 ps after the ECO of run 029; -45.1 ps / +3.6 ps after the ECO of run 032; -40.7 ps / -2.8 ps before the ECO on the fixed outline (run 034) | signoff, runs 027, 028, 029, 032 and 034 |
 | Static IR drop, tag | 1% | 0.68% (VDD), 0.63% (VSS) with the FIFO-macro grid (0.67% in run 029, 0.674% in run 032); 1.23% before it | signoff, runs 028, 029 and 032 (run 027 before) |
-| Setup, top after routing (func, SS) | 0 ps | -998.2 ps at 2,937 of 16,777 endpoints, on run 026's layout; -131.6 ps at 913 on run 032's | signoff, runs 027 and 032 |
+| Setup, top after routing (func, SS) | 0 ps | -998.2 ps at 2,937 of 16,777 endpoints, on run 026's layout; -131.6 ps at 913 on run 032's; -243.1 ps at 1,059 of 16,781 on run 035's (slack check alone) | signoff, runs 027, 032 and 035 |
 | Static IR drop, top | 2% (its share of 3%) | 21.58% on VDD, 11.41% on VSS, on run 026's layout | signoff, run 027 |
-| Router violations, top | 0 | 1,208 after four passes (sign-off's count, run 027); 119 after ten passes (the flow's count, run 032) | signoff run 027, flow run 032 |
+| Router violations, top | 0 | 1,208 after four passes (sign-off's count, run 027); 119 after ten passes (the flow's count, run 032); 310 after ten passes (the flow's count, run 035) | signoff run 027, flow runs 032 and 035 |
 
 ## Tools
 
@@ -215,6 +224,7 @@ with `read_slang`, Verilator, Icarus Verilog, Python 3 and, outside CI, Rumur
 | `make place-LEVEL` | synthesis, floorplan and placement of one level |
 | `make layout-LEVEL` | clock tree, routing, fill and GDS of one level |
 | `make eco-LEVEL` | timing ECO on the routed level (variant `closed`) |
+| `make eco-route-LEVEL` | the ECO's detailed route, report and GDS again from its checkpoint after the global route |
 | `make views-LEVEL` | LEF, GDS and Liberty (one corner a session) of a routed partition |
 | `make handoff-LEVEL`, `make handoff-check-bad` | GDS, LEF, slow and fast Liberty, netlist, SPEF and `func` and `shift` SDC of a level's signed-off layout in `build/handoff/`, checked; and the check's failure on bad folders |
 | `make fit-LEVEL` | the synthesized netlist against its frozen outline at the utilization target |
