@@ -110,7 +110,9 @@ reason why that global route had no overflow; the two abstracts were not
 compared layer by layer. Of the 310 violations left,
 244 lie in the 50 um square at the south-east corner between bank 3 and the
 keep-out, on nets of the unit 1 crossbar, bank 2's waypoints and the credits
-of bank 3 (``rd1_credit[3]``, ``disp1_credit[3]``).
+of bank 3 (``rd1_credit[3]``, ``disp1_credit[3]``). Sign-off's routing check
+(``--only routing``) counts the same 310, 89 of them shorts, and no open
+net.
 
 ``signoff --only slack,clocks,electrical`` on the routed top (``-j 2``)
 read:
@@ -214,7 +216,7 @@ The tag's ECO had not ended when this record was written, so the tag's
 whole run on its ECO, its views of the ECO, the top's whole sign-off run on
 those views, the IR split, the layout check of the routed set and the
 hand-off of the tag and the top have not run on the current RTL and outline.
-The top's routing, IR, DRC, LVS and function checks have not run on this
-layout. The top's register hold repair (``TOP_GRT_HOLD_REPAIR``) stayed off,
+The top's DRC, LVS and function checks have not run on this layout. The
+top's register hold repair (``TOP_GRT_HOLD_REPAIR``) stayed off,
 as in run 034. No full CI rehearsal ran with the new bench check; sign-off's
 own bench build passed it.

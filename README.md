@@ -111,7 +111,8 @@ Open:
 - top, laid out to GDS on the final RTL with the tag's views of its flow
   layout (run 035): 535 overflowed resources after the hold stage (none on
   the tag's early views of run 034), 310 router violations after ten passes
-  (244 of them at the south-east corner between bank 3 and the keep-out).
+  (244 of them at the south-east corner between bank 3 and the keep-out;
+  sign-off's routing check counts the same 310, 89 of them shorts).
   From `signoff --only slack,clocks,electrical` on it: setup -243.1 ps at
   1,059 of 16,781 endpoints (func SS), on bank 1's returns into the unit 0
   crossbar, and `scan_out[0]`'s output budget missed by 75.9 ps; hold
