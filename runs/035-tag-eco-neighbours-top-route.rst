@@ -150,7 +150,12 @@ Flat timing on the set of this run (the bank's ECO, the tag's flow layout,
 this top) read setup -277.5 ps at func SS (1,386 endpoints) and hold
 -131.0 ps at FF (1,260). Bank 1's registers are clocked 68.0 ps after the
 top's at SS and 100.5 ps at FF, bank 0 34.6 ps and the tag 24.7 ps before
-them at FF, against 20 ps. The floorplan check passes on the routed top, and
+them at FF, against 20 ps. Sign-off's drop check stopped at first on the committed feed points, which
+were those of run 032's grid (``power.sources: ['M9', 80.08, 25.0] lies on
+no wire of VSS``). Generated again from this layout by
+``flow/power_sources.tcl``, they gave a pass (``--only ir``): 1.89% on VDD
+at bank 2 and 1.90% on VSS at bank 3, against 2%, where run 032's grid read
+6.54% and 5.90%. The floorplan check passes on the routed top, and
 the scan shift simulation passes through all 24 chains (24,879 flops) of the
 top with the bank's ECO and the tag's flow layout.
 

@@ -120,8 +120,9 @@ Open:
   into the unit edges; 434 pins over the slew limit at SS (worst 586.8 ps),
   69 at TT and 31 at FF; port skew 105.6 ps at SS (941 of 4,208 port registers over 45.45 ps, worst
   the unit 1 edge's request registers) and 8 clock pins over 60 ps of slew at
-  TT (worst 150.8 ps). From run 032's whole run: IR 6.54% on VDD
-  and 5.90% on VSS (against 2%), 119 router violations and 9 shorts at LVS.
+  TT (worst 150.8 ps). Sign-off's drop check passes on it (1.89% on VDD and
+  1.90% on VSS, against 2%, with the feed points generated again from this
+  layout). From run 032's whole run: 9 shorts at LVS.
   DRC passed on the deck's 266 windows (of 1,326) in run 032. Bench, mutants,
   gate-level simulation, coverage, equivalence, crossings, power and the rest
   passed in run 032's whole run
@@ -135,13 +136,16 @@ Open:
   partition's inner registers within 15 ps of the top's ungated mean on the
   global route (bank spread 109 to 18 ps), and its grid above M6 (M8 and M9
   2.0 um every 6 um, M7 every 5.4 um) dropped 1.89% on VDD and 1.90% on VSS
-  when run 032's routed top was solved again with it, and as much on run
-  033's own layout (estimates with run 032's power); sign-off's drop check
-  has not yet run on run 033's layout. The rebalance did not close the port
+  when run 032's routed top was solved again with it, and sign-off's drop
+  check passes on run 035's layout (1.89% and 1.90%). The rebalance did not
+  close the port
   skew: the unit 1 edge's gate, 9 ps late by the global route, was 90 ps late
   at sign-off
-- the IR split: the top's drop is over its 2% share; the tag's 0.674% (run
-  032) and the bank's 0.35% (run 027) are within their 1%
+- the IR split: not run on run 035's reports, since the tag has no sign-off
+  run on its ECO; the top's 1.90% (run 035) is within its 2% share and the
+  bank's 0.35% (run 027) within its 1%, and the tag's flow layout before its
+  ECO read 1.23% (run 034), where its ECO with the FIFO grid read 0.674% in
+  run 032
 - flat timing on the routed set of run 035 (the bank's ECO, the tag's flow
   layout, the top of run 035): setup -277.5 ps at func SS and hold -131.0 ps
   at FF; bank 1's registers are clocked 68.0 ps after the top's at SS and
@@ -204,7 +208,7 @@ figure that touches an SRAM rests on typical-only macro views.
 | Setup and hold, tag after routing (every mode and corner) | 0 ps | -25.4 ps / -6.7 ps before its ECO (run 025); -20.4 ps / +5.1 ps after the ECO of run 028; -26.2 ps / +1.8 ps after the ECO of run 029; -45.1 ps / +3.6 ps after the ECO of run 032; -40.7 ps / -2.8 ps before the ECO on the fixed outline (run 034) | signoff, runs 027, 028, 029, 032 and 034 |
 | Static IR drop, tag | 1% | 0.68% (VDD), 0.63% (VSS) with the FIFO-macro grid (0.67% in run 029, 0.674% in run 032); 1.23% before it | signoff, runs 028, 029 and 032 (run 027 before) |
 | Setup, top after routing (func, SS) | 0 ps | -998.2 ps at 2,937 of 16,777 endpoints, on run 026's layout; -131.6 ps at 913 on run 032's; -243.1 ps at 1,059 of 16,781 on run 035's (slack check alone) | signoff, runs 027, 032 and 035 |
-| Static IR drop, top | 2% (its share of 3%) | 21.58% on VDD, 11.41% on VSS, on run 026's layout | signoff, run 027 |
+| Static IR drop, top | 2% (its share of 3%) | 21.58% on VDD, 11.41% on VSS, on run 026's layout; 1.89% on VDD, 1.90% on VSS, on run 035's (drop check alone) | signoff, runs 027 and 035 |
 | Router violations, top | 0 | 1,208 after four passes (sign-off's count, run 027); 119 after ten passes (the flow's count, run 032); 310 after ten passes (the flow's count, run 035) | signoff run 027, flow runs 032 and 035 |
 
 ## Tools
