@@ -424,6 +424,23 @@ puts "eco: $extra more nets routed again beside the changed cells"
 # the rebuilt bank's incremental route ended with congestion (GRT-0116) after 869 changed nets;
 # the detailed router takes what is left, and its violations are the check
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# With ECO_REROUTE_ALL every signal wire goes and the level is routed again from a new global
+# route, since a later pass of the incremental detailed route stopped with DRT-1231 on a second
+# untouched net (the tag's u_state/g_set[20].count_store[0]/D, run 035) after the nets beside the
+# changes had been routed again.
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco: every signal wire removed ($cleared nets)"
+  global_route -congestion_iterations 30 -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_all.rpt
+}
 orfs_write_db $::env(RESULTS_DIR)/eco_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/eco_grt.sdc
 

@@ -58,3 +58,6 @@ export ECO_REPAIR_DESIGN = 0
 # moved cell, and that pin's net, are routed again with the changed ones.
 export ECO_NEIGHBOUR_GAP_UM = 0.2
 export ECO_REROUTE_PINS = g_unit\[0\].u_queue/g_body\[35\].body_slot\[0\]$$_DFF_P_/SE
+# With those, the route from the checkpoint stopped again in its third pass, on
+# u_state/g_set[20].count_store[0]/D, so the tag is routed whole again after its repair.
+export ECO_REROUTE_ALL = 1
