@@ -31,10 +31,10 @@ of the ten mutants that CI's mutant check had left. Times are wall-clock.
      - 664 nets changed, 537 more beside 307 new or moved cells
      -
    * - tag, ``make eco-route-tc_tag`` from the checkpoint
-     - 12, not ended
-     - 8,068 violations after the first pass (43 min); in its second pass
-       when this record was written
-     - 6,031 after the first pass with the changed nets alone
+     - 12, 2 h 10 min
+     - 8,068 violations after the first pass, 2,161 after the second, then
+       stopped 20 minutes into the third (DRT-1231 again)
+     - 6,031 and 2,145 with the changed nets alone
    * - top, synthesis through the hold stage
      - 4, 1 h 56 min
      - 535 overflowed resources after the hold stage, 5,701 port delay
@@ -69,6 +69,20 @@ beside 307 new or moved ones. ``eco.tcl`` writes ``eco_grt.odb`` after its
 incremental global route, and ``make eco-route-LEVEL`` runs the detailed
 route and the rest from it. The bank sets neither variable, so its ECO is
 unchanged.
+
+From the checkpoint the route stopped again in its third pass, on another
+net that the ECO had not changed:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_state/g_set\[20\].count_store\[0\]$_DFF_P_/D does not have access point
+   Error: eco_route.tcl, 11 DRT-1231
+
+Each such stop costs about two hours of routing before it shows, and naming
+pins one by one has no bound. With ``ECO_REROUTE_ALL`` (set for the tag) the
+ECO removes every signal wire after its repair and routes the level globally
+and in detail again, as its first layout was (3 h 22 min on ten threads in
+run 034). That route has not run yet.
 
 Top
 ---
@@ -217,7 +231,7 @@ has not run on the new bench.
 Not run
 -------
 
-The tag's ECO had not ended when this record was written, so the tag's
+The tag's ECO has no routed result, so the tag's
 whole run on its ECO, its views of the ECO, the top's whole sign-off run on
 those views, the IR split, the layout check of the routed set and the
 hand-off of the tag and the top have not run on the current RTL and outline.

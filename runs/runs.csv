@@ -61,5 +61,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 034,tc_bank,rebuild on a new machine on the fixed outline: layout (4 threads) and ECO (5 threads); whole signoff (PASS; every figure as in runs 027 to 031),0.47,0,8.85,0,0,7829.9,17843,034-frozen-outlines-handoff-invalidate.rst
 034,mardan_tc,fixed outline; global route (10 iterations) and repair and hold stage (4256 port buffers) on the tag's early views; path report func (setup SS and hold FF),-450.61,-73973.16,-251.07,0,,,,034-frozen-outlines-handoff-invalidate.rst
 034,tc_tag,fixed outline to GDS (10 threads; detailed route clean); whole signoff of the flow's layout before any ECO (OPEN: slack electrical ir); ECO stopped by the out-of-memory killer,-40.71,-732.63,-2.76,0,0,7279.9,50285,034-frozen-outlines-handoff-invalidate.rst
-035,tc_tag,ECO on run 034's layout stopped in its detailed route (DRT-1231 on an untouched scan enable net); ECO again with the nets beside new or moved cells (537 more) from its checkpoint,,,,,,,,035-tag-eco-neighbours-top-route.rst
+035,tc_tag,ECO on run 034's layout stopped twice in its detailed route (DRT-1231 on untouched nets: a scan enable; then with the nets beside new or moved cells routed again a register D pin),,,,,,,,035-tag-eco-neighbours-top-route.rst
 035,mardan_tc,final RTL to GDS on the tag's views of its flow layout (12 threads; ten route passes); signoff --only slack clocks electrical (setup func SS and hold FF),-243.06,-89830,-130.92,535,310,,,035-tag-eco-neighbours-top-route.rst

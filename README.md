@@ -30,11 +30,11 @@ layout; it laid the bank out with its ECO and the tag out on its fixed
 outline, and ran a whole `signoff` on the tag's layout before any ECO. Run
 035 laid the top out to GDS on the final RTL (commit 24d3830) with the tag's
 views of that layout, and ran sign-off's timing, clock and electrical checks
-on it. The tag's ECO stopped in its detailed route; the ECO now routes the
-nets beside its changes again (commit 3054aeb), and its run from the new
-checkpoint had not ended when these figures were written, so the tag has no
-routed ECO on the current RTL and outline, and the top's figures rest on the
-tag's layout before its ECO. Each miss is a row of `signoff/pending`. Figures
+on it. The tag's ECO stopped twice in its detailed route (DRT-1231 on nets
+that it had not changed); it now routes the whole tag again after its repair
+(commit 992c8ed), which has not run, so the tag has no routed ECO on the
+current RTL and outline, and the top's figures rest on the tag's layout
+before its ECO. Each miss is a row of `signoff/pending`. Figures
 name the run and commit that made them. Figures of the top rest on partition
 views, and every figure that touches an SRAM rests on typical-only macro
 views, so both are estimates.
@@ -102,12 +102,12 @@ Open:
   320.2 ps against the 320 ps slew limit at FF, `scan_in[2]` and
   `scan_in[3]` without a port buffer, and a drop of 1.23% on VDD and 1.08% on
   VSS at the FIFO macros, whose grid the ECO adds
-- the tag's ECO on run 034's layout: its detailed route stopped in its third
-  pass with DRT-1231 on an untouched scan enable net (run 035); the ECO now
-  routes the nets of the cells beside its changes again and keeps a
-  checkpoint before the detailed route, and its route from that checkpoint
-  had not ended when these figures were written, so the tag's views under
-  the top are still those of its flow layout
+- the tag's ECO on run 034's layout: its detailed route stopped twice in its
+  third pass with DRT-1231 (no access point), each time on a net that the ECO
+  had not changed, the second time after the nets beside its changes had
+  been routed again (run 035). The tag's ECO now routes the whole level again
+  after its repair (`ECO_REROUTE_ALL`, commit 992c8ed), which has not run,
+  so the tag's views under the top are still those of its flow layout
 - top, laid out to GDS on the final RTL with the tag's views of its flow
   layout (run 035): 535 overflowed resources after the hold stage (none on
   the tag's early views of run 034), 310 router violations after ten passes
