@@ -225,8 +225,11 @@ before on the same build, which varies by about 30% between repeats); the
 run adds about 4,400 core cycles to ``dupfill``. Sign-off's own bench build
 of the top (``signoff --only lock,design,bench``) passed all twelve runs with
 the same figures as before (1.613 quads a cycle, 50.0% share, 10 cycles of
-hit latency, 6 duplicate fills in the directed window). CI's mutant check
-has not run on the new bench.
+hit latency, 6 duplicate fills in the directed window). The CI rehearsal of
+commit 992c8ed on a clean clone with an empty HOME passed in 26.5 minutes;
+its mutant checks passed at every level and noted the seven survivors above
+that the new check does not catch (2 at the bank, 5 at the tag, none at the
+top).
 
 Not run
 -------
@@ -236,6 +239,5 @@ whole run on its ECO, its views of the ECO, the top's whole sign-off run on
 those views, the IR split, the layout check of the routed set and the
 hand-off of the tag and the top have not run on the current RTL and outline.
 The top's DRC, LVS and function checks have not run on this layout. The
-top's register hold repair (``TOP_GRT_HOLD_REPAIR``) stayed off,
-as in run 034. No full CI rehearsal ran with the new bench check; sign-off's
-own bench build passed it.
+top's register hold repair (``TOP_GRT_HOLD_REPAIR``) stayed off, as in run
+034.

@@ -93,7 +93,8 @@ Closed:
   in 31.7 minutes at commit 5b4b201 (run 032, beside a sign-off run) and
   in 28.9 minutes at commit ec30b7d (run 033, beside the top's detailed
   route), in 29.9 minutes at commit 4f18ea4 (run 034, beside the tag's
-  sign-off run) and in 25.0 minutes at commit 24d3830 (run 034's landing)
+  sign-off run), in 25.0 minutes at commit 24d3830 (run 034's landing) and
+  in 26.5 minutes at commit 992c8ed (run 035)
 
 Open:
 - tag, from its whole run on the flow's own layout on the fixed outline (run
@@ -159,7 +160,8 @@ Open:
   freeze to leave the corridors that the top's crossing nets need
 - surviving mutants: CI's mutant check passes at every level, but at commit
   4f18ea4 it noted 2 survivors at the bank, 7 at the tag and 1 at the top.
-  The duplicate-fill run now catches three of them (run 035). By reading of
+  The duplicate-fill run now catches three of them, and at commit 992c8ed CI
+  noted 2 at the bank, 5 at the tag and none at the top (run 035). By reading of
   the RTL, not by proof, the other seven change no port under a legal reset
   or a reachable queue state, and one of them (`push_seen` at the tag) shows
   only at the tag's own `ctl_idle`, which a bench of the top cannot see; they
