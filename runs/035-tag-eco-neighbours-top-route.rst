@@ -126,7 +126,8 @@ compared layer by layer. Of the 310 violations left,
 keep-out, on nets of the unit 1 crossbar, bank 2's waypoints and the credits
 of bank 3 (``rd1_credit[3]``, ``disp1_credit[3]``). Sign-off's routing check
 (``--only routing``) counts the same 310, 89 of them shorts, and no open
-net.
+net, and its LVS check (``--only lvs``) finds 11 shorts there, among them
+VDD to VSS and the credits of bank 3 (9 in run 032).
 
 ``signoff --only slack,clocks,electrical`` on the routed top (``-j 2``)
 read:
@@ -238,6 +239,6 @@ The tag's ECO has no routed result, so the tag's
 whole run on its ECO, its views of the ECO, the top's whole sign-off run on
 those views, the IR split, the layout check of the routed set and the
 hand-off of the tag and the top have not run on the current RTL and outline.
-The top's DRC, LVS and function checks have not run on this layout. The
+The top's DRC and function checks have not run on this layout. The
 top's register hold repair (``TOP_GRT_HOLD_REPAIR``) stayed off, as in run
 034.

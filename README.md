@@ -123,7 +123,8 @@ Open:
   the unit 1 edge's request registers) and 8 clock pins over 60 ps of slew at
   TT (worst 150.8 ps). Sign-off's drop check passes on it (1.89% on VDD and
   1.90% on VSS, against 2%, with the feed points generated again from this
-  layout). From run 032's whole run: 9 shorts at LVS.
+  layout). LVS finds 11 shorts where the router left violations, among them
+  VDD to VSS at bank 3's south-east corner (9 in run 032).
   DRC passed on the deck's 266 windows (of 1,326) in run 032. Bench, mutants,
   gate-level simulation, coverage, equivalence, crossings, power and the rest
   passed in run 032's whole run
