@@ -127,7 +127,7 @@ keep-out, on nets of the unit 1 crossbar, bank 2's waypoints and the credits
 of bank 3 (``rd1_credit[3]``, ``disp1_credit[3]``). Sign-off's routing check
 (``--only routing``) counts the same 310, 89 of them shorts, and no open
 net, and its LVS check (``--only lvs``) finds 11 shorts there, among them
-VDD to VSS and the credits of bank 3 (9 in run 032).
+one that joins VDD, VSS and two credits of bank 3 (9 in run 032).
 
 ``signoff --only slack,clocks,electrical`` on the routed top (``-j 2``)
 read:

@@ -124,7 +124,7 @@ Open:
   TT (worst 150.8 ps). Sign-off's drop check passes on it (1.89% on VDD and
   1.90% on VSS, against 2%, with the feed points generated again from this
   layout). LVS finds 11 shorts where the router left violations, among them
-  VDD to VSS at bank 3's south-east corner (9 in run 032).
+  one that joins VDD and VSS (9 in run 032).
   DRC passed on the deck's 266 windows (of 1,326) in run 032. Bench, mutants,
   gate-level simulation, coverage, equivalence, crossings, power and the rest
   passed in run 032's whole run
