@@ -80,8 +80,10 @@ layout-$(1): place-$(1)
 		$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/mardan_tc/rebalance_stage.tcl RUN_LOG_NAME_STEM=4_2_rebalance; fi && \
 		if [ ! $(call results,$(1))/5_1_grt_setup.odb -nt $(call results,$(1))/4_2_rebalance.odb ]; then \
 		$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/mardan_tc/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt; fi && \
-		if [ ! $(call results,$(1))/5_1_grt.odb -nt $(call results,$(1))/5_1_grt_setup.odb ]; then \
-		$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/mardan_tc/hold_stage.tcl RUN_LOG_NAME_STEM=5_1_hold; fi)
+		if [ ! $(call results,$(1))/5_1_hold_ports.odb -nt $(call results,$(1))/5_1_grt_setup.odb ]; then \
+		$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/mardan_tc/hold_stage.tcl RUN_LOG_NAME_STEM=5_1_hold; fi && \
+		if [ ! $(call results,$(1))/5_1_grt.odb -nt $(call results,$(1))/5_1_hold_ports.odb ]; then \
+		$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/mardan_tc/hold_route.tcl RUN_LOG_NAME_STEM=5_1_hold_route; fi)
 	$$(call orfs,$(1)) finish
 	python3 flow/stage_stamps.py record $(1) $$(FLOW_VARIANT)
 

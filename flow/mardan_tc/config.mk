@@ -46,10 +46,13 @@ export SKIP_REPORT_METRICS = 1
 # The gates and partitions are balanced again on the global route's parasitics (global_route.tcl).
 # Hold is not repaired after the tree: with both corners loaded, the flow reads axi_clk's latency
 # with mixed corners (-349 ps between axi_clk and core_clk registers, where sign-off read +26 ps),
-# and the arrivals still move at the global route; global_route.tcl repairs hold without the
-# AXI paths. Its input ports get delay chains (port_hold.tcl); the flow's hold repair of the
-# register paths is left off (TOP_GRT_HOLD_REPAIR) until it has run once on a global route.
-export TOP_GRT_HOLD_REPAIR = 0
+# and the arrivals still move at the global route. The hold stage gives the input ports delay
+# chains (port_hold.tcl), and hold_route.tcl repairs the register paths without the AXI paths in
+# a session of its own. On run 035's database that repair took the registers' hold at the global
+# route from -98.1 ps (1,384 endpoints, TNS -27.4 ns, 10 ps margin included) to -55.7 ps
+# (TNS -4.5 ns) with about 2,700 buffers in 75 minutes, and setup from -199.7 to -176.1 ps
+# (TNS -23.6 to -46.4 ns) on the new route; run 035 itself was laid out without it.
+export TOP_GRT_HOLD_REPAIR = 1
 # Shift paths between flops on different leaf nets missed hold at the fast corner after the tree
 # (about 1,640 of them in a trial on run 031's early views): the chains are ordered by leaf after the
 # tree (scan_reorder.tcl)
