@@ -2,6 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 BUILD := $(CURDIR)/build
 FLOW_VARIANT ?= base
+ECO_AGAIN_VARIANT ?= closed2
 PARTITIONS := tc_bank tc_tag
 LEVELS := $(PARTITIONS) mardan_tc
 
@@ -36,7 +37,7 @@ CHECK_STAGE ?= 3_place
 
 # one level through placement
 define level
-.PHONY: synth-$(1) fit-$(1) floorplan-$(1) global-place-$(1) place-$(1) layout-$(1) eco-$(1) eco-route-$(1) \
+.PHONY: synth-$(1) fit-$(1) floorplan-$(1) global-place-$(1) place-$(1) layout-$(1) eco-$(1) eco-route-$(1) eco-again-$(1) \
 	check-floorplan-$(1) \
 	image-$(1) clean-$(1)
 
@@ -104,6 +105,18 @@ eco-route-$(1):
 	$$(call orfs,$(1)) FLOW_VARIANT=closed run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
 	cp $(BUILD)/flow/$(1)/results/asap7/$(1)/closed/6_1_fill.sdc $(BUILD)/flow/$(1)/results/asap7/$(1)/closed/6_final.sdc
 	$$(call orfs,$(1)) FLOW_VARIANT=closed do-6_report do-gds
+
+# a further ECO round on the routed variant closed, written as the variant ECO_AGAIN_VARIANT: no new
+# grid, input ports buffered, unchanged cells held in place, and only changed nets routed again
+eco-again-$(1):
+	mkdir -p $(BUILD)/flow/$(1)/results/asap7/$(1)/$$(ECO_AGAIN_VARIANT)
+	cp $(BUILD)/flow/$(1)/results/asap7/$(1)/closed/1_2_yosys.v $(BUILD)/flow/$(1)/results/asap7/$(1)/$$(ECO_AGAIN_VARIANT)/
+	ulimit -s 1048576 && $$(call orfs,$(1)) FLOW_VARIANT=$$(ECO_AGAIN_VARIANT) \
+		ECO_SOURCE=$(BUILD)/flow/$(1)/results/asap7/$(1)/closed ECO_PDN_TCL= ECO_REROUTE_ALL=0 \
+		ECO_LOCK_UNCHANGED=1 ECO_INPUT_PORT_BUFFERS=1 ECO_NAME_PREFIX=eco2 run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
+	cp $(BUILD)/flow/$(1)/results/asap7/$(1)/$$(ECO_AGAIN_VARIANT)/6_1_fill.sdc \
+		$(BUILD)/flow/$(1)/results/asap7/$(1)/$$(ECO_AGAIN_VARIANT)/6_final.sdc
+	$$(call orfs,$(1)) FLOW_VARIANT=$$(ECO_AGAIN_VARIANT) do-6_report do-gds
 
 clean-$(1):
 	rm -rf $(BUILD)/flow/$(1)

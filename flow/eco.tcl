@@ -14,6 +14,9 @@ if {[env_var_exists_and_non_empty ECO_PDN_TCL]} {
   set ::env(RESULTS_DIR) $::env(RESULTS_DIR_ECO)
 }
 set block [ord::get_db_block]
+# names of the cells and nets that this round adds; a further round on an ECO's result needs
+# another prefix, since dbInst_create gives NULL for a name that is taken
+set ::eco_prefix [expr {[info exists ::env(ECO_NAME_PREFIX)] ? $::env(ECO_NAME_PREFIX) : "eco"}]
 
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
@@ -76,14 +79,14 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
-  set buffer [odb::dbInst_create $block $port_buffer "eco_port_buffer_$name"]
+  set buffer [odb::dbInst_create $block $port_buffer "${::eco_prefix}_port_buffer_$name"]
 
   # the port's own name moves to the new net, since a netlist cannot hold an inner net of that name
   if { [$net getName] eq [$bterm getName] } {
-    $net rename "eco_port_source_$name"
+    $net rename "${::eco_prefix}_port_source_$name"
     set port_net [odb::dbNet_create $block [$bterm getName]]
   } else {
-    set port_net [odb::dbNet_create $block "eco_port_net_$name"]
+    set port_net [odb::dbNet_create $block "${::eco_prefix}_port_net_$name"]
   }
   $bterm disconnect
   $bterm connect $port_net
@@ -104,6 +107,40 @@ foreach bterm [$block getBTerms] {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "eco: buffer for port [$bterm getName]"
+}
+
+# With ECO_INPUT_PORT_BUFFERS, an input port that meets logic directly gets a buffer of its own
+# beside the port: the tag's scan_in[2] and scan_in[3] reached scan flops with none after its
+# ECO (sign-off, run 036)
+if {[info exists ::env(ECO_INPUT_PORT_BUFFERS)] && $::env(ECO_INPUT_PORT_BUFFERS)} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial] } {
+      continue
+    }
+    set direct 0
+    foreach iterm [$net getITerms] {
+      if { ![string match "BUF*" [[[$iterm getInst] getMaster] getName]] } {
+        set direct 1
+      }
+    }
+    if { !$direct } {
+      continue
+    }
+    set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    set buffer [odb::dbInst_create $block $port_buffer "${::eco_prefix}_input_buffer_$name"]
+    set inner [odb::dbNet_create $block "${::eco_prefix}_input_net_$name"]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    lassign [$bterm getFirstPinLocation] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "eco: buffer for input port [$bterm getName]"
+  }
 }
 
 # a register clock pin whose slew is over the limit: sinks far from their leaf buffer get a
@@ -156,8 +193,8 @@ foreach pin [get_pins -hierarchical */CLK] {
       incr sx $x
       incr sy $y
     }
-    set buffer [odb::dbInst_create $block $split_master "eco_clock_split_$split_count"]
-    set split_net [odb::dbNet_create $block "eco_clock_split_net_$split_count"]
+    set buffer [odb::dbInst_create $block $split_master "${::eco_prefix}_clock_split_$split_count"]
+    set split_net [odb::dbNet_create $block "${::eco_prefix}_clock_split_net_$split_count"]
     $split_net setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $split_net
@@ -284,8 +321,8 @@ foreach inst [$block getInsts] {
   set axis [expr {([lindex $xs_sorted end] - [lindex $xs_sorted 0]) >= ([lindex $ys_sorted end] - [lindex $ys_sorted 0]) ? 0 : 1}]
   set coords [expr {$axis == 0 ? $xs : $ys}]
   set median [lindex [lsort -integer $coords] [expr {[llength $coords] / 2}]]
-  set twin [odb::dbInst_create $block $master "eco_clone_$clone_count"]
-  set twin_net [odb::dbNet_create $block "eco_clone_net_$clone_count"]
+  set twin [odb::dbInst_create $block $master "${::eco_prefix}_clone_$clone_count"]
+  set twin_net [odb::dbNet_create $block "${::eco_prefix}_clone_net_$clone_count"]
   [$twin findITerm A] connect [$input getNet]
   [$twin findITerm Y] connect $twin_net
   set ax 0
@@ -331,10 +368,29 @@ if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
 # On the routed bank of this flow the setup repair crashed six times (signal 11 deep in a
 # recursion, about 90 iterations in, at margins of 20 ps with and without buffering); at a
 # margin of 5 ps and with the stack raised by the Makefile it ran through
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
 repair_timing -hold -hold_margin $hold_margin -verbose
+# With ECO_LOCK_UNCHANGED, cells whose shape and place are as before stay where they are while
+# the new and resized ones are legalised, so that no untouched pin moves under its wires
+set locked {}
+if {[info exists ::env(ECO_LOCK_UNCHANGED)] && $::env(ECO_LOCK_UNCHANGED)} {
+  set shapes_now [inst_shapes $block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $shapes_before $name] && \
+         [dict get $shapes_before $name] eq [dict get $shapes_now $name] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "eco: [llength $locked] unchanged cells locked for legalisation"
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 

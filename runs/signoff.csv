@@ -29,15 +29,15 @@ tc_tag,bench_quads_per_cycle,1.613
 tc_tag,bench_u0_hit_pct,97.33
 tc_tag,bench_u1_hit_pct,96.87
 tc_tag,bench_u1_quads_per_cycle_u0_stalled,0.364
-tc_tag,cell_area_um2,7279.87
+tc_tag,cell_area_um2,7288.44
 tc_tag,core_area_um2,19576.4
 tc_tag,die_area_um2,20189.5
 tc_tag,excepted_endpoints,0
 tc_tag,exceptions,2
-tc_tag,hold_slack_ns,-0.002756
+tc_tag,hold_slack_ns,0.005003
 tc_tag,period_ns,0.909
-tc_tag,power_mw,40.438
-tc_tag,setup_slack_ns,-0.040712
+tc_tag,power_mw,40.4289
+tc_tag,setup_slack_ns,-0.021571
 tc_tag,synth_cells,50285
 tc_tag,timed_endpoints,26646
-tc_tag,wire_length_um,392434
+tc_tag,wire_length_um,393494

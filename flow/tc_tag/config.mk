@@ -30,7 +30,10 @@ export ECO_HOLD_MARGIN = 3
 export ECO_PDN_TCL = $(PROJECT_FLOW)/tc_tag/fifo_grid.tcl
 export ECO_PDN_LAYER = M5
 export ECO_PDN_MACROS = fakeregfile_64x64
-export ECO_CLOCK_SLEW_PS = 100
+# A register clock pin over 75 ps of slew at the slow corner gets its leaf split or upsized:
+# sign-off's limit is 60 ps at TT, and the pin that it failed after the ECO of run 036 read
+# 84.8 ps at SS and 63.7 ps at TT (the ratio is about 1.33); at 100 ps the step left it alone.
+export ECO_CLOCK_SLEW_PS = 75
 # The ECO of run 028 left setup (-20.4 ps) and slew (334 ps) on the 28 loads of one buffer
 # under a generate block (g_unit[0].u_lookup/place9304), which the twin step had never looked at
 # (see eco.tcl). On the routed layout it reads -8.9 ps with 26 loads, so buffers of 24 loads
