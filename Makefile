@@ -107,12 +107,14 @@ eco-route-$(1):
 	$$(call orfs,$(1)) FLOW_VARIANT=closed do-6_report do-gds
 
 # a further ECO round on the routed variant closed, written as the variant ECO_AGAIN_VARIANT: no new
-# grid, input ports buffered, unchanged cells held in place, and only changed nets routed again
+# grid, input ports buffered and unchanged cells held in place; the route follows the level's own
+# ECO settings (the tag routes whole again, since a route of the changed nets alone stopped with
+# DRT-1231 on an untouched pin even with every unchanged cell held in place, run 036)
 eco-again-$(1):
 	mkdir -p $(BUILD)/flow/$(1)/results/asap7/$(1)/$$(ECO_AGAIN_VARIANT)
 	cp $(BUILD)/flow/$(1)/results/asap7/$(1)/closed/1_2_yosys.v $(BUILD)/flow/$(1)/results/asap7/$(1)/$$(ECO_AGAIN_VARIANT)/
 	ulimit -s 1048576 && $$(call orfs,$(1)) FLOW_VARIANT=$$(ECO_AGAIN_VARIANT) \
-		ECO_SOURCE=$(BUILD)/flow/$(1)/results/asap7/$(1)/closed ECO_PDN_TCL= ECO_REROUTE_ALL=0 \
+		ECO_SOURCE=$(BUILD)/flow/$(1)/results/asap7/$(1)/closed ECO_PDN_TCL= \
 		ECO_LOCK_UNCHANGED=1 ECO_INPUT_PORT_BUFFERS=1 ECO_NAME_PREFIX=eco2 run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
 	cp $(BUILD)/flow/$(1)/results/asap7/$(1)/$$(ECO_AGAIN_VARIANT)/6_1_fill.sdc \
 		$(BUILD)/flow/$(1)/results/asap7/$(1)/$$(ECO_AGAIN_VARIANT)/6_final.sdc

@@ -649,10 +649,13 @@ mean arrival, so with 5% of derate on both clock paths the L2 fill data
 reached the fill entries up to 127.9 ps early at the slow corner (run 032).
 Each such port gets a chain of buffers ahead of its port buffer, as long as
 its hold slack needs and its setup slack allows
-(``flow/mardan_tc/port_hold.tcl``). The register paths are left to the
-flow's hold repair, without the AXI4-Lite paths, whose generated clock the
-flow reads with mixed corners; that repair has not yet run at the top
-(``TOP_GRT_HOLD_REPAIR``).
+(``flow/mardan_tc/port_hold.tcl``). The register paths then get the flow's
+hold repair in a session of their own, on a new global route, without the
+AXI4-Lite paths, whose generated clock the flow reads with mixed corners
+(``flow/mardan_tc/hold_route.tcl``, ``TOP_GRT_HOLD_REPAIR``). The routed top
+of run 035 was laid out before that repair was switched on; on a copy of its
+database the repair's own table ended at a worst hold slack of -55.7 ps on
+the global route (run 036).
 
 
 Memories

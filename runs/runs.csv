@@ -63,3 +63,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 034,tc_tag,fixed outline to GDS (10 threads; detailed route clean); whole signoff of the flow's layout before any ECO (OPEN: slack electrical ir); ECO stopped by the out-of-memory killer,-40.71,-732.63,-2.76,0,0,7279.9,50285,034-frozen-outlines-handoff-invalidate.rst
 035,tc_tag,ECO on run 034's layout stopped twice in its detailed route (DRT-1231 on untouched nets: a scan enable; then with the nets beside new or moved cells routed again a register D pin),,,,,,,,035-tag-eco-neighbours-top-route.rst
 035,mardan_tc,final RTL to GDS on the tag's views of its flow layout (12 threads; ten route passes); signoff --only slack clocks electrical (setup func SS and hold FF),-243.06,-89830,-130.92,535,310,,,035-tag-eco-neighbours-top-route.rst
+036,tc_tag,ECO routed whole again from its checkpoint (14 threads; 7 passes to no violation); whole signoff (FAIL: clocks; OPEN: slack electrical),-21.57,-427.8,5.00,0,0,7288.4,50285,036-tag-eco-routed-whole-top-signoff.rst
+036,tc_tag,further ECO round (closed2; unchanged cells locked; 126 nets changed) stopped in its first route pass (DRT-1231 on an untouched scan enable),,,,,,,,036-tag-eco-routed-whole-top-signoff.rst
+036,mardan_tc,run 035's layout with the tag's ECO views; whole signoff (FAIL: drc record; OPEN: routing lvs slack clocks electrical levels),-243.06,-89820,-130.92,535,310,7500.6,34018,036-tag-eco-routed-whole-top-signoff.rst

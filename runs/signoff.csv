@@ -1,4 +1,26 @@
 name,figure,value
+mardan_tc,bench_directed_duplicate_fills,6
+mardan_tc,bench_duplicate_fills,0
+mardan_tc,bench_fill_beats_per_cycle,1
+mardan_tc,bench_hit_latency_cycles,10
+mardan_tc,bench_min_unit_share_pct,50
+mardan_tc,bench_quads_per_cycle,1.613
+mardan_tc,bench_u0_hit_pct,97.33
+mardan_tc,bench_u1_hit_pct,96.87
+mardan_tc,bench_u1_quads_per_cycle_u0_stalled,0.364
+mardan_tc,cell_area_um2,7500.61
+mardan_tc,core_area_um2,127734
+mardan_tc,die_area_um2,129378
+mardan_tc,excepted_endpoints,8
+mardan_tc,exceptions,4
+mardan_tc,hold_slack_ns,-0.130917
+mardan_tc,max_delays_ns,0.909
+mardan_tc,period_ns,0.909
+mardan_tc,power_mw,167.278
+mardan_tc,setup_slack_ns,-0.243064
+mardan_tc,synth_cells,34018
+mardan_tc,timed_endpoints,35828
+mardan_tc,wire_length_um,1.09887e+06
 tc_bank,bench_directed_duplicate_fills,6
 tc_bank,bench_duplicate_fills,0
 tc_bank,bench_fill_beats_per_cycle,1

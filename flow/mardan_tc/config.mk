@@ -49,9 +49,9 @@ export SKIP_REPORT_METRICS = 1
 # and the arrivals still move at the global route. The hold stage gives the input ports delay
 # chains (port_hold.tcl), and hold_route.tcl repairs the register paths without the AXI paths in
 # a session of its own. On run 035's database that repair took the registers' hold at the global
-# route from -98.1 ps (1,384 endpoints, TNS -27.4 ns, 10 ps margin included) to -55.7 ps
-# (TNS -4.5 ns) with about 2,700 buffers in 75 minutes, and setup from -199.7 to -176.1 ps
-# (TNS -23.6 to -46.4 ns) on the new route; run 035 itself was laid out without it.
+# route from -98.1 ps (1,384 endpoints, TNS -27.4 ns) to -55.7 ps (TNS -4.5 ns), as the
+# repair's own table reads them, with about 2,700 buffers in 75 minutes, and setup from
+# -199.7 to -176.1 ps (TNS -23.6 to -46.4 ns) on the new route; run 035 was laid out without it.
 export TOP_GRT_HOLD_REPAIR = 1
 # Shift paths between flops on different leaf nets missed hold at the fast corner after the tree
 # (about 1,640 of them in a trial on run 031's early views): the chains are ordered by leaf after the

@@ -20,24 +20,22 @@ tag's placement of run 025 is in `doc/img/tc_tag.png`; the bank's picture
 
 ## Status
 
-The design is **not signed off**. The bank partition is: its whole `signoff`
-run on its ECO ends with SIGNOFF PASS in every mode and corner (run 027,
-commit f8f742b), repeated figure for figure in runs 029, 031 and 034 (commit
-0795108, on a new machine). Run 034 (commits 040bbb1 to 0795108) changed the
-top's invalidate sequencer, fixed the outline and pin sides of every level as
-figures, and made the hand-off views of every level from its signed-off
-layout; it laid the bank out with its ECO and the tag out on its fixed
-outline, and ran a whole `signoff` on the tag's layout before any ECO. Run
-035 laid the top out to GDS on the final RTL (commit 24d3830) with the tag's
-views of that layout, and ran sign-off's timing, clock and electrical checks
-on it. The tag's ECO stopped twice in its detailed route (DRT-1231 on nets
-that it had not changed); it now routes the whole tag again after its repair
-(commit 992c8ed), which has not run, so the tag has no routed ECO on the
-current RTL and outline, and the top's figures rest on the tag's layout
-before its ECO. Each miss is a row of `signoff/pending`. Figures
-name the run and commit that made them. Figures of the top rest on partition
-views, and every figure that touches an SRAM rests on typical-only macro
-views, so both are estimates.
+The design is **not signed off**. Run 036's sign-off runs read the tag's
+ECO as the flow of commit 992c8ed made it and the top as run 035 laid it out
+at commit 24d3830; other figures name their run. The bank partition is
+signed off: its whole `signoff` run on its ECO ends with SIGNOFF PASS in
+every mode and corner (run 027, commit f8f742b), repeated figure for figure
+in runs 029, 031 and 034 (commit 0795108, on a new machine). The tag's ECO,
+routed whole again after its repair, routed clean, and its whole `signoff`
+run (run 036) misses setup by 21.6 ps, one clock pin's slew by 3.7 ps and
+the port buffers of `scan_in[2]` and `scan_in[3]`; a further ECO round for
+them (`make eco-again-tc_tag`) stopped in its detailed route and has no
+routed result. The top's layout is run 035's (commit 24d3830, the final
+RTL), with the tag's views of its ECO under it since run 036; its whole
+`signoff` run misses setup, hold, slew, port skew, routing and LVS. Each
+miss is a row of `signoff/pending`. Figures name the run and commit that
+made them. Figures of the top rest on partition views, and every figure that
+touches an SRAM rests on typical-only macro views, so both are estimates.
 
 Closed:
 - specification, interface, review table and integration notes (`doc/`)
@@ -62,114 +60,97 @@ Closed:
   level
 - the flow through the clock tree (SRAMs on the register tree, generated
   clocks left out of the build, the SDC sourced again before repair),
-  routing, fill and GDS, the routed-level ECO (`make eco-LEVEL`) and
-  `make signoff`
+  routing, fill and GDS, the routed-level ECO (`make eco-LEVEL`, which the
+  tag routes whole again after its repair) and `make signoff`
 - hand-off views of every level, the top included: GDS, LEF, slow and fast
   Liberty, the netlist with scan, SPEF and the SDC of `func` and `shift`,
   written from the signed-off variant and checked as they are written
   (`make handoff-LEVEL`, run 034); the bank's, from its signed-off ECO, passed
-  its check with all eight views (run 035)
+  its check with all eight views (run 035), and the tag's and the top's did
+  too from their layouts of run 036, which are not signed off
 - the bank partition: SIGNOFF PASS in a whole run (28 checks passed; setup
   +0.47 ps at SS, hold +8.85 ps at FF, clock slew 41.2 ps, IR 0.35%,
   34.95 mW), with its figures in `runs/signoff.csv` (run 027); rebuilt from
   scratch on a new machine at commit 8242ac7, its layout, ECO and whole run
   gave SIGNOFF PASS again with every figure the same (27 checks passed, the
   record check not applicable, run 029), and once more in runs 031 and 034
-- a whole `signoff` run at every level on routed GDS: the bank's of run 027
-  (SIGNOFF PASS, again in runs 029 and 031), the tag's of run 032 and the
-  top's of run 027 (their misses in `signoff/pending`); the top's whole run
-  on run 032's layout (SIGNOFF FAIL: 21 passed, DRC's stale pending row,
-  the other misses open)
+- a whole `signoff` run at every level on the current RTL and outlines: the
+  bank's (SIGNOFF PASS, run 034), the tag's on its ECO and the top's on run
+  035's layout with the tag's ECO views (run 036; their misses in
+  `signoff/pending`)
 - nets across the tag routed round it at every stage (`tag_crossings.tcl`):
   the top's global route of run 032 has no congested edge over the tag
   (446 in run 031), and its detailed route ends after ten passes
 - own checks, each seen to fail on a bad input: the scan shift simulation
   through every chain, the four-state simulation after each reset, the IR
   split between the levels, flat timing, and the floorplan and scan targets
-  on any database; each has run on the routed set (runs 026 and 027)
+  on any database; on run 036's routed set the scan simulation passes at the
+  tag and the top (24 chains, 24,879 flops), the layout check passes at every
+  level, flat timing fails (below), and the IR split passes (top 1.895%,
+  tag 0.419%, bank 0.338%)
 - CI passed on a clean clone with an empty HOME in 24.5 minutes at commit
   f8f742b, in 24.2 minutes at commit 7e6e987 (run 027), in 21.8 minutes at
   commit e26b816 (run 028), in 11.8 minutes at commit cdfaeb9 (run 029)
   in 31.7 minutes at commit 5b4b201 (run 032, beside a sign-off run) and
   in 28.9 minutes at commit ec30b7d (run 033, beside the top's detailed
   route), in 29.9 minutes at commit 4f18ea4 (run 034, beside the tag's
-  sign-off run), in 25.0 minutes at commit 24d3830 (run 034's landing) and
-  in 26.5 minutes at commit 992c8ed (run 035)
+  sign-off run), in 25.0 minutes at commit 24d3830 (run 034's landing), in
+  26.5 minutes at commit 992c8ed (run 035)
 
 Open:
-- tag, from its whole run on the flow's own layout on the fixed outline (run
-  034, before any ECO; SIGNOFF OPEN, 24 checks passed): setup -40.7 ps at 49
-  endpoints in `u_lookup`, hold -2.8 ps at one FIFO macro input, 2 pins at
-  320.2 ps against the 320 ps slew limit at FF, `scan_in[2]` and
-  `scan_in[3]` without a port buffer, and a drop of 1.23% on VDD and 1.08% on
-  VSS at the FIFO macros, whose grid the ECO adds
-- the tag's ECO on run 034's layout: its detailed route stopped twice in its
-  third pass with DRT-1231 (no access point), each time on a net that the ECO
-  had not changed, the second time after the nets beside its changes had
-  been routed again (run 035). The tag's ECO now routes the whole level again
-  after its repair (`ECO_REROUTE_ALL`, commit 992c8ed), which has not run,
-  so the tag's views under the top are still those of its flow layout
-- top, laid out to GDS on the final RTL with the tag's views of its flow
-  layout (run 035): 535 overflowed resources after the hold stage (none on
-  the tag's early views of run 034), 310 router violations after ten passes
-  (244 of them at the south-east corner between bank 3 and the keep-out;
-  sign-off's routing check counts the same 310, 89 of them shorts).
-  From `signoff --only slack,clocks,electrical` on it: setup -243.1 ps at
-  1,059 of 16,781 endpoints (func SS), on bank 1's returns into the unit 0
-  crossbar, and `scan_out[0]`'s output budget missed by 75.9 ps; hold
-  -121.0 ps at SS (219 endpoints) and -130.9 ps at FF (962), on scan links
-  into the unit edges; 434 pins over the slew limit at SS (worst 586.8 ps),
-  69 at TT and 31 at FF; port skew 105.6 ps at SS (941 of 4,208 port registers over 45.45 ps, worst
-  the unit 1 edge's request registers) and 8 clock pins over 60 ps of slew at
-  TT (worst 150.8 ps). Sign-off's drop check passes on it (1.89% on VDD and
-  1.90% on VSS, against 2%, with the feed points generated again from this
-  layout). LVS finds 11 shorts where the router left violations, among them
-  one that joins VDD and VSS (9 in run 032).
-  DRC passed on the deck's 266 windows (of 1,326) in run 032. Bench, mutants,
-  gate-level simulation, coverage, equivalence, crossings, power and the rest
-  passed in run 032's whole run
-- top hold: run 033's flow gives each input port with a hold miss a chain of
-  delay buffers within its setup slack (5,063 buffers at 794 ports), which
-  cleared the 2,043 misses of the L2 fill data, and orders the scan chains by
-  clock leaf; the flow's hold repair of the register paths has not run in the
-  flow (a trial on run 033's database left 22 of 1,369 endpoints in 67
-  minutes)
-- top clocks and grid: run 033's clock rebalance stage brought every
-  partition's inner registers within 15 ps of the top's ungated mean on the
-  global route (bank spread 109 to 18 ps), and its grid above M6 (M8 and M9
-  2.0 um every 6 um, M7 every 5.4 um) dropped 1.89% on VDD and 1.90% on VSS
-  when run 032's routed top was solved again with it, and sign-off's drop
-  check passes on run 035's layout (1.89% and 1.90%). The rebalance did not
-  close the port
-  skew: the unit 1 edge's gate, 9 ps late by the global route, was 90 ps late
-  at sign-off
-- the IR split: not run on run 035's reports, since the tag has no sign-off
-  run on its ECO; the top's 1.90% (run 035) is within its 2% share and the
-  bank's 0.35% (run 027) within its 1%, and the tag's flow layout before its
-  ECO read 1.23% (run 034), where its ECO with the FIFO grid read 0.674% in
-  run 032
-- flat timing on the routed set of run 035 (the bank's ECO, the tag's flow
-  layout, the top of run 035): setup -277.5 ps at func SS and hold -131.0 ps
-  at FF; bank 1's registers are clocked 68.0 ps after the top's at SS and
-  100.5 ps at FF, bank 0 and the tag 34.6 and 24.7 ps before them at FF,
-  against 20 ps. The IR split waits for the top's drop figure. The layout
-  check passed on run 032's routed set at every level (no signal net across
-  the keep-out), and the floorplan check passes on the routed top of run 035
+- tag, from its whole run on its ECO (run 036; SIGNOFF FAIL, 23 checks
+  passed; DRC, LVS, routing, IR, power, bench, mutants and gate-level
+  simulation among them): setup -21.6 ps at 47 of 13,223 endpoints (func
+  SS) through the lookup's select buffers, one register clock pin at 63.7 ps
+  of slew at TT against 60 ps, and `scan_in[2]` and `scan_in[3]` without a
+  port buffer. Hold passes (+5.0 ps) and the drop is within 1%. The IR check
+  failed only on its stale pending row, which is removed
+- the tag's further ECO round (`make eco-again-tc_tag`, variant `closed2`):
+  on the flow's extraction it buffered both scan inputs, upsized the two
+  clock leaf drivers and met setup (+5.18 ps), but a detailed route of its
+  changed nets stopped with DRT-1231 on an untouched scan-enable pin, with
+  every unchanged cell held in place (run 036). The round now routes the
+  tag whole again, as its first round did (about 2 h 40 min on 14 threads);
+  that has not run
+- top, laid out to GDS on the final RTL (run 035) and signed off whole on
+  the tag's ECO views (run 036, SIGNOFF FAIL): setup -243.1 ps at 1,058 of
+  16,781 endpoints (func SS, bank 1's returns into the unit 0 crossbar;
+  `u_bank1`'s clock pin sees 207 ps of slew from a leaf buffer that also
+  feeds a far load), `scan_out[0]`'s output budget missed by 75.9 ps; hold
+  -121.0 ps at SS and -130.9 ps at FF (959 endpoints, scan links into the
+  unit edges), which no repair had met, since the flow's register hold
+  repair was off; 434 pins over the slew limit at SS (the fill path's bank 3
+  entries and the crossbars' inputs), 69 at TT and 31 at FF; port skew
+  105.6 ps at SS (941 of 4,208 port registers over 45.45 ps) and 8 clock pins
+  over 60 ps of slew at TT; 310 router violations (sign-off's routing check),
+  244 of them in the slot between the keep-out's top edge and bank 3's
+  south-east corner (x 487 to 489 um, y 25 to 28 um), where bank 2's
+  returns to unit 1 leave the south margin, and the DRC deck's 10 violations
+  there; LVS: see `signoff/pending`.
+  The drop check passes (1.89% on VDD, 1.90% on VSS, against 2%), as do
+  bench, mutants, coverage, gate-level simulation, equivalence, crossings
+  and power
+- the top's register hold repair: it now runs in a session of its own after
+  the port chains (`hold_route.tcl`, `TOP_GRT_HOLD_REPAIR = 1`); on a copy
+  of run 035's database it took the registers' hold at the global route from
+  -98.1 to -55.7 ps with about 2,700 buffers, and setup from -199.7 to
+  -176.1 ps (run 036). No top with it has been routed
+- flat timing on run 036's routed set (the bank's ECO, the tag's ECO, the top
+  of run 035): setup -277.5 ps at func SS and hold -131.0 ps at FF; bank 1's
+  registers are clocked 68.0 ps after the top's at SS and 100.5 ps at FF,
+  bank 0 and the tag 34.6 and 23.7 ps before them at FF, against 20 ps
 - the late change (ECO) of the tag partition, after RTL freeze
-- the outlines: fixed since run 025 and now held as figures, but not those of
+- the outlines: fixed since run 025 and held as figures, but not those of
   the RTL freeze (510.840 by 255.420 um), because the tag was lowered after
   freeze to leave the corridors that the top's crossing nets need
 - surviving mutants: CI's mutant check passes at every level, but at commit
-  4f18ea4 it noted 2 survivors at the bank, 7 at the tag and 1 at the top.
-  The duplicate-fill run now catches three of them, and at commit 992c8ed CI
-  noted 2 at the bank, 5 at the tag and none at the top (run 035). By reading of
-  the RTL, not by proof, the other seven change no port under a legal reset
-  or a reachable queue state, and one of them (`push_seen` at the tag) shows
-  only at the tag's own `ctl_idle`, which a bench of the top cannot see; they
-  stay survivors (run 035's record)
-- the hand-off of the tag and the top: neither has a signed-off layout on the
-  current RTL and outlines, since the tag's ECO has not ended and the top is
-  not signed off
+  992c8ed it noted 2 survivors at the bank, 5 at the tag and none at the top
+  (run 035). By reading of the RTL, not by proof, the seven change no port
+  under a legal reset or a reachable queue state, and one of them
+  (`push_seen` at the tag) shows only at the tag's own `ctl_idle`, which a
+  bench of the top cannot see; they stay survivors (run 035's record)
+- the hand-off of the tag and the top: both are written and checked, but
+  from layouts that are not signed off
 
 ## Targets and results
 
@@ -196,21 +177,22 @@ figure that touches an SRAM rests on typical-only macro views.
 | Routed setup, bank (every mode and corner) | 0 ps | +0.47 ps after the ECO | signoff, run 027 |
 | Routed hold, bank (every mode and corner) | 0 ps | +8.85 ps after the ECO | signoff, run 027 |
 | Clock pin slew and port skew, bank | 60 ps / 45.45 ps | 41.2 ps / 29.1 ps | signoff, run 027 |
+| Clock pin slew and port skew, tag | 60 ps / 45.45 ps | 63.7 ps / 20.7 ps after the ECO routed whole | signoff, run 036 |
 | Static IR drop, bank | 1% (its share of 3%) | 0.35% | signoff, run 027 |
-| Power, bank / tag, workload at TT | | 34.95 / 40.64 mW | signoff, runs 027 (029, 031) and 032 |
+| Power, bank / tag, workload at TT | | 34.95 / 40.43 mW | signoff, runs 027 (029, 031) and 036 |
 | Utilization, bank / tag | 54% / 52% | 56.5% routed (run 027) / 56% routed (run 025) | runs 027, 025 |
 | SLVT share, bank | at most 35% of cells | 3.0% (454 of 14,907) | run 027 |
 | Channels between partitions | at most 12 um | 11.8 um planned; corridors 16.74 and 17.28 um | run 025 floorplan |
 | SE keep-out clear | no cells, no signal routing | clear at placement | run 022 |
 | Cells at synthesis, bank / tag / top own | at most 1.5 x 40,000 / 44,000 / 24,000 planned | 12,179 / 50,619 / 33,998 (floorplan count) | run 025 |
 | Setup after global route, tag (flow, SS) | 0 ps | +0.08 ps, no overflow | run 025 |
-| Routed setup, tag (flow final report, SS) | 0 ps | -25.42 ps, no router violation (run 025); -40.71 ps on the fixed outline (run 034) | runs 025 and 034 |
+| Routed setup, tag (flow final report, SS) | 0 ps | -25.42 ps, no router violation (run 025); -40.71 ps on the fixed outline (run 034); -21.57 ps after the ECO routed whole (run 036) | runs 025, 034 and 036 |
 | Setup and hold after the tree, top (flow, slow corner) | 0 ps | 0 ps / -344.9 ps, hold not repaired (the flow mixes corners in axi_clk's latency) | run 027 |
 | Global route overflow, top | 0 | 822 (thirty iterations, run 026); 920 (thirty, clocks on M5 to M7, run 027); 359 (ten, early views, run 029); 1,088 (ten, final views of run 029); 262 (ten, soft blockage in the south margin, run 030); 823 (ten, late leaves, the tag's early views, run 031); 369 (ten, nets round the tag, run 032); 0 (ten, fixed floorplan, the tag's early views, run 034); 483, and 535 after the hold stage (ten, the tag's routed views, run 035) | runs 026, 027, 029, 030, 031, 032, 034, 035 |
 | Setup after global route and repair, top (flow, SS) | 0 ps | -625.4 ps after ten iterations (2,635 overflowed resources), from -1,062.6 ps; -24.4 ps after a three-iteration trial (9,276); -147.8 ps (TNS -3.1 ns) on early views (359), from -199.5 ps; -184.7 ps (TNS -0.33 ns) on final views (1,088), from -250.8 ps; -84.24 ps (TNS -0.18 ns, 262) in run 030; -54.78 ps (TNS -0.37 ns, 823), from -120.0 ps, in run 031; -105.16 ps (TNS -0.12 ns, 369), from -272.0 ps, in run 032; -337.2 ps (TNS -0.92 ns, no overflow), from -506.6 ps, on early views in run 034; -184.3 ps (TNS -4.6 ns, 483), from -215.9 ps, on the tag's routed views in run 035 | runs 027, 029, 030, 031, 032, 034, 035 |
-| Setup and hold, tag after routing (every mode and corner) | 0 ps | -25.4 ps / -6.7 ps before its ECO (run 025); -20.4 ps / +5.1 ps after the ECO of run 028; -26.2 ps / +1.8 ps after the ECO of run 029; -45.1 ps / +3.6 ps after the ECO of run 032; -40.7 ps / -2.8 ps before the ECO on the fixed outline (run 034) | signoff, runs 027, 028, 029, 032 and 034 |
-| Static IR drop, tag | 1% | 0.68% (VDD), 0.63% (VSS) with the FIFO-macro grid (0.67% in run 029, 0.674% in run 032); 1.23% before it | signoff, runs 028, 029 and 032 (run 027 before) |
-| Setup, top after routing (func, SS) | 0 ps | -998.2 ps at 2,937 of 16,777 endpoints, on run 026's layout; -131.6 ps at 913 on run 032's; -243.1 ps at 1,059 of 16,781 on run 035's (slack check alone) | signoff, runs 027, 032 and 035 |
+| Setup and hold, tag after routing (every mode and corner) | 0 ps | -25.4 ps / -6.7 ps before its ECO (run 025); -20.4 ps / +5.1 ps after the ECO of run 028; -26.2 ps / +1.8 ps after the ECO of run 029; -45.1 ps / +3.6 ps after the ECO of run 032; -40.7 ps / -2.8 ps before the ECO on the fixed outline (run 034); -21.6 ps / +5.0 ps after the ECO routed whole (run 036) | signoff, runs 027, 028, 029, 032, 034 and 036 |
+| Static IR drop, tag | 1% | 0.419% with the FIFO-macro grid on the ECO routed whole (run 036); 0.68% (VDD), 0.63% (VSS) in run 028, 0.674% in run 032; 1.23% without that grid (run 034) | signoff, runs 028, 032, 034 and 036 |
+| Setup, top after routing (func, SS) | 0 ps | -998.2 ps at 2,937 of 16,777 endpoints, on run 026's layout; -131.6 ps at 913 on run 032's; -243.1 ps at 1,059 of 16,781 on run 035's (slack check alone), and -243.1 ps at 1,058 in a whole run on the tag's ECO views (run 036) | signoff, runs 027, 032, 035 and 036 |
 | Static IR drop, top | 2% (its share of 3%) | 21.58% on VDD, 11.41% on VSS, on run 026's layout; 1.89% on VDD, 1.90% on VSS, on run 035's (drop check alone) | signoff, runs 027 and 035 |
 | Router violations, top | 0 | 1,208 after four passes (sign-off's count, run 027); 119 after ten passes (the flow's count, run 032); 310 after ten passes (the flow's count, run 035) | signoff run 027, flow runs 032 and 035 |
 
