@@ -189,5 +189,19 @@ sign-off's routing check puts them at x 487 to 489 um and y 25 to 28 um, the
 slot between the keep-out's top edge (y 25 um, blocked on every signal
 layer) and bank 3's south-east corner (488.38, 27.27 um). Bank 2's returns to
 unit 1, which run along the south margin, turn north there into the east
-strip, and the slot is 2.27 um tall. The floorplan does not yet keep that
-turn clear.
+strip, and the slot is 2.27 um tall. The routed database also holds cells
+of the unit 1 crossbar inside the slot (``u_ret_xbar1/_14323_`` to
+``_14330_`` and others at y 25.4 to 25.9 um, x 486 to 489 um): the south
+margin's blockage beside it is soft and ends at the keep-out's west edge,
+and nothing covers the slot itself. The floorplan does not yet keep that
+turn clear; run 029 found that a hard blockage over the margin's east end
+trapped 23 of the crossbar's wire buffers.
+
+The bank
+--------
+
+The top's levels check found the bank's report of run 034 older than the
+last change of ``rtl/tc_regs.sv``, which the bank's bench reads through the
+top's testbench. A whole ``signoff`` run of the bank's ECO (``-j 4
+--record``, 36 minutes, beside CI) gave SIGNOFF PASS with 27 checks passed and
+every figure in ``runs/signoff.csv`` unchanged.

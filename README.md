@@ -25,7 +25,8 @@ ECO as the flow of commit 992c8ed made it and the top as run 035 laid it out
 at commit 24d3830; other figures name their run. The bank partition is
 signed off: its whole `signoff` run on its ECO ends with SIGNOFF PASS in
 every mode and corner (run 027, commit f8f742b), repeated figure for figure
-in runs 029, 031 and 034 (commit 0795108, on a new machine). The tag's ECO,
+in runs 029, 031, 034 (commit 0795108, on a new machine) and 036 (on the
+final RTL of the top, commit 56645c5). The tag's ECO,
 routed whole again after its repair, routed clean, and its whole `signoff`
 run (run 036) misses setup by 21.6 ps, one clock pin's slew by 3.7 ps and
 the port buffers of `scan_in[2]` and `scan_in[3]`; a further ECO round for
@@ -73,9 +74,10 @@ Closed:
   34.95 mW), with its figures in `runs/signoff.csv` (run 027); rebuilt from
   scratch on a new machine at commit 8242ac7, its layout, ECO and whole run
   gave SIGNOFF PASS again with every figure the same (27 checks passed, the
-  record check not applicable, run 029), and once more in runs 031 and 034
+  record check not applicable, run 029), and once more in runs 031, 034
+  and 036
 - a whole `signoff` run at every level on the current RTL and outlines: the
-  bank's (SIGNOFF PASS, run 034), the tag's on its ECO and the top's on run
+  bank's (SIGNOFF PASS, runs 034 and 036), the tag's on its ECO and the top's on run
   035's layout with the tag's ECO views (run 036; their misses in
   `signoff/pending`)
 - nets across the tag routed round it at every stage (`tag_crossings.tcl`):
@@ -95,7 +97,8 @@ Closed:
   in 28.9 minutes at commit ec30b7d (run 033, beside the top's detailed
   route), in 29.9 minutes at commit 4f18ea4 (run 034, beside the tag's
   sign-off run), in 25.0 minutes at commit 24d3830 (run 034's landing), in
-  26.5 minutes at commit 992c8ed (run 035)
+  26.5 minutes at commit 992c8ed (run 035) and in 24.4 minutes at commit
+  56645c5 (run 036)
 
 Open:
 - tag, from its whole run on its ECO (run 036; SIGNOFF FAIL, 23 checks
