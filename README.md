@@ -102,7 +102,7 @@ Closed:
 
 Open:
 - tag, from its whole run on its ECO (run 036; SIGNOFF FAIL, 23 checks
-  passed; DRC, LVS, routing, IR, power, bench, mutants and gate-level
+  passed; DRC, LVS, routing, power, bench, mutants and gate-level
   simulation among them): setup -21.6 ps at 47 of 13,223 endpoints (func
   SS) through the lookup's select buffers, one register clock pin at 63.7 ps
   of slew at TT against 60 ps, and `scan_in[2]` and `scan_in[3]` without a
@@ -118,8 +118,8 @@ Open:
 - top, laid out to GDS on the final RTL (run 035) and signed off whole on
   the tag's ECO views (run 036, SIGNOFF FAIL): setup -243.1 ps at 1,058 of
   16,781 endpoints (func SS, bank 1's returns into the unit 0 crossbar;
-  `u_bank1`'s clock pin sees 207 ps of slew from a leaf buffer that also
-  feeds a far load), `scan_out[0]`'s output budget missed by 75.9 ps; hold
+  `u_bank1`'s clock pin sees 207 ps of slew from its leaf buffer,
+  `clkbuf_leaf_3_clk`, with two loads and 47 fF), `scan_out[0]`'s output budget missed by 75.9 ps; hold
   -121.0 ps at SS and -130.9 ps at FF (959 endpoints, scan links into the
   unit edges), which no repair had met, since the flow's register hold
   repair was off; 434 pins over the slew limit at SS (the fill path's bank 3
@@ -146,9 +146,9 @@ Open:
 - the outlines: fixed since run 025 and held as figures, but not those of
   the RTL freeze (510.840 by 255.420 um), because the tag was lowered after
   freeze to leave the corridors that the top's crossing nets need
-- surviving mutants: CI's mutant check passes at every level, but at commit
-  992c8ed it noted 2 survivors at the bank, 5 at the tag and none at the top
-  (run 035). By reading of the RTL, not by proof, the seven change no port
+- surviving mutants: CI's mutant check passes at every level, but at commits
+  992c8ed (run 035) and 56645c5 (run 036) it noted the same 2 survivors at
+  the bank, 5 at the tag and none at the top. By reading of the RTL, not by proof, the seven change no port
   under a legal reset or a reachable queue state, and one of them
   (`push_seen` at the tag) shows only at the tag's own `ctl_idle`, which a
   bench of the top cannot see; they stay survivors (run 035's record)
