@@ -129,7 +129,9 @@ Open:
   244 of them in the slot between the keep-out's top edge and bank 3's
   south-east corner (x 487 to 489 um, y 25 to 28 um), where bank 2's
   returns to unit 1 leave the south margin, and the DRC deck's 10 violations
-  there; LVS: see `signoff/pending`.
+  there; LVS finds 11 shorts where the router left violations, one of them
+  joining VDD and VSS to two credits of bank 3 (on the GDS merged again with
+  the tag's ECO, whose cells now match their views).
   The drop check passes (1.89% on VDD, 1.90% on VSS, against 2%), as do
   bench, mutants, coverage, gate-level simulation, equivalence, crossings
   and power
