@@ -186,9 +186,10 @@ LVS was run on its own. The first such run was stopped by the out-of-memory
 killer (its 11.7 GB process, beside CI's compiles and the bank's sign-off
 run); run again with DRC (``--only lvs,drc -j 11``), LVS matched every cell
 of the GDS to its views and traced 11 shorts, the same as run 035's: one
-joins VDD, VSS, ``disp1_credit[1]`` and ``disp1_credit[3]``, and the others
-join nets of the unit 1 crossbar, bank 2's waypoints, a clock leaf and the
-scan enable's tree, all of them nets that run through the slot below.
+joins VDD, VSS, ``disp1_credit[1]`` and ``disp1_credit[3]``, and the four
+others that its summary names join nets of the unit 1 crossbar, bank 2's
+waypoints, a clock leaf and the scan enable's tree, nets that run through the
+slot below; the last six were not read.
 
 The cause of the router's violations at the south-east corner is now placed:
 sign-off's routing check puts them at x 487 to 489 um and y 25 to 28 um, the
