@@ -220,6 +220,7 @@ with `read_slang`, Verilator, Icarus Verilog, Python 3 and, outside CI, Rumur
 | `make layout-LEVEL` | clock tree, routing, fill and GDS of one level |
 | `make eco-LEVEL` | timing ECO on the routed level (variant `closed`) |
 | `make eco-route-LEVEL` | the ECO's detailed route, report and GDS again from its checkpoint after the global route |
+| `make eco-again-LEVEL` | a further ECO round on the variant `closed`, written as `closed2` (input ports buffered, unchanged cells held in place) |
 | `make views-LEVEL` | LEF, GDS and Liberty (one corner a session) of a routed partition |
 | `make handoff-LEVEL`, `make handoff-check-bad` | GDS, LEF, slow and fast Liberty, netlist, SPEF and `func` and `shift` SDC of a level's signed-off layout in `build/handoff/`, checked; and the check's failure on bad folders |
 | `make fit-LEVEL` | the synthesized netlist against its frozen outline at the utilization target |
