@@ -204,7 +204,7 @@ and nothing covers the slot itself. In sign-off's routed DEF, 130 nets have
 wires inside the slot's 4.7 by 2.3 um (x 483.68 to 488.40 um, y 25.00 to
 27.31 um; 104 of them on M2, 104 on M3, 91 on M4, 51 on M5, 41 on M6, 14 on
 M7), most of them the crossbar's own nets between those cells, besides
-bank 3's credits and pops (``disp1_credit[1]``, ``disp1_credit[3]``,
+the unit 1 credits and pops (``disp1_credit[1]``, ``disp1_credit[3]``,
 ``rd1_credit[3]``, ``rq1_pop[3]``), two clock leaves and a scan-enable
 branch. The floorplan does not yet keep that
 turn clear; run 029 found that a hard blockage over the margin's east end
