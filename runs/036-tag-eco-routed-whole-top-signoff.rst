@@ -189,7 +189,10 @@ of the GDS to its views and traced 11 shorts, the same as run 035's: one
 joins VDD, VSS, ``disp1_credit[1]`` and ``disp1_credit[3]``, and the four
 others that its summary names join nets of the unit 1 crossbar, bank 2's
 waypoints, a clock leaf and the scan enable's tree, nets that run through the
-slot below; the last six were not read.
+slot below; the last six were not read. DRC in the same run (266 of 1,326
+windows, 63 minutes on 11 threads) found every cell drawn as in its views and
+the same 10 rule violations as the whole run (8 M4 spacing, 1 V4, 1 V6), all
+in that slot.
 
 The cause of the router's violations at the south-east corner is now placed:
 sign-off's routing check puts them at x 487 to 489 um and y 25 to 28 um, the
