@@ -45,6 +45,24 @@ its register hold repair tried on run 035's database. Times are wall-clock.
      - two tries stopped with EST-0104; split in two sessions, the repair
        ran (below)
      -
+   * - tag, ``make eco-again-tc_tag`` (variant ``closed2``)
+     - 8, 55 min
+     - stopped in the first pass of its detailed route (DRT-1231)
+     -
+   * - top, whole ``signoff`` on run 035's layout with the tag's ECO views
+       (``-j 6 --record``)
+     - 6, 2 h 18 min
+     - SIGNOFF FAIL: 22 passed; DRC and record failed, routing, LVS, slack,
+       clocks, electrical and levels open
+     - run 035's partial runs: the same timing, clock and slew figures
+   * - top, ``--only lvs,drc`` on its GDS merged again with the tag's ECO
+     - 11, 63 min
+     - 11 shorts, 10 DRC violations, every cell as in its views
+     - the whole run: the tag's cell differed from its views
+   * - bank, whole ``signoff`` on its ECO (``-j 4 --record``)
+     - 4, 36 min
+     - SIGNOFF PASS, 27 passed, figures unchanged
+     - run 034
 
 The tag's ECO, routed whole
 ---------------------------
