@@ -97,8 +97,8 @@ Closed:
   in 28.9 minutes at commit ec30b7d (run 033, beside the top's detailed
   route), in 29.9 minutes at commit 4f18ea4 (run 034, beside the tag's
   sign-off run), in 25.0 minutes at commit 24d3830 (run 034's landing), in
-  26.5 minutes at commit 992c8ed (run 035) and in 24.4 minutes at commit
-  56645c5 (run 036)
+  26.5 minutes at commit 992c8ed (run 035), and in 24.4 minutes at commit
+  56645c5 and 19.6 minutes at commit 0d8cb73 (run 036)
 
 Open:
 - tag, from its whole run on its ECO (run 036; SIGNOFF FAIL, 23 checks
