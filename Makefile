@@ -309,3 +309,14 @@ ir-split-bad:
 	done
 
 include flow/handoff.mk
+
+# the metal-gap deck that signoff runs at every level (decks.own): it must pass a layout whose
+# gaps meet the kit's M2 and M3 rules and give exactly the expected markers on one that breaks them
+.PHONY: metal-gaps-bad
+METAL_GAPS_OUT := $(BUILD)/metal-gaps
+metal-gaps-bad:
+	python3 tests/cases/metal_gaps.py $(METAL_GAPS_OUT)
+	python3 tests/drc/check_metal_gaps.py $(METAL_GAPS_OUT)/good.gds gaps $(METAL_GAPS_OUT)/good
+	python3 tests/drc/check_metal_gaps.py $(METAL_GAPS_OUT)/bad.gds gaps $(METAL_GAPS_OUT)/bad \
+		> $(METAL_GAPS_OUT)/bad.txt; test $$? -eq 1
+	diff tests/cases/metal_gaps/expected.txt $(METAL_GAPS_OUT)/bad.txt

@@ -38,6 +38,7 @@ start xprop make --no-print-directory xprop
 start xprop-bad make --no-print-directory xprop-bad
 start ir-split-bad make --no-print-directory ir-split-bad
 start handoff-check-bad make --no-print-directory handoff-check-bad
+start metal-gaps-bad make --no-print-directory metal-gaps-bad
 start early-tc_bank make --no-print-directory early-tc_bank
 start early-mardan_tc make --no-print-directory early-mardan_tc
 

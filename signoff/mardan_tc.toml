@@ -15,6 +15,12 @@ gds = "build/flow/mardan_tc/results/asap7/mardan_tc/$variant/6_final.gds"
 # One SDC serves both modes: signoff sets SIGNOFF_MODE to the mode's name, and the SDC
 # picks the periods and case analysis from it. With SIGNOFF_MODE unset (the flow) it writes the
 # func clocks and leaves scan_en and test_mode free, so that shift paths get hold repair.
+# The flow's deck, which the drc check runs, drops every M1.S.1 to M3.S.1 marker that touches an
+# edge of 36 nm or less and every M1.S.2 to M3.S.2 marker that touches a longer one, so gaps at
+# wire ends go unjudged; this deck holds every M1 to M3 gap to 18 nm over the whole die
+[decks]
+own = ["signoff/decks/metal_gaps.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mardan_tc.sdc"]

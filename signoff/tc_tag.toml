@@ -11,6 +11,12 @@ synth = "build/flow/tc_tag/results/asap7/tc_tag/base/1_2_yosys.v"
 odb = "build/flow/tc_tag/results/asap7/tc_tag/$variant/6_final.odb"
 gds = "build/flow/tc_tag/results/asap7/tc_tag/$variant/6_final.gds"
 
+# The flow's deck, which the drc check runs, drops every M1.S.1 to M3.S.1 marker that touches an
+# edge of 36 nm or less and every M1.S.2 to M3.S.2 marker that touches a longer one, so gaps at
+# wire ends go unjudged; this deck holds every M1 to M3 gap to 18 nm over the whole die
+[decks]
+own = ["signoff/decks/metal_gaps.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tc_tag.sdc"]

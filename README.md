@@ -206,8 +206,8 @@ figure that touches an SRAM rests on typical-only macro views.
 The project needs `signoff`, the sign-off command installed on the design
 machine; only its SIGNOFF PASS signs a level off. It also uses
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys
-with `read_slang`, Verilator, Icarus Verilog, Python 3 and, outside CI, Rumur
-(Debian package `rumur`).
+with `read_slang`, Verilator, Icarus Verilog, KLayout (the metal-gap deck),
+Python 3 and, outside CI, Rumur (Debian package `rumur`).
 
 ## Commands
 
@@ -226,6 +226,7 @@ with `read_slang`, Verilator, Icarus Verilog, Python 3 and, outside CI, Rumur
 | `make fit-LEVEL` | the synthesized netlist against its frozen outline at the utilization target |
 | `make signoff-LEVEL` | a whole `signoff` run of one level |
 | `make scan-LEVEL`, `make scan-bad` | scan shift simulation of every chain, and its failure on a broken chain |
+| `make metal-gaps-bad` | the metal-gap deck that `signoff` runs at every level (`signoff/decks/metal_gaps.drc`), held to a layout that meets the kit's M1 to M3 spacing and to one with five gaps under 18 nm |
 | `make xprop`, `make xprop-bad` | four-state simulation after each reset, and its failure on a lost reset |
 | `make check-floorplan-LEVEL` | frozen outline and pin sides, utilization, SLVT, keep-out and scan targets on a database |
 | `make check-layout` | the same targets on every level's routed database |
