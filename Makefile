@@ -209,6 +209,17 @@ check-floorplan-bad:
 	cat $(CI_OUT)/grown.log
 	grep -q "^FAIL fit tc_tag: needs a core of" $(CI_OUT)/grown.log
 
+# on a copy of the top's placement with a cell and a row in the slot beside the keep-out, the
+# floorplan check must fail on both (outside CI, which places no top)
+check-slot-bad:
+	mkdir -p $(BUILD)/check-slot-bad
+	openroad -python -exit tests/cases/slot_cell.py $(call results,mardan_tc)/3_place.odb \
+		$(BUILD)/check-slot-bad/slot.odb
+	! openroad -python -exit flow/check_floorplan.py --level mardan_tc --odb $(BUILD)/check-slot-bad/slot.odb \
+		--config flow/mardan_tc/config.mk > $(BUILD)/check-slot-bad/check.log
+	grep "^FAIL   slot" $(BUILD)/check-slot-bad/check.log
+	test $$(grep -c "^FAIL   slot" $(BUILD)/check-slot-bad/check.log) -eq 2
+
 ci:
 	bash .ci/checks.sh
 

@@ -242,6 +242,17 @@ if level == "mardan_tc":
              if net.getSigType() not in ("POWER", "GROUND") and any(overlaps(box, corner) for _, box in segments(net))]
     check("keep-out signal wires", not wires, "%d nets cross it" % len(wires))
 
+    # the slot between the keep-out's top edge and bank 3, the only way from the south margin's
+    # east end into the east strip, keeps its tracks for the wires that pass it
+    bank3 = [inst.getBBox() for inst in banks if digit(inst.getName()) == 3]
+    if bank3 and bank3[0].yMin() > corner.yMax() and bank3[0].xMax() > corner.xMin():
+        slot = odb.Rect(corner.xMin(), corner.yMax(), bank3[0].xMax(), bank3[0].yMin())
+        in_slot = [inst.getName() for inst in block.getInsts() if overlaps(inst.getBBox(), slot)
+                   and not inst.getMaster().isBlock()]
+        check("slot cells", not in_slot, "%d cells inside %s" % (len(in_slot), box_text(slot)))
+        rows = [row.getName() for row in block.getRows() if overlaps(row.getBBox(), slot)]
+        check("slot rows", not rows, "%d rows cross it" % len(rows))
+
 # pins on their frozen sides
 wrong = []
 loose = []

@@ -26,3 +26,31 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites $spacing
   }
 }
+
+# rows that cross the slot beside the keep-out, where the floorplan names one, keep their parts
+# west and east of it
+if { [info exists row_free_slot] } {
+  lassign [lmap value $row_free_slot { expr {round($value * $dbu)} }] x0 y0 x1 y1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMax] <= $x0 || [$box xMin] >= $x1 } {
+      continue
+    }
+    set site [$row getSite]
+    lassign [$row getOrigin] origin_x origin_y
+    set spacing [$row getSpacing]
+    set count [$row getSiteCount]
+    set west [expr {($x0 - $origin_x) / $spacing}]
+    set east_start [expr {($x1 - $origin_x + $spacing - 1) / $spacing}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if { $west > 0 } {
+      odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $west $spacing
+    }
+    if { $east_start < $count } {
+      odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $east_start * $spacing}] $origin_y \
+        $orient HORIZONTAL [expr {$count - $east_start}] $spacing
+    }
+  }
+}

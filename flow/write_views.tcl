@@ -21,4 +21,21 @@ set_clock_latency -source 0 [all_clocks]
 # CORNERS names one corner, because with several loaded every view gets the slow clock-to-output
 set corner $::env(CORNERS)
 write_timing_model $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+# The routed partition occupies every layer up to MAX_ROUTING_LAYER, and its abstract blocks them
+# all over its outline. Before routing, M3 and M4 hold no wire yet, so an early view marks each of
+# those layers occupied with one obstruction over the core, in this session only, and its
+# abstract blocks what the routed partition's will.
+if { $stage < 6 } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if { [$layer getType] ne "ROUTING" } {
+      continue
+    }
+    odb::dbObstruction_create $block $layer [$core xMin] [$core yMin] [$core xMax] [$core yMax]
+    if { [$layer getName] eq $::env(MAX_ROUTING_LAYER) } {
+      break
+    }
+  }
+}
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef

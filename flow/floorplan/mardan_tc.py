@@ -72,6 +72,13 @@ keep_out = (die_width - KEEP_OUT, 0.0, die_width, KEEP_OUT)
 script.macro_comment("south-east keep-out, clear of cells and signal routing")
 script.macro_line("set keep_out {%.3f %.3f %.3f %.3f}" % keep_out)
 script.macro_line("set keep_out_layers {%s}" % " ".join(SIGNAL_LAYERS))
+# The slot between the keep-out's top edge and bank 3, 2.27 um tall, is the only way from the
+# south margin's east end into the east strip. It has no rows, from the keep-out's west edge to
+# bank 3's east edge and its rows halo, so that no cell, tap or rail takes its M1 to M3 tracks
+# from the wires that pass it.
+slot = (keep_out[0], KEEP_OUT, snap(east_x + bank_width + ROWS_HALO, SITE_WIDTH), south_y)
+script.macro_comment("slot between the keep-out and bank 3, left without rows")
+script.macro_line("set row_free_slot {%.3f %.3f %.3f %.3f}" % slot)
 script.macro_line("source $::env(PROJECT_FLOW)/keep_out.tcl")
 
 # The south margin east of bank 3's bottom-edge pins reaches the east strip only through the
@@ -161,6 +168,7 @@ script.write([
     ("west and east strips um", "%.3f" % side_strip),
     ("south margin um", "%.3f" % south_y),
     ("south margin blocked east of um", "%.3f" % corner_block[0]),
+    ("slot without rows um", "%.3f %.3f %.3f %.3f" % slot),
     ("bank pin strips um", "%.3f" % PIN_STRIP),
     ("north strip um", "%.3f" % (die_height - north_y - bank_height)),
     ("corridors above and below tag um", "%.3f %.3f" % (north_y + bank_height - tag_y - tag_height, tag_y - south_y)),

@@ -22,6 +22,12 @@ export MAX_ROUTING_LAYER = M7
 
 export PLACE_DENSITY = 0.45
 
+# Repair strings wire buffers on the straight line between a net's pins, and a net from the
+# south margin to the east strip gets some over bank 3, farther from a free site than the
+# legalizer's default reach (500 sites, 100 rows); the reach is 1,000 um across and 200 um up or
+# down (the legalizer reads the figures in um)
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
+
 # the scan chains, then buffer trees for the test controls, after global placement: left to
 # repair_design, scan_en became a daisy chain of 47 buffers (2.68 ns) whose loads read
 # -1,050.6 ps at the global route (run 028)
@@ -72,12 +78,10 @@ export SKIP_BUFFER_REMOVAL = 1
 # detours against three iterations (9,276 left); ten are tried next (run 027).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
-# The first pass of the detailed route took about 40 minutes on ten threads (run 026), and 17 on
-# eight (run 030). After three passes, 1,923 of the 2,156 violations left lay in the gap between
-# the keep-out and bank 3 (run 030), which the floorplan now keeps clear of cells; the route
-# stops after ten passes and without antenna repair, so that a GDS and a sign-off run follow
-# within one working session, and the violations left are listed by sign-off.
-export DETAILED_ROUTE_END_ITERATION = 10
+# The first pass of the detailed route takes about 17 minutes on eight threads (run 030). The
+# route runs the flow's full 64 passes and ends early once it is clean, since every violation that
+# it leaves is a fault in the GDS; it runs without antenna repair.
+export DETAILED_ROUTE_END_ITERATION = 64
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # The flow's own drop analysis stops on the M8 and M9 straps, which the platform gives no
