@@ -34,6 +34,8 @@ images: $(addprefix image-,$(LEVELS))
 
 # the database that the floorplan check reads, and the routed one for check-layout
 CHECK_STAGE ?= 3_place
+# the database of the slot's picture
+IMAGE_STAGE ?= 6_final
 
 # one level through placement
 define level
@@ -73,6 +75,15 @@ image-$(1):
 		QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(TMPDIR)/runtime-$(USER) \
 		openroad -no_init -gui -exit flow/save_image.tcl
 	convert $(BUILD)/flow/images/$(1)_place.png -resize 480x480 -colors 64 doc/img/$(1).png
+
+# the routed top's south-east corner: the keep-out, the slot above it and bank 3's corner
+SLOT_AREA := 470 10 508.68 45
+image-slot:
+	mkdir -p $(BUILD)/flow/images doc/img
+	IMAGE_ODB=$(call results,mardan_tc)/$(IMAGE_STAGE).odb IMAGE_FILE=$(BUILD)/flow/images/mardan_tc_slot.png \
+		IMAGE_AREA="$(SLOT_AREA)" QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(TMPDIR)/runtime-$(USER) \
+		openroad -no_init -gui -exit flow/save_image.tcl
+	convert $(BUILD)/flow/images/mardan_tc_slot.png -resize 640x640 -colors 64 doc/img/mardan_tc_slot.png
 
 # clock tree, routing, fill and GDS; the top runs its own clock rebalance and global route stages
 layout-$(1): place-$(1)

@@ -22,21 +22,30 @@ tag's placement of run 025 is in `doc/img/tc_tag.png`; the bank's picture
 
 The design is **not signed off**. Run 036's sign-off runs read the tag's
 ECO as the flow of commit 992c8ed made it and the top as run 035 laid it out
-at commit 24d3830; other figures name their run. The bank partition is
+at commit 24d3830; run 037 rebuilt the bank and the top on a new machine at
+commit e9aea83; other figures name their run. The bank partition is
 signed off: its whole `signoff` run on its ECO ends with SIGNOFF PASS in
 every mode and corner (run 027, commit f8f742b), repeated figure for figure
-in runs 029, 031, 034 (commit 0795108, on a new machine) and 036 (on the
-final RTL of the top, commit 56645c5). The tag's ECO,
+in runs 029, 031, 034, 036 and 037 (commit e9aea83, with the metal-gap deck
+in its drc check). The tag's ECO (run 036, on the previous machine),
 routed whole again after its repair, routed clean, and its whole `signoff`
-run (run 036) misses setup by 21.6 ps, one clock pin's slew by 3.7 ps and
+run misses setup by 21.6 ps, one clock pin's slew by 3.7 ps and
 the port buffers of `scan_in[2]` and `scan_in[3]`; a further ECO round for
 them (`make eco-again-tc_tag`) stopped in its detailed route and has no
-routed result. The top's layout is run 035's (commit 24d3830, the final
-RTL), with the tag's views of its ECO under it since run 036; its whole
-`signoff` run misses setup, hold, slew, port skew, routing and LVS. Each
-miss is a row of `signoff/pending`. Figures name the run and commit that
-made them. Figures of the top rest on partition views, and every figure that
-touches an SRAM rests on typical-only macro views, so both are estimates.
+routed result. On this machine the tag is rebuilt only through its clock
+tree (run 037). The top's flow keeps the slot between the keep-out and
+bank 3 free of rows and runs its detailed route to the end; run 037 laid the
+top out with it on the bank's ECO views and the tag's early views:
+no resource overflowed in its global route, and the router's report after
+the 40th pass of its detailed route lists 3 violations, all at bank 1's east
+edge and none in the slot (run 035: 310 after ten passes, 244 of them in the
+slot). The end of that route is not recorded here. That layout holds no tag layout in its GDS, so no sign-off
+run has read it; the top's sign-off figures in `signoff/pending` are run
+036's, of run 035's layout, whose whole `signoff` run misses setup, hold,
+slew, port skew, routing, DRC and LVS. Each miss is a row of
+`signoff/pending`. Figures name the run and commit that made them. Figures
+of the top rest on partition views, and every figure that touches an SRAM
+rests on typical-only macro views, so both are estimates.
 
 Closed:
 - specification, interface, review table and integration notes (`doc/`)
@@ -74,19 +83,33 @@ Closed:
   34.95 mW), with its figures in `runs/signoff.csv` (run 027); rebuilt from
   scratch on a new machine at commit 8242ac7, its layout, ECO and whole run
   gave SIGNOFF PASS again with every figure the same (27 checks passed, the
-  record check not applicable, run 029), and once more in runs 031, 034
-  and 036
+  record check not applicable, run 029), and once more in runs 031, 034,
+  036 and 037 (on a new machine, the metal-gap deck in its drc check)
 - a whole `signoff` run at every level on the current RTL and outlines: the
   bank's (SIGNOFF PASS, runs 034 and 036), the tag's on its ECO and the top's on run
   035's layout with the tag's ECO views (run 036; their misses in
   `signoff/pending`)
 - nets across the tag routed round it at every stage (`tag_crossings.tcl`):
   the top's global route of run 032 has no congested edge over the tag
-  (446 in run 031), and its detailed route ends after ten passes
+  (446 in run 031)
+- the slot between the keep-out's top edge and bank 3 (x 483.68 to
+  488.33 um, y 25.00 to 27.31 um), the only way from the south margin's
+  east end into the east strip: no row crosses it, so no cell takes its
+  tracks, and the floorplan check holds it free of cells and rows (`make
+  check-slot-bad`); on run 037's global route no cell lies in it and no
+  resource overflows anywhere, and the detailed route leaves no violation
+  in it (below)
+- the metal-gap deck (`signoff/decks/metal_gaps.drc`): every M1, M2 and M3
+  gap at least 18 nm, the least that the kit's spacing table allows any
+  two edges, measured at every edge, short ones included, over the whole
+  die; each level's `signoff` drc check runs it (`decks.own`), and `make
+  metal-gaps-bad` (in CI) holds it to a layout that meets the rules and to
+  one with five gaps under 18 nm, which the flow's deck does not report
+  (run 037)
 - own checks, each seen to fail on a bad input: the scan shift simulation
   through every chain, the four-state simulation after each reset, the IR
-  split between the levels, flat timing, and the floorplan and scan targets
-  on any database; on run 036's routed set the scan simulation passes at the
+  split between the levels, flat timing, the metal gaps, and the floorplan
+  and scan targets on any database; on run 036's routed set the scan simulation passes at the
   tag and the top (24 chains, 24,879 flops), the layout check passes at every
   level, flat timing fails (below), and the IR split passes (top 1.895%,
   tag 0.419%, bank 0.338%)
@@ -115,6 +138,32 @@ Open:
   every unchanged cell held in place (run 036). The round now routes the
   tag whole again, as its first round did (about 2 h 40 min on 14 threads);
   that has not run
+- top, laid out with the slot free of rows and a detailed route of up to
+  64 passes on the bank's ECO views and the tag's early views (run 037):
+  the detailed route's report after its 40th pass lists 3 violations, two
+  spacing and one short on M4 and M6 where top nets meet bank 1's east edge
+  (x 488.3 um, y 131.8 to 169.8 um); none lies in the slot or at the south
+  margin's west end. Its end, fill and GDS are not recorded here, and no
+  sign-off check has read the layout. The violations fell to 51 by the
+  22nd pass, all of them via stacks and wires that top nets put just
+  inside the east edges of banks 1 and 3, where the faults inside bank 3's
+  edge of run 035's GDS lie too, and to 3 by the 27th
+- the tag on this machine: taken only through its clock tree (run 037); its
+  routed layout and ECO are run 036's, on the previous machine, so the top's
+  GDS of run 037 holds no tag layout and neither sign-off's drc and lvs
+  checks nor a whole `signoff` run of the top has read it
+- the flow's DRC deck (`signoff/pending`, `drc-deck`, a `tool:` row): it
+  judges no gap at a wire's end and no gap between long sides whose marker
+  reaches a wire's end on M1 to M3; the metal-gap deck stands in for the
+  18 nm floor, and the tip rules' larger figures (25 to 31 nm) are judged by
+  neither deck: measured on the bank's flow layout of run 037, a tip
+  measure gave 735 M3 gaps of 21 nm beside the 34 nm edges of the supply via
+  stacks, which the router, under the technology LEF's end-of-line rules,
+  treats as sides
+- the DRC deck runs on a draw of windows on a large die (36 of the bank's
+  160, 266 of the top's 1,326); rules other than the metal-gap deck's are
+  judged only there. The bank passed three further draws (`--seed` 1 to 3,
+  run 037)
 - top, laid out to GDS on the final RTL (run 035) and signed off whole on
   the tag's ECO views (run 036, SIGNOFF FAIL): setup -243.1 ps at 1,058 of
   16,781 endpoints (func SS, bank 1's returns into the unit 0 crossbar;
@@ -125,11 +174,13 @@ Open:
   repair was off; 434 pins over the slew limit at SS (the fill path's bank 3
   entries and the crossbars' inputs), 69 at TT and 31 at FF; port skew
   105.6 ps at SS (941 of 4,208 port registers over 45.45 ps) and 8 clock pins
-  over 60 ps of slew at TT; 310 router violations (sign-off's routing check),
-  244 of them in the slot between the keep-out's top edge and bank 3's
-  south-east corner (x 487 to 489 um, y 25 to 28 um), where bank 2's
-  returns to unit 1 leave the south margin, and the DRC deck's 10 violations
-  there; LVS finds 11 shorts where the router left violations, one of them
+  over 60 ps of slew at TT; 310 router violations (sign-off's routing check)
+  after the ten passes that the flow then ran, 244 of them in the slot
+  between the keep-out's top edge and bank 3's south-east corner (x 487 to
+  489 um, y 25 to 28 um), and the DRC deck's 10 violations there, with
+  M2.S.1 and M3.S.1 gaps there and at (17.633, 24.840) um, and M6.AUX.3 and
+  V6 spacing just inside bank 3's east edge (487.248, 34.688 and 486.768,
+  34.192 um), which that run did not report; LVS finds 11 shorts where the router left violations, one of them
   joining VDD and VSS to two credits of bank 3 (on the GDS merged again with
   the tag's ECO, whose cells now match their views).
   The drop check passes (1.89% on VDD, 1.90% on VSS, against 2%), as do
@@ -139,7 +190,9 @@ Open:
   the port chains (`hold_route.tcl`, `TOP_GRT_HOLD_REPAIR = 1`); on a copy
   of run 035's database it took the registers' hold at the global route from
   -98.1 to -55.7 ps with about 2,700 buffers, and setup from -199.7 to
-  -176.1 ps (run 036). No top with it has been routed
+  -176.1 ps (run 036); in run 037, on the bank's ECO views and the tag's
+  early views, from -174.0 to -16.0 ps by its own table, with setup at
+  -179.1 ps (TNS -112.2 ns) and no overflowed resource afterwards
 - flat timing on run 036's routed set (the bank's ECO, the tag's ECO, the top
   of run 035): setup -277.5 ps at func SS and hold -131.0 ps at FF; bank 1's
   registers are clocked 68.0 ps after the top's at SS and 100.5 ps at FF,
@@ -193,13 +246,13 @@ figure that touches an SRAM rests on typical-only macro views.
 | Setup after global route, tag (flow, SS) | 0 ps | +0.08 ps, no overflow | run 025 |
 | Routed setup, tag (flow final report, SS) | 0 ps | -25.42 ps, no router violation (run 025); -40.71 ps on the fixed outline (run 034); -21.57 ps after the ECO routed whole (run 036) | runs 025, 034 and 036 |
 | Setup and hold after the tree, top (flow, slow corner) | 0 ps | 0 ps / -344.9 ps, hold not repaired (the flow mixes corners in axi_clk's latency) | run 027 |
-| Global route overflow, top | 0 | 822 (thirty iterations, run 026); 920 (thirty, clocks on M5 to M7, run 027); 359 (ten, early views, run 029); 1,088 (ten, final views of run 029); 262 (ten, soft blockage in the south margin, run 030); 823 (ten, late leaves, the tag's early views, run 031); 369 (ten, nets round the tag, run 032); 0 (ten, fixed floorplan, the tag's early views, run 034); 483, and 535 after the hold stage (ten, the tag's routed views, run 035) | runs 026, 027, 029, 030, 031, 032, 034, 035 |
-| Setup after global route and repair, top (flow, SS) | 0 ps | -625.4 ps after ten iterations (2,635 overflowed resources), from -1,062.6 ps; -24.4 ps after a three-iteration trial (9,276); -147.8 ps (TNS -3.1 ns) on early views (359), from -199.5 ps; -184.7 ps (TNS -0.33 ns) on final views (1,088), from -250.8 ps; -84.24 ps (TNS -0.18 ns, 262) in run 030; -54.78 ps (TNS -0.37 ns, 823), from -120.0 ps, in run 031; -105.16 ps (TNS -0.12 ns, 369), from -272.0 ps, in run 032; -337.2 ps (TNS -0.92 ns, no overflow), from -506.6 ps, on early views in run 034; -184.3 ps (TNS -4.6 ns, 483), from -215.9 ps, on the tag's routed views in run 035 | runs 027, 029, 030, 031, 032, 034, 035 |
+| Global route overflow, top | 0 | 0 after the repair and after the hold stages (ten, the slot without rows, the bank's ECO views and the tag's early views, run 037); 822 (thirty iterations, run 026); 920 (thirty, clocks on M5 to M7, run 027); 359 (ten, early views, run 029); 1,088 (ten, final views of run 029); 262 (ten, soft blockage in the south margin, run 030); 823 (ten, late leaves, the tag's early views, run 031); 369 (ten, nets round the tag, run 032); 0 (ten, fixed floorplan, the tag's early views, run 034); 483, and 535 after the hold stage (ten, the tag's routed views, run 035) | runs 026, 027, 029, 030, 031, 032, 034, 035, 037 |
+| Setup after global route and repair, top (flow, SS) | 0 ps | -119.4 ps (TNS -11.6 ns, no overflow), from -217.1 ps, on the bank's ECO views and the tag's early views in run 037; -625.4 ps after ten iterations (2,635 overflowed resources), from -1,062.6 ps; -24.4 ps after a three-iteration trial (9,276); -147.8 ps (TNS -3.1 ns) on early views (359), from -199.5 ps; -184.7 ps (TNS -0.33 ns) on final views (1,088), from -250.8 ps; -84.24 ps (TNS -0.18 ns, 262) in run 030; -54.78 ps (TNS -0.37 ns, 823), from -120.0 ps, in run 031; -105.16 ps (TNS -0.12 ns, 369), from -272.0 ps, in run 032; -337.2 ps (TNS -0.92 ns, no overflow), from -506.6 ps, on early views in run 034; -184.3 ps (TNS -4.6 ns, 483), from -215.9 ps, on the tag's routed views in run 035 | runs 027, 029, 030, 031, 032, 034, 035, 037 |
 | Setup and hold, tag after routing (every mode and corner) | 0 ps | -25.4 ps / -6.7 ps before its ECO (run 025); -20.4 ps / +5.1 ps after the ECO of run 028; -26.2 ps / +1.8 ps after the ECO of run 029; -45.1 ps / +3.6 ps after the ECO of run 032; -40.7 ps / -2.8 ps before the ECO on the fixed outline (run 034); -21.6 ps / +5.0 ps after the ECO routed whole (run 036) | signoff, runs 027, 028, 029, 032, 034 and 036 |
 | Static IR drop, tag | 1% | 0.419% with the FIFO-macro grid on the ECO routed whole (run 036); 0.68% (VDD), 0.63% (VSS) in run 028, 0.674% in run 032; 1.23% without that grid (run 034) | signoff, runs 028, 032, 034 and 036 |
 | Setup, top after routing (func, SS) | 0 ps | -998.2 ps at 2,937 of 16,777 endpoints, on run 026's layout; -131.6 ps at 913 on run 032's; -243.1 ps at 1,059 of 16,781 on run 035's (slack check alone), and -243.1 ps at 1,058 in a whole run on the tag's ECO views (run 036) | signoff, runs 027, 032, 035 and 036 |
 | Static IR drop, top | 2% (its share of 3%) | 21.58% on VDD, 11.41% on VSS, on run 026's layout; 1.89% on VDD, 1.90% on VSS, on run 035's (drop check alone) | signoff, runs 027 and 035 |
-| Router violations, top | 0 | 1,208 after four passes (sign-off's count, run 027); 119 after ten passes (the flow's count, run 032); 310 after ten passes (the flow's count, run 035) | signoff run 027, flow runs 032 and 035 |
+| Router violations, top | 0 | 1,208 after four passes (sign-off's count, run 027); 119 after ten passes (the flow's count, run 032); 310 after ten passes (the flow's count, run 035); 3 after forty of up to 64 passes, at bank 1's east edge (the flow's report, run 037) | signoff run 027, flow runs 032, 035 and 037 |
 
 ## Tools
 
@@ -229,6 +282,7 @@ Python 3 and, outside CI, Rumur (Debian package `rumur`).
 | `make metal-gaps-bad` | the metal-gap deck that `signoff` runs at every level (`signoff/decks/metal_gaps.drc`), held to a layout that meets the kit's M1 to M3 spacing and to one with five gaps under 18 nm |
 | `make xprop`, `make xprop-bad` | four-state simulation after each reset, and its failure on a lost reset |
 | `make check-floorplan-LEVEL` | frozen outline and pin sides, utilization, SLVT, keep-out and scan targets on a database |
+| `make check-slot-bad` | the floorplan check's failure on a copy of the top's placement with a cell and a row in the slot beside the keep-out |
 | `make check-layout` | the same targets on every level's routed database |
 | `make flat-timing`, `make flat-timing-bad` | flat timing across the hierarchy with every level's netlist and SPEF, and its failure on a netlist without a partition |
 | `make ir-split`, `make ir-split-bad` | the IR drop of each level against its share, from the sign-off reports, and its failure on bad reports |
