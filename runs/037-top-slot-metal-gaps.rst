@@ -106,10 +106,11 @@ Two other changes came with it:
 The detailed route
 ------------------
 
-Violations after each of the first forty passes: 22,432, 4,964, 4,158,
-222, 83, 70, 70, 64, 64, 64, 62, 62, 62, 62, 59, 65, 65, 59, 59, 51, 51, 51,
-51, 58, 45, 5, then 3 in each pass from the 27th to the 40th (run 035: 310
-after its tenth and last pass).
+The route (12 threads) took 1 h 38 min and 30.3 GB at its peak. Violations
+after each pass: 22,432, 4,964, 4,158, 222, 83, 70, 70, 64, 64, 64, 62, 62,
+62, 62, 59, 65, 65, 59, 59, 51, 51, 51, 51, 58, 45, 5, then 3 from the 27th
+pass to the 40th, and 1 from the 41st to the end (run 035: 310 after its
+tenth and last pass).
 
 The router's report after the 15th pass listed 62 violations, every one a
 short or spacing fault where a top net's via stack or wire lies just inside
@@ -117,11 +118,38 @@ the east edge of bank 1 (x 487.9 to 488.3 um, y 173 to 215 um) or bank 3
 (y 110 to 115 um), against the bank's obstruction on M2 to M6; none lay in
 the slot or at the south margin's west end. The faults that run 035's GDS
 has just inside bank 3's east edge (M6.AUX.3 and V6 spacing at x 486.8 to
-487.3 um) are of that kind. After the 40th pass three remain at bank 1's
-east edge: M4 spacing of ``waypoint_bank2_b_53_out`` at (488.33, 169.73),
-M6 spacing of ``net5470`` at (488.33, 132.93) and an M6 short of
-``rq1_data[269]`` at (488.31, 131.84) um. The end of the route is not
-recorded here.
+487.3 um) are of that kind. The one left at the end is M4 spacing between
+``waypoint_bank2_b_53_out`` and bank 1's obstruction at (488.33, 167.66) um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check of the routed top
+     - Result
+   * - ``signoff --only routing`` (``-j 3``, 20 min)
+     - SIGNOFF PARTIAL, routing open: 5 of 6 items passed; one rule
+       violation, ``rules/Metal_Spacing/M4``, ``inst:u_bank1`` and
+       ``waypoint_bank2_b_53_out`` at (488.358, 167.676) um; no open, no
+       short; wire length 1.083e6 um
+   * - the metal-gap deck on the top's GDS (``tests/drc/check_metal_gaps.py``,
+       4 min 39 s)
+     - no marker on M1, M2 or M3
+   * - the floorplan check on the placed top
+     - PASS, the slot's two items among them
+   * - a second route of the one net against bank 1, every other wire kept
+       (the net's wire taken, ``detailed_route`` again in a session of its
+       own, 10 threads)
+     - 7 violations after its first pass, then one through its 35th pass;
+       not used
+
+The GDS was merged by the flow's own step (``do-gds``) with the banks'
+layout alone: the tag's routed layout was not rebuilt on this machine, and
+its cell is empty in that GDS (``GDS_ALLOW_EMPTY``). Sign-off's drc and lvs
+checks, which hold the GDS to the database, were not run on it. The picture
+of the slot (``doc/img/mardan_tc_slot.png``, ``make image-slot``) is of the
+routed top: bank 3's corner at the top left, the keep-out at the bottom
+right, and the wires that pass the slot between them.
 
 The metal-gap deck
 ------------------

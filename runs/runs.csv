@@ -68,4 +68,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 036,mardan_tc,run 035's layout with the tag's ECO views; whole signoff (FAIL: drc record; OPEN: routing lvs slack clocks electrical levels),-243.06,-89820,-130.92,535,310,7500.6,34018,036-tag-eco-routed-whole-top-signoff.rst
 037,tc_bank,rebuild on a new machine: layout (4 threads) and ECO (4 threads); whole signoff with the metal-gap deck (PASS; every figure as in runs 027 to 036),0.47,0,8.85,0,0,7829.9,17843,037-top-slot-metal-gaps.rst
 037,mardan_tc,slot without rows; global route and repair (flow's figures at SS) on the bank's ECO views and the tag's early views,-119.36,-11596.79,,0,,,,037-top-slot-metal-gaps.rst
-037,mardan_tc,hold stage and register hold repair (hold by the repair's table); detailed route after its 40th pass (12 threads),-179.12,-112181.12,-15.96,0,3,,,037-top-slot-metal-gaps.rst
+037,mardan_tc,hold stage and register hold repair (hold by the repair's table); detailed route to its end (12 threads); signoff --only routing (1 violation),-179.12,-112181.12,-15.96,0,1,,,037-top-slot-metal-gaps.rst

@@ -36,11 +36,12 @@ routed result. On this machine the tag is rebuilt only through its clock
 tree (run 037). The top's flow keeps the slot between the keep-out and
 bank 3 free of rows and runs its detailed route to the end; run 037 laid the
 top out with it on the bank's ECO views and the tag's early views:
-no resource overflowed in its global route, and the router's report after
-the 40th pass of its detailed route lists 3 violations, all at bank 1's east
-edge and none in the slot (run 035: 310 after ten passes, 244 of them in the
-slot). The end of that route is not recorded here. That layout holds no tag layout in its GDS, so no sign-off
-run has read it; the top's sign-off figures in `signoff/pending` are run
+no resource overflowed in its global route, its detailed route ended with
+one violation, an M4 spacing fault at bank 1's east edge, and none in the
+slot (run 035: 310 after ten passes, 244 of them in the slot), and its GDS
+has no M1 to M3 gap under 18 nm. That GDS holds no tag layout, so sign-off's
+drc and lvs checks have not read it; its routing check reads the one
+violation. The top's other sign-off figures in `signoff/pending` are run
 036's, of run 035's layout, whose whole `signoff` run misses setup, hold,
 slew, port skew, routing, DRC and LVS. Each miss is a row of
 `signoff/pending`. Figures name the run and commit that made them. Figures
@@ -140,14 +141,17 @@ Open:
   that has not run
 - top, laid out with the slot free of rows and a detailed route of up to
   64 passes on the bank's ECO views and the tag's early views (run 037):
-  the detailed route's report after its 40th pass lists 3 violations, two
-  spacing and one short on M4 and M6 where top nets meet bank 1's east edge
-  (x 488.3 um, y 131.8 to 169.8 um); none lies in the slot or at the south
-  margin's west end. Its end, fill and GDS are not recorded here, and no
-  sign-off check has read the layout. The violations fell to 51 by the
-  22nd pass, all of them via stacks and wires that top nets put just
-  inside the east edges of banks 1 and 3, where the faults inside bank 3's
-  edge of run 035's GDS lie too, and to 3 by the 27th
+  the detailed route ended with one violation, M4 spacing between
+  `waypoint_bank2_b_53_out` and bank 1's obstruction at (488.358,
+  167.676) um, which sign-off's routing check reads too (no open, no
+  short); none lies in the slot or at the south margin's west end. The
+  violations fell to 51 by the 22nd pass, all of them via stacks and wires
+  that top nets put just inside the east edges of banks 1 and 3, where the
+  faults inside bank 3's edge of run 035's GDS lie too, to 3 by the 27th and
+  to 1 by the 41st. A second route of that one net, with every other wire
+  kept, still had one violation after 35 passes (run 037). The GDS, merged with the
+  banks' layouts and without the tag's, has no M1 to M3 gap under 18 nm
+  (the metal-gap deck); sign-off's drc and lvs checks have not read it
 - the tag on this machine: taken only through its clock tree (run 037); its
   routed layout and ECO are run 036's, on the previous machine, so the top's
   GDS of run 037 holds no tag layout and neither sign-off's drc and lvs
@@ -252,7 +256,7 @@ figure that touches an SRAM rests on typical-only macro views.
 | Static IR drop, tag | 1% | 0.419% with the FIFO-macro grid on the ECO routed whole (run 036); 0.68% (VDD), 0.63% (VSS) in run 028, 0.674% in run 032; 1.23% without that grid (run 034) | signoff, runs 028, 032, 034 and 036 |
 | Setup, top after routing (func, SS) | 0 ps | -998.2 ps at 2,937 of 16,777 endpoints, on run 026's layout; -131.6 ps at 913 on run 032's; -243.1 ps at 1,059 of 16,781 on run 035's (slack check alone), and -243.1 ps at 1,058 in a whole run on the tag's ECO views (run 036) | signoff, runs 027, 032, 035 and 036 |
 | Static IR drop, top | 2% (its share of 3%) | 21.58% on VDD, 11.41% on VSS, on run 026's layout; 1.89% on VDD, 1.90% on VSS, on run 035's (drop check alone) | signoff, runs 027 and 035 |
-| Router violations, top | 0 | 1,208 after four passes (sign-off's count, run 027); 119 after ten passes (the flow's count, run 032); 310 after ten passes (the flow's count, run 035); 3 after forty of up to 64 passes, at bank 1's east edge (the flow's report, run 037) | signoff run 027, flow runs 032, 035 and 037 |
+| Router violations, top | 0 | 1,208 after four passes (sign-off's count, run 027); 119 after ten passes (the flow's count, run 032); 310 after ten passes (the flow's count, run 035); 1 at the route's end, at bank 1's east edge (the flow's count and sign-off's, run 037) | signoff run 027, flow runs 032, 035 and 037 |
 
 ## Tools
 
