@@ -14,8 +14,11 @@ the tag partition `tc_tag` (placed once) and the bank partition `tc_bank`
 The picture shows the routed top of run 035: banks 0 and 2 on the west,
 banks 1 and 3 on the east, the tag partition in the middle with the corridors
 above and below it, the strips and the south margin, the cell-free strips
-(black) beside the banks' return-queue pins, and the south-east keep-out. The
-tag's placement of run 025 is in `doc/img/tc_tag.png`; the bank's picture
+(black) beside the banks' return-queue pins, and the south-east keep-out.
+The south-east corner of run 037's routed top, with the wires that pass the
+slot between the keep-out (bottom right) and bank 3's corner (top left), is
+in `doc/img/mardan_tc_slot.png` (`make image-slot`). The tag's placement of
+run 025 is in `doc/img/tc_tag.png`; the bank's picture
 (`doc/img/tc_bank.png`) is of its routed layout of run 027 (the ECO).
 
 ## Status
