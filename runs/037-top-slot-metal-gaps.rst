@@ -137,6 +137,16 @@ has just inside bank 3's east edge (M6.AUX.3 and V6 spacing at x 486.8 to
      - no marker on M1, M2 or M3
    * - the floorplan check on the placed top
      - PASS, the slot's two items among them
+   * - the flow's KLayout deck, by hand, on two clips of the top's GDS
+       around the faults of run 035's GDS (x 478 to 494 um, y 20 to 40 um:
+       the slot and bank 3's south-east corner; x 10 to 26 um, y 17 to
+       33 um: the south margin's west end), counting only markers more than
+       1 um inside a clip, since the cut makes its own at the edges; a
+       diagnostic, not a sign-off check
+     - slot clip: 4 M4.S.3, 16 M4.S.5 and 2 M5.S.5 markers; west clip: 21
+       M1.S.2, 4 M4.S.3, 2 M4.S.4, 153 M4.S.5 and 10 M5.S.5, all of them
+       rules that stock blocks break (sign-off does not judge them); no
+       M2.S.1, M3.S.1, M6.AUX.3 or V6 marker
    * - a second route of the one net against bank 1, every other wire kept
        (the net's wire taken, ``detailed_route`` again in a session of its
        own, 10 threads)

@@ -154,7 +154,9 @@ Open:
   to 1 by the 41st. A second route of that one net, with every other wire
   kept, still had one violation after 35 passes (run 037). The GDS, merged with the
   banks' layouts and without the tag's, has no M1 to M3 gap under 18 nm
-  (the metal-gap deck); sign-off's drc and lvs checks have not read it
+  (the metal-gap deck); sign-off's drc and lvs checks have not read it. By
+  hand, the flow's deck on two clips of that GDS around the places of run
+  035's faults found only markers of rules that stock blocks break
 - the tag on this machine: taken only through its clock tree (run 037); its
   routed layout and ECO are run 036's, on the previous machine, so the top's
   GDS of run 037 holds no tag layout and neither sign-off's drc and lvs
