@@ -76,15 +76,6 @@ image-$(1):
 		openroad -no_init -gui -exit flow/save_image.tcl
 	convert $(BUILD)/flow/images/$(1)_place.png -resize 480x480 -colors 64 doc/img/$(1).png
 
-# the routed top's south-east corner: the keep-out, the slot above it and bank 3's corner
-SLOT_AREA := 470 10 508.68 45
-image-slot:
-	mkdir -p $(BUILD)/flow/images doc/img
-	IMAGE_ODB=$(call results,mardan_tc)/$(IMAGE_STAGE).odb IMAGE_FILE=$(BUILD)/flow/images/mardan_tc_slot.png \
-		IMAGE_AREA="$(SLOT_AREA)" QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(TMPDIR)/runtime-$(USER) \
-		openroad -no_init -gui -exit flow/save_image.tcl
-	convert $(BUILD)/flow/images/mardan_tc_slot.png -resize 640x640 -colors 64 doc/img/mardan_tc_slot.png
-
 # clock tree, routing, fill and GDS; the top runs its own clock rebalance and global route stages
 layout-$(1): place-$(1)
 	$(if $(filter mardan_tc,$(1)),$$(call orfs,$(1)) cts && \
@@ -137,6 +128,15 @@ endef
 
 $(foreach partition,$(PARTITIONS),$(eval $(call level,$(partition),)))
 $(eval $(call level,mardan_tc,views))
+
+# the routed top's south-east corner: the keep-out, the slot above it and bank 3's corner
+SLOT_AREA := 470 10 508.68 45
+image-slot:
+	mkdir -p $(BUILD)/flow/images doc/img
+	IMAGE_ODB=$(call results,mardan_tc)/$(IMAGE_STAGE).odb IMAGE_FILE=$(BUILD)/flow/images/mardan_tc_slot.png \
+		IMAGE_AREA="$(SLOT_AREA)" QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(TMPDIR)/runtime-$(USER) \
+		openroad -no_init -gui -exit flow/save_image.tcl
+	convert $(BUILD)/flow/images/mardan_tc_slot.png -resize 640x640 -colors 64 doc/img/mardan_tc_slot.png
 
 # partition views for the top, one corner a session, from the routed partition.
 # VIEW_SOURCE=4_cts gives early views of a partition with its clock tree, and figures that
