@@ -90,7 +90,7 @@ Closed:
   record check not applicable, run 029), and once more in runs 031, 034,
   036 and 037 (on a new machine, the metal-gap deck in its drc check)
 - a whole `signoff` run at every level on the current RTL and outlines: the
-  bank's (SIGNOFF PASS, runs 034 and 036), the tag's on its ECO and the top's on run
+  bank's (SIGNOFF PASS, runs 034, 036 and 037), the tag's on its ECO and the top's on run
   035's layout with the tag's ECO views (run 036; their misses in
   `signoff/pending`)
 - nets across the tag routed round it at every stage (`tag_crossings.tcl`):
