@@ -125,7 +125,8 @@ Closed:
   route), in 29.9 minutes at commit 4f18ea4 (run 034, beside the tag's
   sign-off run), in 25.0 minutes at commit 24d3830 (run 034's landing), in
   26.5 minutes at commit 992c8ed (run 035), and in 24.4 minutes at commit
-  56645c5 and 19.6 minutes at commit 0d8cb73 (run 036)
+  56645c5 and 19.6 minutes at commit 0d8cb73 (run 036), and in 14.9 minutes
+  at commit 391715d (run 037)
 
 Open:
 - tag, from its whole run on its ECO (run 036; SIGNOFF FAIL, 23 checks
