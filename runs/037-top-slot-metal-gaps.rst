@@ -155,8 +155,11 @@ has just inside bank 3's east edge (M6.AUX.3 and V6 spacing at x 486.8 to
 
 The GDS was merged by the flow's own step (``do-gds``) with the banks'
 layout alone: the tag's routed layout was not rebuilt on this machine, and
-its cell is empty in that GDS (``GDS_ALLOW_EMPTY``). Sign-off's drc and lvs
-checks, which hold the GDS to the database, were not run on it. The picture
+its cell is empty in that GDS (``GDS_ALLOW_EMPTY``). Sign-off's drc check
+(``--only drc --seed 1 -j 12``, 5 min) ran the metal-gap deck on it
+(``own/metal_gaps``: 3 rules, no marker) and then stopped, since the tag's
+GDS view (``build/views/tc_tag/tc_tag.gds``) is missing, before the kit's
+deck ran on any window. Its lvs check was not run. The picture
 of the slot (``doc/img/mardan_tc_slot.png``, ``make image-slot``) is of the
 routed top: bank 3's corner at the top left, the keep-out at the bottom
 right, and the wires that pass the slot between them.
@@ -193,8 +196,8 @@ What this run did not do
 
 - The tag was taken only through its clock tree: its routed layout and ECO
   (run 036, on the previous machine) were not rebuilt, so the top's GDS
-  holds no tag layout, and neither the top's whole sign-off run nor its
-  drc and lvs checks ran on this run's layout.
+  holds no tag layout, and neither the top's whole sign-off run, nor its
+  lvs check, nor the kit's deck in its drc check ran on this run's layout.
 - When the bank's ECO views were written under the running top flow, the
   flow's make saw the top's synthesis inputs changed and began synthesis
   and floorplan again after the hold stage; they were stopped, and the

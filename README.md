@@ -42,9 +42,10 @@ top out with it on the bank's ECO views and the tag's early views:
 no resource overflowed in its global route, its detailed route ended with
 one violation, an M4 spacing fault at bank 1's east edge, and none in the
 slot (run 035: 310 after ten passes, 244 of them in the slot), and its GDS
-has no M1 to M3 gap under 18 nm. That GDS holds no tag layout, so sign-off's
-drc and lvs checks have not read it; its routing check reads the one
-violation. The top's other sign-off figures in `signoff/pending` are run
+has no M1 to M3 gap under 18 nm. That GDS holds no tag layout: sign-off's
+drc check ran the metal-gap deck on it (no marker) and stopped before the
+kit's deck, for want of the tag's GDS view, and its lvs check has not run;
+its routing check reads the one violation. The top's other sign-off figures in `signoff/pending` are run
 036's, of run 035's layout, whose whole `signoff` run misses setup, hold,
 slew, port skew, routing, DRC and LVS. Each miss is a row of
 `signoff/pending`. Figures name the run and commit that made them. Figures
@@ -155,13 +156,16 @@ Open:
   to 1 by the 41st. A second route of that one net, with every other wire
   kept, still had one violation after 35 passes (run 037). The GDS, merged with the
   banks' layouts and without the tag's, has no M1 to M3 gap under 18 nm
-  (the metal-gap deck); sign-off's drc and lvs checks have not read it. By
+  (the metal-gap deck, by hand and in sign-off's drc check, which then
+  stopped for want of the tag's GDS view before the kit's deck ran); lvs has
+  not run on it. By
   hand, the flow's deck on two clips of that GDS around the places of run
   035's faults found only markers of rules that stock blocks break
 - the tag on this machine: taken only through its clock tree (run 037); its
   routed layout and ECO are run 036's, on the previous machine, so the top's
-  GDS of run 037 holds no tag layout and neither sign-off's drc and lvs
-  checks nor a whole `signoff` run of the top has read it
+  GDS of run 037 holds no tag layout, and neither the kit's deck in
+  sign-off's drc check, nor its lvs check, nor a whole `signoff` run of the
+  top has read it
 - the flow's DRC deck (`signoff/pending`, `drc-deck`, a `tool:` row): it
   judges no gap at a wire's end and no gap between long sides whose marker
   reaches a wire's end on M1 to M3; the metal-gap deck stands in for the
