@@ -40,6 +40,7 @@ IMAGE_STAGE ?= 6_final
 # one level through placement
 define level
 .PHONY: synth-$(1) fit-$(1) floorplan-$(1) global-place-$(1) place-$(1) layout-$(1) eco-$(1) eco-route-$(1) eco-again-$(1) \
+	route-eco-$(1) \
 	check-floorplan-$(1) \
 	image-$(1) clean-$(1)
 
@@ -121,6 +122,15 @@ eco-again-$(1):
 	cp $(BUILD)/flow/$(1)/results/asap7/$(1)/$$(ECO_AGAIN_VARIANT)/6_1_fill.sdc \
 		$(BUILD)/flow/$(1)/results/asap7/$(1)/$$(ECO_AGAIN_VARIANT)/6_final.sdc
 	$$(call orfs,$(1)) FLOW_VARIANT=$$(ECO_AGAIN_VARIANT) do-6_report do-gds
+
+# the top's route ECO (route_eco.tcl) on its routed database, then fill, final report and GDS
+route-eco-$(1):
+	cp -n $(call results,$(1))/5_2_route.odb $(call results,$(1))/5_2_route_pre_eco.odb
+	cp -n $(BUILD)/flow/$(1)/reports/asap7/$(1)/$$(FLOW_VARIANT)/5_route_drc.rpt \
+		$(BUILD)/flow/$(1)/reports/asap7/$(1)/$$(FLOW_VARIANT)/5_route_drc_pre_eco.rpt
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/mardan_tc/route_eco_stage.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	$$(call orfs,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$$(call orfs,$(1)) do-gds
 
 clean-$(1):
 	rm -rf $(BUILD)/flow/$(1)

@@ -21,6 +21,11 @@ set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
 puts "grt_pre: global routing over M2 to M8, M8 without capacity"
 
+# the M5 tracks beside the partitions' east and west edges are barred until the detailed route
+# has ended (edge_tracks.tcl, drt_post.tcl)
+source $::env(PROJECT_FLOW)/mardan_tc/edge_tracks.tcl
+edge_tracks_bar
+
 # While congestion remains, the global router takes the tree's non-default rules off one net
 # per round and routes again, ten iterations a round: at the top that loop did not end. The
 # rules (double spacing on the tree's root nets) are taken off here.
