@@ -83,7 +83,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # it leaves is a fault in the GDS; it runs without antenna repair.
 export DETAILED_ROUTE_END_ITERATION = 64
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# the M5 bars beside the partitions' edges (grt_pre.tcl) come off after the detailed route
+# bars on M5 beside the partitions' east and west edges from the global route (grt_pre.tcl,
+# edge_tracks.tcl) come off after the detailed route
+export EDGE_BAR_LAYERS ?= M5
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_FLOW)/mardan_tc/drt_post.tcl
 
 # The flow's own drop analysis stops on the M8 and M9 straps, which the platform gives no
