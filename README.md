@@ -15,7 +15,7 @@ The picture shows the routed top of run 035: banks 0 and 2 on the west,
 banks 1 and 3 on the east, the tag partition in the middle with the corridors
 above and below it, the strips and the south margin, the cell-free strips
 (black) beside the banks' return-queue pins, and the south-east keep-out.
-The south-east corner of run 037's routed top, with the wires that pass the
+The south-east corner of run 038's routed top, with the wires that pass the
 slot between the keep-out (bottom right) and bank 3's corner (top left), is
 in `doc/img/mardan_tc_slot.png` (`make image-slot`). The tag's placement of
 run 025 is in `doc/img/tc_tag.png`; the bank's picture
@@ -26,7 +26,8 @@ run 025 is in `doc/img/tc_tag.png`; the bank's picture
 The design is **not signed off**. Run 036's sign-off runs read the tag's
 ECO as the flow of commit 992c8ed made it and the top as run 035 laid it out
 at commit 24d3830; run 037 rebuilt the bank and the top on a new machine at
-commit e9aea83; other figures name their run. The bank partition is
+commit e9aea83, and run 038 routed the tag and laid the top out again at
+commit 5917c04; other figures name their run. The bank partition is
 signed off: its whole `signoff` run on its ECO ends with SIGNOFF PASS in
 every mode and corner (run 027, commit f8f742b), repeated figure for figure
 in runs 029, 031, 034, 036 and 037 (commit e9aea83, with the metal-gap deck
@@ -35,19 +36,24 @@ routed whole again after its repair, routed clean, and its whole `signoff`
 run misses setup by 21.6 ps, one clock pin's slew by 3.7 ps and
 the port buffers of `scan_in[2]` and `scan_in[3]`; a further ECO round for
 them (`make eco-again-tc_tag`) stopped in its detailed route and has no
-routed result. On this machine the tag is rebuilt only through its clock
-tree (run 037). The top's flow keeps the slot between the keep-out and
-bank 3 free of rows and runs its detailed route to the end; run 037 laid the
-top out with it on the bank's ECO views and the tag's early views:
-no resource overflowed in its global route, its detailed route ended with
-one violation, an M4 spacing fault at bank 1's east edge, and none in the
-slot (run 035: 310 after ten passes, 244 of them in the slot), and its GDS
-has no M1 to M3 gap under 18 nm. That GDS holds no tag layout: sign-off's
-drc check ran the metal-gap deck on it (no marker) and stopped before the
-kit's deck, for want of the tag's GDS view, and its lvs check has not run;
-its routing check reads the one violation. The top's other sign-off figures in `signoff/pending` are run
+routed result. On this machine the tag is routed to GDS by the flow alone,
+without its ECO (run 038; flow setup -40.71 ps), and no sign-off check has
+read that layout. The top's flow keeps the slot between the keep-out and
+bank 3 free of rows, bars the two M5 tracks beside each partition's east and
+west edges from the global route to the end of the detailed route, and runs
+its detailed route to the end. Run 038 laid the top out so on the bank's ECO
+views and the tag's early views: no resource overflowed in its global route,
+and its detailed route ended with two violations, M6 wires that end beside
+bank 1 against its abstract, whose layout has no M6 within 1.08 um of those
+edges (run 037 without the bars: one, an M4 spacing fault at bank 1's east
+edge). Its GDS holds every partition's layout: sign-off's drc check with `--seed 1`
+passed on it (the metal-gap deck over the whole die and the kit's deck on
+266 of 1,326 windows), as it did on run 037's top merged again with the
+tag's layout; lvs has not run on either.
+The top's other sign-off figures in `signoff/pending` are run
 036's, of run 035's layout, whose whole `signoff` run misses setup, hold,
-slew, port skew, routing, DRC and LVS. Each miss is a row of
+slew, port skew, routing, DRC and LVS; no whole run has read run 037's or
+run 038's layout. Each miss is a row of
 `signoff/pending`. Figures name the run and commit that made them. Figures
 of the top rest on partition views, and every figure that touches an SRAM
 rests on typical-only macro views, so both are estimates.
@@ -101,9 +107,9 @@ Closed:
   488.33 um, y 25.00 to 27.31 um), the only way from the south margin's
   east end into the east strip: no row crosses it, so no cell takes its
   tracks, and the floorplan check holds it free of cells and rows (`make
-  check-slot-bad`); on run 037's global route no cell lies in it and no
-  resource overflows anywhere, and the detailed route leaves no violation
-  in it (below)
+  check-slot-bad`); on the global routes of runs 037 and 038 no cell lies
+  in it and no resource overflows anywhere, and their detailed routes leave
+  no violation in it (below)
 - the metal-gap deck (`signoff/decks/metal_gaps.drc`): every M1, M2 and M3
   gap at least 18 nm, the least that the kit's spacing table allows any
   two edges, measured at every edge, short ones included, over the whole
@@ -126,8 +132,9 @@ Closed:
   route), in 29.9 minutes at commit 4f18ea4 (run 034, beside the tag's
   sign-off run), in 25.0 minutes at commit 24d3830 (run 034's landing), in
   26.5 minutes at commit 992c8ed (run 035), and in 24.4 minutes at commit
-  56645c5 and 19.6 minutes at commit 0d8cb73 (run 036), and in 14.9 minutes
-  at commit 391715d (run 037)
+  56645c5 and 19.6 minutes at commit 0d8cb73 (run 036), in 14.9 minutes
+  at commit 391715d (run 037), and in 12.0 minutes at commit 12a4af5 (run
+  038, beside a sign-off drc run)
 
 Open:
 - tag, from its whole run on its ECO (run 036; SIGNOFF FAIL, 23 checks
@@ -144,28 +151,30 @@ Open:
   every unchanged cell held in place (run 036). The round now routes the
   tag whole again, as its first round did (about 2 h 40 min on 14 threads);
   that has not run
-- top, laid out with the slot free of rows and a detailed route of up to
-  64 passes on the bank's ECO views and the tag's early views (run 037):
-  the detailed route ended with one violation, M4 spacing between
-  `waypoint_bank2_b_53_out` and bank 1's obstruction at (488.358,
-  167.676) um, which sign-off's routing check reads too (no open, no
-  short); none lies in the slot or at the south margin's west end. The
-  violations fell to 51 by the 22nd pass, all of them via stacks and wires
-  that top nets put just inside the east edges of banks 1 and 3, where the
-  faults inside bank 3's edge of run 035's GDS lie too, to 3 by the 27th and
-  to 1 by the 41st. A second route of that one net, with every other wire
-  kept, still had one violation after 35 passes (run 037). The GDS, merged with the
-  banks' layouts and without the tag's, has no M1 to M3 gap under 18 nm
-  (the metal-gap deck, by hand and in sign-off's drc check, which then
-  stopped for want of the tag's GDS view before the kit's deck ran); lvs has
-  not run on it. By
-  hand, the flow's deck on two clips of that GDS around the places of run
-  035's faults found only markers of rules that stock blocks break
-- the tag on this machine: taken only through its clock tree (run 037); its
-  routed layout and ECO are run 036's, on the previous machine, so the top's
-  GDS of run 037 holds no tag layout, and neither the kit's deck in
-  sign-off's drc check, nor its lvs check, nor a whole `signoff` run of the
-  top has read it
+- top, laid out with the slot free of rows, the M5 bars beside the
+  partitions' edges and a detailed route of up to 64 passes on the bank's
+  ECO views and the tag's early views (run 038, commit 5917c04): the
+  detailed route fell to 7 violations by its 16th pass and ended with 2 (run
+  037 without the bars: 51 by its 22nd, 1 at the end), M6 wires that end
+  beside bank 1 near its top, one 19 nm inside its east edge at (488.318,
+  214.224) um and one 53 nm outside its west edge at (329.541, 213.776) um;
+  sign-off's routing check reads those two (no open, no short between
+  nets); the bank's GDS has no M6 within 1.08 um of its east and west
+  edges, so both lie against its abstract alone. By hand, the flow's deck
+  on clips of the GDS around both, around
+  run 037's violation, the slot and bank 3's corner and the south margin's
+  west end found only markers of rules that stock blocks break. An M6 bar as
+  well (`EDGE_BAR_LAYERS = M5 M6`) went only to the global route, where setup
+  read 17 ps worse after repair, and is not in the flow. A route ECO of run
+  037's one violation within its guides left 3 (`make route-eco-mardan_tc`;
+  not used). Sign-off's drc check with `--seed 1` passed on the GDS; its
+  draw held the window of (17.633, 24.840) um but not those of the slot or
+  bank 3's east edge. Its lvs check and a whole `signoff` run have not run
+- the tag on this machine: routed by the flow from its clock-tree database
+  to GDS without an ECO (run 038; 7 passes to no violation, flow setup
+  -40.71 ps); its GDS is the tag's view for the top's merge, its LEF and
+  timing views are still those of its clock-tree database, and no sign-off
+  check has read it. Its ECO is run 036's, on the previous machine
 - the flow's DRC deck (`signoff/pending`, `drc-deck`, a `tool:` row): it
   judges no gap at a wire's end and no gap between long sides whose marker
   reaches a wire's end on M1 to M3; the metal-gap deck stands in for the
@@ -173,11 +182,15 @@ Open:
   neither deck: measured on the bank's flow layout of run 037, a tip
   measure gave 735 M3 gaps of 21 nm beside the 34 nm edges of the supply via
   stacks, which the router, under the technology LEF's end-of-line rules,
-  treats as sides
+  treats as sides. Tried again in run 038: the deck as sign-off 1.6d writes
+  it still gives no marker on the bad layout
 - the DRC deck runs on a draw of windows on a large die (36 of the bank's
   160, 266 of the top's 1,326); rules other than the metal-gap deck's are
   judged only there. The bank passed three further draws (`--seed` 1 to 3,
-  run 037)
+  run 037). On run 037's top, merged again with the tag's layout, the draw
+  of `--seed 1` passed (run 038); it held the window of (17.633, 24.840) um,
+  where run 035's GDS broke M3.S.1, but not those of the slot or bank 3's
+  east edge, which only the clips by hand have read on runs 037 and 038
 - top, laid out to GDS on the final RTL (run 035) and signed off whole on
   the tag's ECO views (run 036, SIGNOFF FAIL): setup -243.1 ps at 1,058 of
   16,781 endpoints (func SS, bank 1's returns into the unit 0 crossbar;
@@ -258,15 +271,15 @@ figure that touches an SRAM rests on typical-only macro views.
 | SE keep-out clear | no cells, no signal routing | clear at placement | run 022 |
 | Cells at synthesis, bank / tag / top own | at most 1.5 x 40,000 / 44,000 / 24,000 planned | 12,179 / 50,619 / 33,998 (floorplan count) | run 025 |
 | Setup after global route, tag (flow, SS) | 0 ps | +0.08 ps, no overflow | run 025 |
-| Routed setup, tag (flow final report, SS) | 0 ps | -25.42 ps, no router violation (run 025); -40.71 ps on the fixed outline (run 034); -21.57 ps after the ECO routed whole (run 036) | runs 025, 034 and 036 |
+| Routed setup, tag (flow final report, SS) | 0 ps | -25.42 ps, no router violation (run 025); -40.71 ps on the fixed outline (run 034, and again in run 038 on a new machine); -21.57 ps after the ECO routed whole (run 036) | runs 025, 034, 036 and 038 |
 | Setup and hold after the tree, top (flow, slow corner) | 0 ps | 0 ps / -344.9 ps, hold not repaired (the flow mixes corners in axi_clk's latency) | run 027 |
-| Global route overflow, top | 0 | 0 after the repair and after the hold stages (ten, the slot without rows, the bank's ECO views and the tag's early views, run 037); 822 (thirty iterations, run 026); 920 (thirty, clocks on M5 to M7, run 027); 359 (ten, early views, run 029); 1,088 (ten, final views of run 029); 262 (ten, soft blockage in the south margin, run 030); 823 (ten, late leaves, the tag's early views, run 031); 369 (ten, nets round the tag, run 032); 0 (ten, fixed floorplan, the tag's early views, run 034); 483, and 535 after the hold stage (ten, the tag's routed views, run 035) | runs 026, 027, 029, 030, 031, 032, 034, 035, 037 |
-| Setup after global route and repair, top (flow, SS) | 0 ps | -119.4 ps (TNS -11.6 ns, no overflow), from -217.1 ps, on the bank's ECO views and the tag's early views in run 037; -625.4 ps after ten iterations (2,635 overflowed resources), from -1,062.6 ps; -24.4 ps after a three-iteration trial (9,276); -147.8 ps (TNS -3.1 ns) on early views (359), from -199.5 ps; -184.7 ps (TNS -0.33 ns) on final views (1,088), from -250.8 ps; -84.24 ps (TNS -0.18 ns, 262) in run 030; -54.78 ps (TNS -0.37 ns, 823), from -120.0 ps, in run 031; -105.16 ps (TNS -0.12 ns, 369), from -272.0 ps, in run 032; -337.2 ps (TNS -0.92 ns, no overflow), from -506.6 ps, on early views in run 034; -184.3 ps (TNS -4.6 ns, 483), from -215.9 ps, on the tag's routed views in run 035 | runs 027, 029, 030, 031, 032, 034, 035, 037 |
+| Global route overflow, top | 0 | 0 after the repair and after the hold stages (ten, the M5 bars beside the partitions' edges, run 038); 0 (ten, the slot without rows, the bank's ECO views and the tag's early views, run 037); 822 (thirty iterations, run 026); 920 (thirty, clocks on M5 to M7, run 027); 359 (ten, early views, run 029); 1,088 (ten, final views of run 029); 262 (ten, soft blockage in the south margin, run 030); 823 (ten, late leaves, the tag's early views, run 031); 369 (ten, nets round the tag, run 032); 0 (ten, fixed floorplan, the tag's early views, run 034); 483, and 535 after the hold stage (ten, the tag's routed views, run 035) | runs 026, 027, 029, 030, 031, 032, 034, 035, 037, 038 |
+| Setup after global route and repair, top (flow, SS) | 0 ps | -177.2 ps (TNS -99.9 ns, no overflow), from -297.5 ps, with the M5 bars, all stages on the bank's ECO views and the tag's early views, in run 038 (the same worst slack before repair without the bars); -119.4 ps (TNS -11.6 ns, no overflow), from -217.1 ps, the global route on the bank's clock-tree views, in run 037; -625.4 ps after ten iterations (2,635 overflowed resources), from -1,062.6 ps; -24.4 ps after a three-iteration trial (9,276); -147.8 ps (TNS -3.1 ns) on early views (359), from -199.5 ps; -184.7 ps (TNS -0.33 ns) on final views (1,088), from -250.8 ps; -84.24 ps (TNS -0.18 ns, 262) in run 030; -54.78 ps (TNS -0.37 ns, 823), from -120.0 ps, in run 031; -105.16 ps (TNS -0.12 ns, 369), from -272.0 ps, in run 032; -337.2 ps (TNS -0.92 ns, no overflow), from -506.6 ps, on early views in run 034; -184.3 ps (TNS -4.6 ns, 483), from -215.9 ps, on the tag's routed views in run 035 | runs 027, 029, 030, 031, 032, 034, 035, 037, 038 |
 | Setup and hold, tag after routing (every mode and corner) | 0 ps | -25.4 ps / -6.7 ps before its ECO (run 025); -20.4 ps / +5.1 ps after the ECO of run 028; -26.2 ps / +1.8 ps after the ECO of run 029; -45.1 ps / +3.6 ps after the ECO of run 032; -40.7 ps / -2.8 ps before the ECO on the fixed outline (run 034); -21.6 ps / +5.0 ps after the ECO routed whole (run 036) | signoff, runs 027, 028, 029, 032, 034 and 036 |
 | Static IR drop, tag | 1% | 0.419% with the FIFO-macro grid on the ECO routed whole (run 036); 0.68% (VDD), 0.63% (VSS) in run 028, 0.674% in run 032; 1.23% without that grid (run 034) | signoff, runs 028, 032, 034 and 036 |
 | Setup, top after routing (func, SS) | 0 ps | -998.2 ps at 2,937 of 16,777 endpoints, on run 026's layout; -131.6 ps at 913 on run 032's; -243.1 ps at 1,059 of 16,781 on run 035's (slack check alone), and -243.1 ps at 1,058 in a whole run on the tag's ECO views (run 036) | signoff, runs 027, 032, 035 and 036 |
 | Static IR drop, top | 2% (its share of 3%) | 21.58% on VDD, 11.41% on VSS, on run 026's layout; 1.89% on VDD, 1.90% on VSS, on run 035's (drop check alone) | signoff, runs 027 and 035 |
-| Router violations, top | 0 | 1,208 after four passes (sign-off's count, run 027); 119 after ten passes (the flow's count, run 032); 310 after ten passes (the flow's count, run 035); 1 at the route's end, at bank 1's east edge (the flow's count and sign-off's, run 037) | signoff run 027, flow runs 032, 035 and 037 |
+| Router violations, top | 0 | 1,208 after four passes (sign-off's count, run 027); 119 after ten passes (the flow's count, run 032); 310 after ten passes (the flow's count, run 035); 1 at the route's end, at bank 1's east edge (the flow's count and sign-off's, run 037); 2 at the route's end, M6 ends beside bank 1 against its abstract, with the M5 bars (the flow's count and sign-off's, run 038) | signoff runs 027, 037 and 038, flow runs 032, 035, 037 and 038 |
 
 ## Tools
 
@@ -288,6 +301,7 @@ Python 3 and, outside CI, Rumur (Debian package `rumur`).
 | `make eco-LEVEL` | timing ECO on the routed level (variant `closed`) |
 | `make eco-route-LEVEL` | the ECO's detailed route, report and GDS again from its checkpoint after the global route |
 | `make eco-again-LEVEL` | a further ECO round on the variant `closed`, written as `closed2` (input ports buffered, unchanged cells held in place) |
+| `make route-eco-mardan_tc` | a route ECO on the top's routed database for the router's violations against a partition, then fill, report and GDS (not a step of the flow) |
 | `make views-LEVEL` | LEF, GDS and Liberty (one corner a session) of a routed partition |
 | `make handoff-LEVEL`, `make handoff-check-bad` | GDS, LEF, slow and fast Liberty, netlist, SPEF and `func` and `shift` SDC of a level's signed-off layout in `build/handoff/`, checked; and the check's failure on bad folders |
 | `make fit-LEVEL` | the synthesized netlist against its frozen outline at the utilization target |
