@@ -180,6 +180,14 @@ Sign-off
        held the window of (17.633, 24.840) um and not those of the slot or
        bank 3's east edge, nor those of the routers' violations of runs 037
        and 038
+   * - ``signoff --only lvs`` on the ``edge`` top (``-D variant=edge``,
+       ``-j 4``, 11 min)
+     - every item passed: no short, no open among 56,268 nets, every one of
+       2,035 ports labelled on its pin, every n-well tapped, every cell and
+       wire of the database in the GDS; the check failed only on its pending
+       row (run 036's 11 shorts on run 035's top), which is removed. The
+       partitions are traced to their pins, not inside (they are checked at
+       their own level); the kit has no LVS deck, so no device is extracted
    * - by hand, the flow's deck as sign-off writes it on five clips of the
        ``edge`` top's GDS, counting only markers more than 1 um inside a
        clip: the slot and bank 3's south-east corner (x 478 to 494, y 20 to
@@ -195,15 +203,14 @@ Sign-off
        west edges
      - 1.08 um inside either edge (x 1.08 to 157.68 um of 158.76 um), so the
        two router violations lie against the bank's abstract alone and meet
-       none of its metal. A short in the GDS is not a DRC marker; the lvs
-       check, which would see one, did not run
+       none of its metal; the lvs check finds no short (above)
 
 Which windows a draw held was read from the window files that the drc check
 writes (the centre of each file's small shapes, on the die's grid of 10 um
 windows), by hand.
 
-The top's timing, LVS and the rest of a whole run were not judged on either
-layout in this run.
+The top's timing and the rest of a whole run were not judged on either
+layout in this run, nor LVS on run 037's.
 
 The flow's deck again
 ---------------------
@@ -216,8 +223,8 @@ marker on the bad layout of ``tests/cases/metal_gaps.py`` (five gaps of 10 to
 What this run did not do
 ------------------------
 
-- No whole ``signoff`` run of the top or the tag, no lvs check of the top,
-  and no sign-off check of the tag.
+- No whole ``signoff`` run of the top or the tag, and no sign-off check of
+  the tag.
 - No drc draw held the slot, bank 3's east edge or the routers' violations;
   only the clips by hand read them.
 - The variant ``edge2`` (bars on M5 and M6) was stopped in its register

@@ -72,5 +72,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 038,mardan_tc,route ECO of run 037's one violation against bank 1 (8 threads; stopped after 21 passes at 3 violations; not used),,,,,3,,,038-top-edge-bars-tag-route.rst
 038,tc_tag,route from the clock-tree database of run 037 to GDS (10 threads; 7 passes to no violation); flow's final report; no ECO and no signoff,-40.71,-732.63,,0,0,,,038-top-edge-bars-tag-route.rst
 038,mardan_tc,edge: M5 bars beside the partitions' east and west edges; global route and repair (flow's figures at SS) from run 037's rebalance database,-177.18,-99914.50,,0,,,,038-top-edge-bars-tag-route.rst
-038,mardan_tc,edge: hold stage and register hold repair (hold by the repair's table); detailed route to its end (12 threads); signoff --only routing (2 violations),-171.58,-89897.98,-15.94,0,2,,,038-top-edge-bars-tag-route.rst
+038,mardan_tc,edge: hold stage and register hold repair (hold by the repair's table); detailed route to its end (12 threads); signoff --only routing (2 violations); --only drc --seed 1 and --only lvs pass,-171.58,-89897.98,-15.94,0,2,,,038-top-edge-bars-tag-route.rst
 038,mardan_tc,edge2: bars on M5 and M6; global route and repair (flow's figures at SS); not routed in detail,-194.06,-76654.27,,0,,,,038-top-edge-bars-tag-route.rst

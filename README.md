@@ -49,11 +49,12 @@ edges (run 037 without the bars: one, an M4 spacing fault at bank 1's east
 edge). Its GDS holds every partition's layout: sign-off's drc check with `--seed 1`
 passed on it (the metal-gap deck over the whole die and the kit's deck on
 266 of 1,326 windows), as it did on run 037's top merged again with the
-tag's layout; lvs has not run on either.
-The top's other sign-off figures in `signoff/pending` are run
-036's, of run 035's layout, whose whole `signoff` run misses setup, hold,
-slew, port skew, routing, DRC and LVS; no whole run has read run 037's or
-run 038's layout. Each miss is a row of
+tag's layout; the lvs check passed on run 038's top (no short, no open; the
+partitions traced to their pins), and the routing check reads the two
+violations. The top's timing, slew and clock figures in `signoff/pending`
+are run 036's, of run 035's layout, whose whole `signoff` run also missed
+routing, DRC and LVS (11 shorts); no whole run has read run 037's or run
+038's layout. Each miss is a row of
 `signoff/pending`. Figures name the run and commit that made them. Figures
 of the top rest on partition views, and every figure that touches an SRAM
 rests on typical-only macro views, so both are estimates.
@@ -169,7 +170,8 @@ Open:
   037's one violation within its guides left 3 (`make route-eco-mardan_tc`;
   not used). Sign-off's drc check with `--seed 1` passed on the GDS; its
   draw held the window of (17.633, 24.840) um but not those of the slot or
-  bank 3's east edge. Its lvs check and a whole `signoff` run have not run
+  bank 3's east edge. Its lvs check passed: no short, no open among 56,268
+  nets, every port labelled (run 038). No whole `signoff` run has read it
 - the tag on this machine: routed by the flow from its clock-tree database
   to GDS without an ECO (run 038; 7 passes to no violation, flow setup
   -40.71 ps); its GDS is the tag's view for the top's merge, its LEF and
