@@ -148,7 +148,9 @@ own steps, and no ECO: its layout is the flow's, whose setup misses by
 40.71 ps (the tag's pending rows are those of run 036's ECO, on the previous
 machine). Its GDS is in the views folder for the top's merge; its LEF and
 timing views are still those of its clock-tree database, and the LEF of its
-routed layout was not compared with them. No sign-off check of the tag ran.
+routed layout was not compared with them. No sign-off run of the tag ran;
+the top's drc check read its layout within its windows, and the top's lvs
+check traced the top's wires only to its pins.
 
 Sign-off
 --------

@@ -37,8 +37,8 @@ run misses setup by 21.6 ps, one clock pin's slew by 3.7 ps and
 the port buffers of `scan_in[2]` and `scan_in[3]`; a further ECO round for
 them (`make eco-again-tc_tag`) stopped in its detailed route and has no
 routed result. On this machine the tag is routed to GDS by the flow alone,
-without its ECO (run 038; flow setup -40.71 ps), and no sign-off check has
-read that layout. The top's flow keeps the slot between the keep-out and
+without its ECO (run 038; flow setup -40.71 ps); no sign-off run of the tag
+has read that layout; the top's drc check read it within its windows. The top's flow keeps the slot between the keep-out and
 bank 3 free of rows, bars the two M5 tracks beside each partition's east and
 west edges from the global route to the end of the detailed route, and runs
 its detailed route to the end. Run 038 laid the top out so on the bank's ECO
@@ -135,7 +135,7 @@ Closed:
   26.5 minutes at commit 992c8ed (run 035), and in 24.4 minutes at commit
   56645c5 and 19.6 minutes at commit 0d8cb73 (run 036), in 14.9 minutes
   at commit 391715d (run 037), and in 12.0 minutes at commit 12a4af5 (run
-  038, beside a sign-off drc run)
+  038, beside a sign-off drc run) and 9.2 minutes at commit 718b221
 
 Open:
 - tag, from its whole run on its ECO (run 036; SIGNOFF FAIL, 23 checks
@@ -176,7 +176,8 @@ Open:
   to GDS without an ECO (run 038; 7 passes to no violation, flow setup
   -40.71 ps); its GDS is the tag's view for the top's merge, its LEF and
   timing views are still those of its clock-tree database, and no sign-off
-  check has read it. Its ECO is run 036's, on the previous machine
+  run of the tag has read it (the top's drc check read it within its
+  windows; the top's lvs check traces only to its pins). Its ECO is run 036's, on the previous machine
 - the flow's DRC deck (`signoff/pending`, `drc-deck`, a `tool:` row): it
   judges no gap at a wire's end and no gap between long sides whose marker
   reaches a wire's end on M1 to M3; the metal-gap deck stands in for the
